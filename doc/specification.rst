@@ -1,0 +1,900 @@
+=============================================================================
+Mangosteen-TRK Specification
+=============================================================================
+
+1 Design
+========
+
+Mangosteen-TRK measures the pointing error of a gateway antenna from its own
+traffic. The feed's higher-order-mode channel (TE21, or TE01 on some feeds) is
+equalized for its dispersion across the band and then correlated against the
+sum signal that the demodulator rebuilds from its decisions. The block is one
+level, ``trk``, implemented flat in IHP SG13G2 (kit ``ihp-sg13g2``) at 125 MHz.
+
+Mode samples enter on the west edge and are written into a delay buffer of
+4,096 samples. Sum samples enter on the east edge, each with a 12-bit tag that
+names the mode sample it belongs to. The tagged mode sample and its neighbours
+are read from the buffer, equalized by a complex FIR with a unity main tap and
+NTAPS adaptive taps, and correlated against the sum sample. At the end of each
+window the correlator divides its sums into the complex pointing error ε. The
+sign of the loop error e(n) = y(n) − ε·s(n) adapts the taps by sign-error LMS.
+Tap sets for 256 operating points (channel slot, polarization and feed
+temperature) are kept in a coefficient store and exchanged on a set change.
+
+The channelizer's 192-bit bus to the demodulator crosses the block from west
+to east through two registers, with a fixed latency of two cycles. Software
+reaches the block through a 32-bit AHB-Lite slave with an interrupt. Test
+reaches it through full scan and an IEEE 1149.1 TAP, and memory BIST covers all
+14 macros.
+
+Both sample inputs are valid-qualified 20-bit streams without backpressure.
+The block takes one complex sample per cycle on each, 125 MS/s. The sustained
+workload run of the testbench will measure the throughput.
+
+NTAPS is planned at 4 and may be 3 to 6. It is fixed after the first synthesis
+at the value that comes nearest 32,000 cells (estimate, mostly tap
+multipliers). The rules below hold for every legal NTAPS, and figures that
+depend on it are given for 4.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The three clocks are mutually asynchronous. Their periods and uncertainties
+are listed in the following table, and SDC clock names equal the port names.
+
++----------------+------------------+-----------+---------+-------------+-------------+--------------------------+
+| Clock          | Reset            | Function  | Shift   | Setup       | Hold        | Logic                    |
+|                |                  | period    | period  | uncertainty | uncertainty |                          |
++================+==================+===========+=========+=============+=============+==========================+
+| ``sample_clk`` | ``sample_rst_n`` | 8.0 ns    | 40 ns   | 250 ps      | 50 ps       | Sample path, delay       |
+|                |                  |           |         |             |             | buffer, coefficient      |
+|                |                  |           |         |             |             | store, BIST,             |
+|                |                  |           |         |             |             | sample-domain registers  |
++----------------+------------------+-----------+---------+-------------+-------------+--------------------------+
+| ``hclk``       | ``hresetn``      | 10.0 ns   | 40 ns   | 300 ps      | 50 ps       | AHB-Lite slave, hclk     |
+|                |                  |           |         |             |             | registers, interrupt     |
++----------------+------------------+-----------+---------+-------------+-------------+--------------------------+
+| ``tck``        | ``trst_n``       | 50.0 ns   | 40 ns   | 300 ps      | 50 ps       | TAP controller           |
++----------------+------------------+-----------+---------+-------------+-------------+--------------------------+
+
+2.2 Resets
+----------
+
+Every reset is active low and asserted asynchronously. The release differs by
+domain.
+
+``sample_rst_n`` is released through ``trk_reset_sync`` (two flops) in
+``sample_clk``. The synchronized reset is high before the third rising
+``sample_clk`` edge after ``sample_rst_n`` rises, and samples are taken from
+that edge on. A release close to an edge can cost one more edge, so the
+sources hold ``mode_valid`` and ``sum_valid`` low for at least four rising
+edges after ``sample_rst_n`` rises. Mode sample number 0 is then the first mode
+sample after reset on both sides.
+
+``hresetn`` follows the AMBA convention. The system asserts it asynchronously
+and releases it synchronously to ``hclk``. The hclk domain uses it directly as
+its asynchronous reset, without a synchronizer, so the address phase sampled
+on the first rising ``hclk`` edge after the release is accepted. The release is
+timed as an AHB-Lite input.
+
+``trst_n`` is used directly in the tck domain, so the TAP acts on the first
+rising ``tck`` edge after the release. The release is held to the same input
+budget as ``tms`` and ``tdi``.
+
+A reset of one domain alone clears that domain and leaves the others running.
+The following table gives what each reset clears and what the other domains
+see of it.
+
++------------------+------------------------------------+----------------------------+----------------------------------+
+| Reset alone      | Cleared                            | Kept                       | Seen by the other domains        |
++==================+====================================+============================+==================================+
+| ``sample_rst_n`` | Sample pipeline, packer, window,   | Macro contents, the        | sample_ready falls. The hclk     |
+|                  | tag count, fill count, tap         | pass-through registers     | side ends sample-domain accesses |
+|                  | accumulators (to 0), correlator, ε | (they have no reset and    | with ERROR and the TAP drops     |
+|                  | and live ε (to 0), store and BIST  | the bus keeps flowing)     | BIST starts. STATUS.SAMPLE_READY |
+|                  | sequencers, sample-domain          |                            | reads 0.                         |
+|                  | registers (to their reset values), |                            |                                  |
+|                  | live index (0), live-valid (0),    |                            |                                  |
+|                  | STORE_LOST (to 1), the sample end  |                            |                                  |
+|                  | of every crossing                  |                            |                                  |
++------------------+------------------------------------+----------------------------+----------------------------------+
+| ``hresetn``      | AHB-Lite slave, hclk registers,    | Everything in the sample   | hclk_ready falls. The sample     |
+|                  | ``irq`` (low), the hclk end of     | and tck domains, including | side drops its acknowledge,      |
+|                  | every crossing                     | settings and the store     | ignores requests and discards    |
+|                  |                                    |                            | events that have not yet reached |
+|                  |                                    |                            | IRQ_STATUS.                      |
++------------------+------------------------------------+----------------------------+----------------------------------+
+| ``trst_n``       | TAP controller (to                 | Everything else. A BIST    | tck_ready falls. The sample side |
+|                  | Test-Logic-Reset, instruction      | run already started        | ignores TAP requests.            |
+|                  | IDCODE), the tck end of every      | continues.                 |                                  |
+|                  | crossing                           |                            |                                  |
++------------------+------------------------------------+----------------------------+----------------------------------+
+
+Each reset must last long enough for the other domains to see its ready level
+fall and clear their own ends of the crossings while the reset is still
+asserted, so that both ends are idle when it is released. The domain's own
+logic is cleared at once by the asynchronous assertion and needs no clock
+edge. The minimum lengths, which hold with every clock running, are given in
+the following table.
+
++------------------+--------------+------------------------------------------------------------------------+
+| Reset            | Minimum      | Reason                                                                 |
++==================+==============+========================================================================+
+| ``sample_rst_n`` | 200 ns       | The tck side needs up to three ``tck`` edges (150 ns) to see           |
+|                  |              | sample_ready low through its synchronizer and clear its end. 200 ns is |
+|                  |              | four ``tck`` periods. It also spans 20 ``hclk`` edges, against the     |
+|                  |              | three (30 ns) that the hclk side needs.                                |
++------------------+--------------+------------------------------------------------------------------------+
+| ``hresetn``      | 40 ns (four  | The sample side sees hclk_ready low through its synchronizer and       |
+|                  | ``hclk``     | clears its ends within three ``sample_clk`` edges (24 ns).             |
+|                  | cycles)      |                                                                        |
++------------------+--------------+------------------------------------------------------------------------+
+| ``trst_n``       | 100 ns (two  | The sample side sees tck_ready low and clears its end within three     |
+|                  | ``tck``      | ``sample_clk`` edges (24 ns). The TAP controller itself is cleared     |
+|                  | cycles)      | asynchronously. Two ``tck`` cycles leave margin over both.             |
++------------------+--------------+------------------------------------------------------------------------+
+
+When ``tck`` is not running, ``trst_n`` must be held low.
+
+No port accepts a transfer while the logic behind it is in reset. The sample
+inputs are ignored until the synchronized sample reset is released. The
+AHB-Lite slave answers sample-domain accesses with ERROR while SAMPLE_READY is
+0. The outcome at each port is given in the Mangosteen-TRK Interface, section
+2.
+
+2.3 Crossings
+-------------
+
+Every crossing between domains follows these rules:
+
+* Levels pass through ``trk_sync`` (two flops). Each domain drives a ready
+  level that is 0 in reset and 1 from the cycle after its release.
+  sample_ready goes to ``hclk`` and ``tck``, and hclk_ready and tck_ready go
+  to ``sample_clk``.
+* Requests use a four-phase handshake. The requester raises req with its data
+  held. The responder acts on the synchronized req and raises ack with its
+  response held. The requester drops req on the synchronized ack, and the
+  responder drops ack once it sees req low. The requester waits for ack low
+  before its next request. Data are taken only when qualified by the
+  synchronized req or ack. Both levels reset to 0, which is idle, so a reset
+  can never create a request.
+* Each end is reset asynchronously by its own domain's reset only. While the
+  other side's synchronized ready is low, an end clears its handshake state
+  synchronously. A requester then ends its request with an error, and a
+  responder drops ack and ignores req. A responder acts on a request only after
+  it has seen req low once since its own reset.
+* Events from the sample domain to ``hclk`` (window closed, slip, set change
+  done, BIST done) set a sticky pending level. The hclk side sets the
+  IRQ_STATUS bit on the synchronized pending level and raises an ack level. The
+  sample side clears pending on the synchronized ack, and the hclk side drops
+  ack once it sees pending low. Events of one kind that occur during a round
+  trip merge into one, which is reported when the round trip has ended. While
+  hclk_ready is low the sample side clears its pending flags.
+
+The crossings are listed in the following table.
+
++----------------+----------------+--------------+----------------------------------------------------+
+| From           | To             | Kind         | Content                                            |
++================+================+==============+====================================================+
+| ``hclk``       | ``sample_clk`` | Handshake    | Sample-domain register and store accesses          |
+|                |                |              | (address, write data, read data, OKAY or ERROR)    |
++----------------+----------------+--------------+----------------------------------------------------+
+| ``hclk``       | ``sample_clk`` | Handshake    | BIST start from BIST_CTRL                          |
++----------------+----------------+--------------+----------------------------------------------------+
+| ``tck``        | ``sample_clk`` | Handshake    | BIST start from the TAP                            |
++----------------+----------------+--------------+----------------------------------------------------+
+| ``sample_clk`` | ``hclk``       | Event        | WINDOW, SLIP, SET_DONE and BIST_DONE               |
++----------------+----------------+--------------+----------------------------------------------------+
+| ``sample_clk`` | ``hclk``,      | Level        | sample_ready, BIST busy, done, fail and failing    |
+|                | ``tck``        |              | macro                                              |
++----------------+----------------+--------------+----------------------------------------------------+
+| ``hclk``,      | ``sample_clk`` | Level        | hclk_ready, tck_ready                              |
+| ``tck``        |                |              |                                                    |
++----------------+----------------+--------------+----------------------------------------------------+
+
+Every crossing path and the path from ``sample_rst_n`` to its synchronizer is
+bounded to 8 ns, one sample period, with no hold check. The failing macro index
+is four bits wide. It changes only while BIST_BUSY is 1, so it is read
+coherently once BIST_DONE is 1.
+
+2.4 Modes
+---------
+
+Three timing modes are signed off, as the following table shows.
+
++-----------+--------------------------------------+--------------------+--------------------------------+
+| Mode      | Held by case analysis                | Clocks             | Use                            |
++===========+======================================+====================+================================+
+| ``func``  | ``test_mode`` = 0, ``scan_en`` = 0   | Functional periods | Functional operation           |
++-----------+--------------------------------------+--------------------+--------------------------------+
+| ``shift`` | ``test_mode`` = 1, ``scan_en`` = 1   | All three at 40 ns | Scan shift                     |
++-----------+--------------------------------------+--------------------+--------------------------------+
+| ``bist``  | ``test_mode`` = 0, ``scan_en`` = 0,  | Functional periods | Memory BIST on ``sample_clk``  |
+|           | BIST active = 1                      |                    | at 125 MHz                     |
++-----------+--------------------------------------+--------------------+--------------------------------+
+
+``test_mode`` is static during test. It bypasses the sample reset
+synchronizer, so that ``sample_rst_n`` drives the sample domain's reset
+directly. The clock gates (``trk_clock_gate`` around ``sg13g2_slgcp_1``) take
+``scan_en`` as their test enable.
+
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+Each unit is one module in one file. Kit cells and macros are instantiated
+only in the wrappers. The units are listed in the following table.
+
++----------------------+------------------------------------------------------------------------------+
+| Module               | Function                                                                     |
++======================+==============================================================================+
+| ``trk``              | Top level, reset synchronizer and ready synchronizers                        |
++----------------------+------------------------------------------------------------------------------+
+| ``trk_delay_buffer`` | Mode input register, sum input register, packer, ten 512x16 macros, read     |
+|                      | window and tap span                                                          |
++----------------------+------------------------------------------------------------------------------+
+| ``trk_equalizer``    | Unity main tap and NTAPS complex adaptive tap slices with sign-error LMS     |
++----------------------+------------------------------------------------------------------------------+
+| ``trk_correlator``   | Window sums, floors, divider, live ε and adaptation hold                     |
++----------------------+------------------------------------------------------------------------------+
+| ``trk_coef_store``   | Store sequencer, four 256x64 macros, live index and live-valid               |
++----------------------+------------------------------------------------------------------------------+
+| ``trk_passthrough``  | 192-bit bus, two register stages                                             |
++----------------------+------------------------------------------------------------------------------+
+| ``trk_ahb_regs``     | AHB-Lite slave, hclk registers, interrupt, requester for the sample domain   |
++----------------------+------------------------------------------------------------------------------+
+| ``trk_sample_regs``  | Sample-domain registers and their responder                                  |
++----------------------+------------------------------------------------------------------------------+
+| ``trk_mbist``        | March C− on all 14 macros through their BIST ports                           |
++----------------------+------------------------------------------------------------------------------+
+| ``trk_tap``          | IEEE 1149.1 TAP controller with IDCODE, BYPASS and BIST                      |
++----------------------+------------------------------------------------------------------------------+
+| ``trk_sync``         | Two-flop level synchronizer                                                  |
++----------------------+------------------------------------------------------------------------------+
+| ``trk_reset_sync``   | Reset synchronizer with the ``test_mode`` bypass                             |
++----------------------+------------------------------------------------------------------------------+
+| ``trk_clock_gate``   | Clock gate around ``sg13g2_slgcp_1``                                         |
++----------------------+------------------------------------------------------------------------------+
+| ``trk_sram_512x16``  | Wrapper of ``RM_IHPSG13_1P_512x16_c2_bm_bist``                               |
++----------------------+------------------------------------------------------------------------------+
+| ``trk_sram_256x64``  | Wrapper of ``RM_IHPSG13_1P_256x64_c2_bm_bist``                               |
++----------------------+------------------------------------------------------------------------------+
+
+3.2 Pipeline
+------------
+
+The sample path advances in every cycle with a valid bit in each stage. Stage n
+is the set of registers loaded by edge E0+n, where edge E0 captures the sum
+sample at the east edge. The mode input register captures on the same edge.
+The stages are listed in the following table.
+
++---------+-------------------------------------------------------------------------------------------+
+| Stage   | Work                                                                                      |
++=========+===========================================================================================+
+| 0       | ``sum_valid``, ``sum_data`` and ``sum_tag`` captured at the east edge, mode sample        |
+|         | captured at the west edge                                                                 |
++---------+-------------------------------------------------------------------------------------------+
+| 1       | Tag decoded into word address and lane, range and fill checks, refill control, window     |
+|         | counter                                                                                   |
++---------+-------------------------------------------------------------------------------------------+
+| 2       | Read request at the macros, which are the stage 2 registers                               |
++---------+-------------------------------------------------------------------------------------------+
+| 3       | Macro read data captured in flops beside the macro pins                                   |
++---------+-------------------------------------------------------------------------------------------+
+| 4       | Tap span x(t−PRE) to x(t+POST) taken from the window slots                                |
++---------+-------------------------------------------------------------------------------------------+
+| 5       | Sample vector enters the equalizer, product ε·s started                                   |
++---------+-------------------------------------------------------------------------------------------+
+| 6, 7    | Complex tap products in two-stage multipliers (10 × 16 bits). Coefficients are read in    |
+|         | stage 6.                                                                                  |
++---------+-------------------------------------------------------------------------------------------+
+| 8       | Tap sum Y and output y, with the main tap added                                           |
++---------+-------------------------------------------------------------------------------------------+
+| 9       | Loop error E, using live ε                                                                |
++---------+-------------------------------------------------------------------------------------------+
+| 10      | Complex sign of E registered beside each tap slice                                        |
++---------+-------------------------------------------------------------------------------------------+
+| 11      | Accumulators updated at edge E0+11                                                        |
++---------+-------------------------------------------------------------------------------------------+
+
+The update of a sample lands six cycles after the sample enters the
+equalizer at stage 5. The bound is ten cycles, so four are kept for stages
+that timing closure may add. Because coefficients are read between E0+5 and
+E0+6, a sample captured at E0 uses every update of the samples captured at or
+before E0−6. The sample vector travels with its sample to stage 11, so tag
+jumps and gaps in ``sum_valid`` never misalign an update. The correlator
+accumulates at stage 10 or later. Its exact stage is free because only window
+membership is visible.
+
+4 Arithmetic
+============
+
+4.1 Tap offsets
+---------------
+
+With PRE = NTAPS / 2 (integer division) and POST = NTAPS − PRE, adaptive tap k
+(k = 0 to NTAPS − 1) sits at sample offset o = k − PRE for k < PRE and
+o = k − PRE + 1 otherwise. The offsets for each legal NTAPS follow.
+
++----------+--------------------------------+
+| NTAPS    | Offsets of taps 0 to NTAPS − 1 |
++==========+================================+
+| 3        | −1, +1, +2                     |
++----------+--------------------------------+
+| 4        | −2, −1, +1, +2                 |
++----------+--------------------------------+
+| 5        | −2, −1, +1, +2, +3             |
++----------+--------------------------------+
+| 6        | −3, −2, −1, +1, +2, +3         |
++----------+--------------------------------+
+
+4.2 Formats
+-----------
+
+Every value is two's complement unless stated. The formats are listed in the
+following table and derived below it.
+
++------------------------+------------------------------+--------------------------------------------+
+| Value                  | Format                       | Range                                      |
++========================+==============================+============================================+
+| x, s (mode, sum        | 10 bits signed, I and Q      | −512 to 511                                |
+| sample)                |                              |                                            |
++------------------------+------------------------------+--------------------------------------------+
+| A (tap accumulator)    | 32 bits signed, saturating   | −2^31 to 2^31 − 1                          |
++------------------------+------------------------------+--------------------------------------------+
+| c (coefficient)        | 16 bits signed, 2^15 = 1.0   | c = A[31:16], −1.0 to 1.0 − 2^−15          |
++------------------------+------------------------------+--------------------------------------------+
+| p (tap product)        | 27 bits signed, exact        | \|p\| < 2^25                               |
++------------------------+------------------------------+--------------------------------------------+
+| Y (tap sum)            | 30 bits signed, exact        | \|Y\| < 2^28 at NTAPS = 6                  |
++------------------------+------------------------------+--------------------------------------------+
+| y (equalizer output)   | 12 bits signed, saturated    | −2,048 to 2,047                            |
++------------------------+------------------------------+--------------------------------------------+
+| ε (pointing error)     | 16 bits signed, 2^13 = 1.0   | −32,767 to 32,767                          |
++------------------------+------------------------------+--------------------------------------------+
+| E (loop error)         | 27 bits signed, exact        | \|E\| < 2^25 + 2^24                        |
++------------------------+------------------------------+--------------------------------------------+
+| u (update term)        | 12 bits signed               | −1,024 to 1,024                            |
++------------------------+------------------------------+--------------------------------------------+
+| C (correlation)        | 39 bits signed, I and Q      | \|C\| ≤ 2^37                               |
++------------------------+------------------------------+--------------------------------------------+
+| P (sum power)          | 36 bits unsigned             | P ≤ 2^35                                   |
++------------------------+------------------------------+--------------------------------------------+
+| N (valid count)        | 17 bits unsigned             | N ≤ 2^16                                   |
++------------------------+------------------------------+--------------------------------------------+
+
+The equalizer forms, for each adaptive tap k with coefficient c_k and sample
+x_k = x(t + o_k)::
+
+   pI_k = cI_k·xI_k − cQ_k·xQ_k
+   pQ_k = cI_k·xQ_k + cQ_k·xI_k
+   YI   = xI(t)·2^15 + Σ pI_k        (YQ likewise)
+   yI   = sat12( floor(YI / 2^15) )   (yQ likewise)
+
+Each term of p is at most 2^15 · 2^9 = 2^24 in magnitude, so \|p\| < 2^25 and 27
+bits hold it. At NTAPS = 6, \|Y\| < 6·2^25 + 2^24 < 2^28, so 29 bits would hold
+Y. It is carried in 30. The division by 2^15 is an arithmetic shift. With every
+adaptive tap at 0, y equals x, so y has two bits of headroom above a
+full-scale input for the echo that the taps add or remove. Beyond that it
+saturates, I and Q separately.
+
+The loop error and its complex sign are::
+
+   EI = yI·2^13 − (εI·sI − εQ·sQ)
+   EQ = yQ·2^13 − (εI·sQ + εQ·sI)
+   aI = +1 if EI ≥ 0, else −1        (aQ likewise)
+
+y·2^13 is at most 2^24 in magnitude and each product ε·s at most 2^24, so
+\|E\| < 2^25 + 2^24 in 27 bits. E is exact and only its sign is used.
+
+The update of tap k, with S = CTRL.LMS_SHIFT (0 to 15), is::
+
+   uI = aI·xI_k + aQ·xQ_k
+   uQ = aQ·xI_k − aI·xQ_k
+   AI ← sat32( AI − uI·2^S )
+   AQ ← sat32( AQ − uQ·2^S )
+
+This is w ← w − μ·csgn(e)·conj(x). The update subtracts, which moves each tap
+against the correlation of the error with its sample and so reduces the error. u reaches +1,024 when both parts of x are −512
+and both signs are −1, so u needs 12 bits. One update moves a coefficient by
+u·2^(S−31) of 1.0. With samples normalized to full scale (512 LSB = 1.0) the
+step size is μ = 2^(S−22).
+
+ε is the ratio of the correlation to the sum power. It is 16 bits signed with
+2^13 = 1.0, which covers nearly ±4 at a resolution of 2^−13. The divider never
+produces −32,768, so the range is symmetric.
+
+The correlator adds, for each valid sample::
+
+   CI += yI·sI + yQ·sQ
+   CQ += yQ·sI − yI·sQ
+   P  += sI² + sQ²
+   N  += 1
+
+Each product y·s is at most 2^11 · 2^9 = 2^20 in magnitude, so one sample adds
+at most 2^21 to C. A window holds at most 2^16 samples, so \|C\| ≤ 2^37, which
+needs 39 bits. One sample adds at most 2^19 to P, so P ≤ 2^35 fits 36 bits
+unsigned. N reaches 2^16 and needs 17 bits.
+
+The divider gives, for I and Q separately::
+
+   ε = sign(C) · min( floor(|C|·2^13 / P), 32,767 )
+
+The quotient is truncated toward zero and saturated. The divider runs only
+when the floors pass (section 6.1), so P > 0. It is sequential and finishes
+within 64 ``sample_clk`` cycles of the window's close, the length of the
+shortest window.
+
+5 Delay buffer
+==============
+
+5.1 Numbering, packing and writes
+---------------------------------
+
+Mode sample number m counts mode samples (``mode_valid`` = 1) from 0 after the
+sample reset. It is 12 bits wide and wraps. BIST does not restart it, so the
+block's numbering and the source's agree for as long as ``sample_rst_n`` stays
+high.
+
+The packer collects eight samples into a 160-bit word. The word address is
+m[11:3] and the lane m[2:0]. Lane j occupies word bits [20j+19:20j], with I in
+the upper ten. Macro i (0 to 9) holds word bits [16i+15:16i], so the buffer is
+512 words of 160 bits.
+
+The macros have a single port. A completed word waits in a one-word holding
+buffer. A read wins a collision with the write, but a word that has waited one
+cycle takes the port in the next. The holding buffer is therefore free long
+before the next word completes eight samples later, and no mode sample is
+lost. During BIST no functional read or write
+is made. The packer keeps counting and drops its completed words.
+
+5.2 Window
+----------
+
+For a sum sample with tag t, the window holds words W−1, W and W+1, where
+W = t[11:3]. Word W+2 is prefetched, so the stream needs one read per eight
+sum samples. Four slots, indexed by word address bits [1:0], hold these four
+consecutive words. Each slot has an address and a valid bit. The valid bit is
+cleared when the packer writes that address, throughout BIST, at reset and at
+the start of a refill. The span x(t+o) for o = −PRE to +POST is taken from the
+slots at stage 4. With at most three taps on either side it always lies in
+words W−1 to W+1.
+
+5.3 Legal delay range
+---------------------
+
+The distance of a tag behind the newest mode sample is
+d = (newest − t) mod 4,096, where newest is the number of the last mode sample
+captured on or before edge E0. A sample is in range if 48 ≤ d ≤ 4,032.
+
+The lower bound follows from the writes. The window reads words up to W+2. A
+word is written at most four cycles after its last sample is captured (two
+register stages and at most one cycle behind a read), and the next word takes
+at least eight cycles to complete. If the newest sample lies in word W+4 or later, word
+W+3 is complete, so W+2 was written before E0. Since t ≥ 8W, that needs
+d ≥ 32. The range starts two words later, at 48, so that a delay that moves by
+up to 16 samples between mode and sum streams stays in range.
+
+The upper bound follows from the overwrite. The oldest word in the window is
+W−1, which is overwritten when the packer writes word W+511 at the same
+address, after that word's last sample 8W + 4,095 is captured. With
+d ≤ 4,032 and t ≤ 8W + 7, the newest sample is at most 8W + 4,039, so at least
+56 more mode samples, and as many cycles, pass before the overwrite. The span
+is taken four cycles after E0. The range ends eight words short of the buffer
+to keep that margin. A slot that is overwritten anyway loses its valid bit, so
+such a sample is found invalid and never reads the new data.
+
+5.4 Fill and refill
+-------------------
+
+After reset and after BIST the macros hold no usable samples. The fill count
+counts the words whose lane 7 sample was captured after the sample reset's
+release or after the last BIST end, and saturates at 512. With
+nc = ((newest + 1) >> 3) − 1, the newest complete word, a sample passes the
+fill check if ((nc − (W − 1)) mod 512) < fill count. Every word from W−1 to nc
+has then been completed since reset or BIST.
+
+A refill starts on a sum sample that:
+
+* is the first after the sample reset's release or after BIST end,
+* has a tag other than the previous sum sample's tag plus 1 (mod 4,096), or
+* follows a sum sample that was out of range or failed the fill check.
+
+A refill invalidates the four slots and reads the window words. The sample
+that starts it and the next seven sum samples are invalid. Eight samples cover
+the four reads of a refill and a write that may take the port among them.
+
+5.5 Valid samples and slips
+---------------------------
+
+A sum sample (``sum_valid`` = 1) is valid if it is in range, passes the fill
+check, is not one of a refill's eight samples and BIST is not running. A
+sample whose window words are missing for any other reason is invalid as
+well. Only valid samples are accumulated (N, C and P) and used for adaptation,
+but every sum sample counts toward the window length. Each invalid sum sample
+adds one to SLIP_COUNT (32 bits, saturating) and raises the SLIP event. An
+out-of-range sample also sets SAMPLE_STATUS.RANGE_ERR.
+
+6 Window and estimate
+=====================
+
+6.1 Window and floors
+---------------------
+
+A window is L = 2^WIN_LOG2 sum samples, with WIN_LOG2 from 6 to 16 (10 after
+reset, so 1,024). The first window after reset starts with the first sum
+sample. At its close the correlator produces a result if N ≥ COUNT_FLOOR and
+P > POWER_FLOOR, with the floors read at the close. POWER_FLOOR is unsigned,
+so P > 0 whenever a result is produced and a division by zero never reaches
+the divider. Without a result, ε keeps its previous value (0 after reset) and
+SAMPLE_STATUS.FLOOR is set. The next window that produces a result clears it.
+
+At every close WIN_VALID takes N and WIN_COUNT advances. The WINDOW event is
+raised once EPS, FLOOR and WIN_VALID show that window. A change of WIN_LOG2 and
+the tap switch of a set change restart the window. The partial window is then
+discarded, with no result, no event and no count. After a WIN_LOG2 change the
+new window starts with the first sum sample counted after the write takes
+effect, and after a set change with the first sample that uses the new taps.
+
+6.2 Live estimate
+-----------------
+
+The loop error uses a live copy of ε. Windows are numbered as they start, and
+a discarded window is not counted. When the first sample of window j (j ≥ 1)
+reaches stage 9, live ε is loaded with the value that the result register held
+when window j−1 closed. That is the newest result of window j−2 or earlier. The
+divider finishes within the shortest window, so the result of window j−2 is
+always in place by then, and the rule depends neither on the divider's latency
+nor on gaps in ``sum_valid``. Live ε is 0 after reset and is read in
+EPS_LIVE.
+
+6.3 Adaptation hold
+-------------------
+
+A tap update is applied for a sample if the sample is valid, CTRL.ADAPT_EN is
+1 and SAMPLE_STATUS.ADAPT_HOLD is 0. The hold is set by reset and by the tap
+switch of every set change. It is cleared when live ε is loaded from a result
+of a window that started after the last switch, or, after reset, from the
+result of any window. ADAPT_EN is 0 after reset, and software may set it at any
+time.
+
+7 Coefficient store
+===================
+
+7.1 Packing
+-----------
+
+The store holds 256 sets in four 256x64 macros, with the set index as address.
+Macro j holds bits [64j+63:64j] of the 256-bit store word. The lower pair
+(macros 0 and 1) lies on the south face of the spine and holds the records of
+the south-face tap slices, the upper pair those of the north face, so no
+coefficient crosses the spine. The records are packed as the following table
+shows.
+
++---------+--------------------------------+----------------------------------------+------------------------------+
+| NTAPS   | Record                         | Place                                  | Saved value                  |
++=========+================================+========================================+==============================+
+| 3, 4    | {AQ[31:0], AI[31:0]}, 64 bits  | Tap k in macro k. At NTAPS = 3 macro 3 | A, exact                     |
+|         |                                | holds zeros.                           |                              |
++---------+--------------------------------+----------------------------------------+------------------------------+
+| 5, 6    | {RQ[20:0], RI[20:0]}, 42 bits  | Taps 0 to 2 in bits [127:0], taps 3 to | R = sat21((A + 2^10) >> 11), |
+|         |                                | 5 in bits [255:128], record r of a     | loaded as A = R·2^11         |
+|         |                                | face in face bits [42r+41:42r]. Face   |                              |
+|         |                                | bits 127:126, and the record of tap 5  |                              |
+|         |                                | at NTAPS = 5, hold zeros.              |                              |
++---------+--------------------------------+----------------------------------------+------------------------------+
+
+The sum A + 2^10 is formed in 33 bits and >> is an arithmetic shift. The
+rounding saturates, so that an accumulator at 0x7FFF_FFFF does not round up
+past the top 21-bit code and reload as a negative coefficient. The live
+accumulators saturate as well.
+
+7.2 Set change
+--------------
+
+A write of n to SET_SELECT starts a set change. When BIST_BUSY or SET_BUSY is
+1, the write ends with ERROR and nothing changes.
+Otherwise the change runs in these steps:
+
+1. Tap updates stop at once, and updates already in the pipeline are dropped.
+2. If LIVE_VALID is 1, the live accumulators are written to set LIVE_INDEX.
+3. Set n is read.
+4. All taps switch to the loaded values between two samples. At that edge
+   LIVE_INDEX becomes n, LIVE_VALID becomes 1 and ADAPT_HOLD is set. The
+   partial window is discarded, and a new window starts with the first sample
+   that uses the new taps.
+5. The SET_DONE event is raised.
+
+SAMPLE_STATUS.SET_BUSY is 1 from the accepted write until the switch, and the
+AHB-Lite write completes once the switch has been made. The
+samples in flight at the switch were equalized with the old taps. They belong
+to the discarded window and their updates are dropped, so no window mixes two
+channels and no new tap adapts with an ε of the old channel.
+
+The save in step 2 runs only while LIVE_VALID is 1. A load sets it, and reset,
+BIST and a STORE_DATA write to the live index clear it. Without it, the first
+set change after reset would save taps that were never loaded over set
+LIVE_INDEX.
+
+7.3 Software access
+-------------------
+
+STORE_ADDR selects a set index (bits 7:0) and a 32-bit part p (bits 10:8),
+which is store word bits [32p+31:32p] in macro p / 2. A STORE_DATA read returns
+that part. A STORE_DATA write writes it under the macro's bit mask and leaves
+the other 224 bits. The store sequencer serves store accesses and set changes
+one at a time.
+
+8 Memory BIST
+=============
+
+BIST runs March C− on each of the 14 macros in turn, the ten buffer macros
+first and then the four store macros, on ``sample_clk`` at 125 MHz through the
+macros' BIST ports. The elements are ⇑(w0), ⇑(r0,w1), ⇑(r1,w0), ⇓(r0,w1),
+⇓(r1,w0) and ⇑(r0), ten operations per word, with all-0 and all-1 data. The
+March operations take 10 × (10 × 512 + 4 × 256) = 61,440 cycles, 0.49 ms,
+plus a few idle cycles around each macro.
+
+A run is started by a write of 1 to BIST_CTRL bit 0 or by the TAP's BIST
+instruction (Update-DR with bit 0 = 1). A start waits until the store
+sequencer is idle. A start while a run is pending or running is ignored and
+still acknowledged. Functional access to the macros is off for the whole run.
+Around every change of a macro's ``A_BIST_EN``, its ``A_MEN`` and
+``A_BIST_MEN`` are both 0 in the cycle before and the cycle after, as the
+macro datasheet requires (section Operation Tables).
+
+At the start STORE_LOST is set, LIVE_VALID is cleared and every window slot
+becomes invalid. During the run every sum sample is invalid and counts as a
+slip, and the mode sample count keeps running. At the end the fill count is
+cleared, LIVE_VALID is cleared again, the BIST_DONE event is raised and the
+next sum sample starts a refill. The store then holds the March background and
+must be reloaded by software.
+
+BIST_BUSY is 1 from the accepted start until the idle cycle after the last
+macro. BIST_DONE is set at the end and cleared at the start. BIST_FAIL is set
+on any miscompare in the run and cleared at the start. BIST_FAIL_MACRO gives
+the first failing macro in test order and is 0 when none failed. Buffer macro
+i, which holds word bits [16i+15:16i], is number i, and store macro j is
+number 10 + j.
+
+A sample reset ends a run at once, without the idle cycles, so the macro under
+test holds undefined data. STORE_LOST reads 1 after any sample reset, which
+covers that case.
+
+Testing one macro at a time keeps the macro power in BIST near 8 mW
+(estimate), where all 14 at once would draw about 55 mW (estimate) against
+6.7 mW of macro power at the functional peak (estimate). The block's BIST power
+then stays below its functional peak (estimate). The BIST simulation on the final netlist
+will measure it.
+
+9 Memories
+==========
+
+Fourteen single-port kit macros are used, as the following table shows.
+
++-------------------------------------+--------+--------------------+--------------------------------+
+| Macro                               | Count  | Size (µm)          | Use                            |
++=====================================+========+====================+================================+
+| ``RM_IHPSG13_1P_512x16_c2_bm_bist`` | 10     | 236.80 × 191.34    | Delay buffer, 16 bits of the   |
+|                                     |        |                    | word each                      |
++-------------------------------------+--------+--------------------+--------------------------------+
+| ``RM_IHPSG13_1P_256x64_c2_bm_bist`` | 4      | 784.48 × 118.78    | Coefficient store, 64 bits of  |
+|                                     |        |                    | the word each                  |
++-------------------------------------+--------+--------------------+--------------------------------+
+
+``A_DLY`` is tied to 1 and ``A_BIST_CLK`` is the same clock as ``A_CLK``. Read
+data are registered in the macro and held until the next read. The signal pins
+lie on one long edge on Metal2 to Metal4, and the macros obstruct Metal1 to
+Metal4. The supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` run vertically on
+Metal4.
+
+A buffer read is launched by the macro clock at edge E0+2 and captured in a
+flop at E0+3. Every macro output goes straight into a flop within about 50 µm
+of its pin, and every macro input comes straight from a flop. The read path
+at the slow corner (1.08 V, 125 °C) has the following budget.
+
++----------------------------------------------------+------------+------------+
+| Item                                               | 512x16     | 256x64     |
+|                                                    | (ns)       | (ns)       |
++====================================================+============+============+
+| Clock period                                       | 8.00       | 8.00       |
++----------------------------------------------------+------------+------------+
+| Clock to output, slow corner                       | −6.45      | −5.15      |
++----------------------------------------------------+------------+------------+
+| Late derate, 5%                                    | −0.32      | −0.26      |
++----------------------------------------------------+------------+------------+
+| Setup uncertainty                                  | −0.25      | −0.25      |
++----------------------------------------------------+------------+------------+
+| Setup of the capture flop ``sg13g2_sdfrbp_1``      | −0.35      | −0.35      |
+| (estimate)                                         |            |            |
++----------------------------------------------------+------------+------------+
+| Left for the wire and clock skew                   | 0.63       | 1.99       |
++----------------------------------------------------+------------+------------+
+
+The clock-to-output figure is the macro's Liberty value at the load of one
+flop and a short wire. The setup figure is read from the kit's Liberty at
+slews near 0.15 ns and stays an estimate until the clock tree and slews are
+known. The 0.63 ns must cover the wire to the flop and any late skew of the
+flop's clock against the macro's. The macro clock pins may be taken early by
+useful skew. Sign-off timing will measure the routed margin. The macros' fast
+Liberty is characterized at 1.32 V and −55 °C and serves the fast corner
+(1.32 V, −40 °C) of the standard cells.
+
+10 Floorplan and clocking
+=========================
+
+10.1 Outline
+------------
+
+The macros take 825,800 µm² (10 × 236.80 × 191.34 plus 4 × 784.48 × 118.78).
+About 3,500 scan flops at 63.5 µm² and 28,500 other cells at about 13 µm²
+give some 600,000 µm² of standard cells (estimate). At 52% utilization,
+counting the macros, the core needs 1,425,800 / 0.52 = 2,742,000 µm², which at
+2:1 is about 2,340 × 1,170 µm (estimate), with the long side east-west. The
+outline will be fixed from the area of the first synthesis, and macro places
+are given against the core edges.
+
+10.2 Macro places
+-----------------
+
+Macros stay in R0 or MX, so that every pin edge faces open standard-cell rows.
+Their places are given in the following table.
+
++--------------------+------------------------------------------------------+----------------------+
+| Group              | Place (core coordinates)                             | Orientation          |
++====================+======================================================+======================+
+| Buffer, south row  | Five 512x16 along the south edge, from the west edge | MX, pins north       |
+|                    | to about 1,200 µm                                    |                      |
++--------------------+------------------------------------------------------+----------------------+
+| Buffer, north row  | Five 512x16 along the north edge, from the west edge | R0, pins south       |
+|                    | to about 1,200 µm                                    |                      |
++--------------------+------------------------------------------------------+----------------------+
+| Store, lower pair  | Two 256x64 side by side, top edge on the core's      | R0, pins south       |
+|                    | horizontal centre line, from about 620 µm to 145 µm  |                      |
+|                    | short of the east edge                               |                      |
++--------------------+------------------------------------------------------+----------------------+
+| Store, upper pair  | Two 256x64 on top of the lower pair, bottom edge on  | MX, pins north       |
+|                    | the centre line                                      |                      |
++--------------------+------------------------------------------------------+----------------------+
+
+The two store pairs stand back to back and form the spine. Between the buffer
+rows and the spine the bands are about 275 µm tall.
+
+10.3 Data flow
+--------------
+
+Logic follows the data. The mode input, bus stage one, the packer, the read
+window and the BIST controller sit between the buffer rows at the west. Each
+tap slice (multiplier and accumulator) sits on the face of the spine whose
+macros hold its record. The correlator, the sum input register and bus stage
+two sit at the east. The AHB-Lite slave, the TAP and the scan ports sit at the
+north edge, east of the buffer row. The pin sides follow the same flow and are
+given in the Mangosteen-TRK Interface, section 1.
+
+The 192-bit bus runs on Metal5 through the bands and over the spine, with a
+repeater row in the bands. It has one full cycle from stage one at the west to
+stage two at the east, over 1.6 to 2.2 mm (estimate).
+
+10.4 Clocking
+-------------
+
+Each clock has its own tree from its port. The clock pins of the macros may be
+taken early by useful skew to help the read path. Clock gates are instances of
+``trk_clock_gate`` with ``scan_en`` as test enable. ``tdo`` is launched on the
+falling edge of ``tck``. Latencies and skews will be measured after clock tree
+synthesis.
+
+11 Power grid
+=============
+
+11.1 Structure
+--------------
+
+The grid is fed only at five VDD and five VSS taps on TopMetal2, one pair near
+each corner and one at the centre. TopMetal2 carries power alone, and signals
+stop at TopMetal1. Straps run on TopMetal2 (horizontal) and TopMetal1
+(vertical) over the Metal1 rails. Metal5 stripes over each macro cross its
+Metal4 supply pins. They are sized for BIST, which accesses the macro under
+test in every cycle, four times the functional rate.
+
+11.2 Static drop
+----------------
+
+The limit is 2% per rail at 1.25 times the peak workload's power. Drop scales
+with current, so at the workload's own power the limit is 2% / 1.25 = 1.6%,
+which is 19.2 mV of 1.2 V. Sign-off measures the drop at the workload's power
+on the typical corner, so 1.6% is the figure held. A resistor-sheet estimate
+gives about 7 mV (estimate), and the routed figure will be measured. The drop
+counts from the taps. The chip's drop to the taps comes on top and belongs to
+the chip's share of the budget.
+
+11.3 Current density
+--------------------
+
+At 1.25 times the peak workload's power, the DC current density on every grid
+segment and via stays within 70% of the technology LEF's limit
+(DCCURRENTDENSITY AVERAGE). At the workload's own power that is
+70% / 1.25 = 56%. The kit's technology LEF gives the limits in the following
+table. Routing layers are limited per micrometre of drawn width. For cut
+layers the LEF format gives the value per square micrometre of cut area, and a
+via array is held to its total cut area.
+
++------------+----------+--------------------+--------------------+
+| Layer      | Kind     | LEF limit          | 56% of it          |
++============+==========+====================+====================+
+| Metal1     | Routing  | 1.0 mA/µm          | 0.56 mA/µm         |
++------------+----------+--------------------+--------------------+
+| Via1       | Cut      | 0.4 mA/µm²         | 0.224 mA/µm²       |
++------------+----------+--------------------+--------------------+
+| Metal2     | Routing  | 2.0 mA/µm          | 1.12 mA/µm         |
++------------+----------+--------------------+--------------------+
+| Via2       | Cut      | 0.4 mA/µm²         | 0.224 mA/µm²       |
++------------+----------+--------------------+--------------------+
+| Metal3     | Routing  | 2.0 mA/µm          | 1.12 mA/µm         |
++------------+----------+--------------------+--------------------+
+| Via3       | Cut      | 0.4 mA/µm²         | 0.224 mA/µm²       |
++------------+----------+--------------------+--------------------+
+| Metal4     | Routing  | 2.0 mA/µm          | 1.12 mA/µm         |
++------------+----------+--------------------+--------------------+
+| Via4       | Cut      | 0.4 mA/µm²         | 0.224 mA/µm²       |
++------------+----------+--------------------+--------------------+
+| Metal5     | Routing  | 2.0 mA/µm          | 1.12 mA/µm         |
++------------+----------+--------------------+--------------------+
+| TopVia1    | Cut      | 1.4 mA/µm²         | 0.784 mA/µm²       |
++------------+----------+--------------------+--------------------+
+| TopMetal1  | Routing  | 15 mA/µm           | 8.4 mA/µm          |
++------------+----------+--------------------+--------------------+
+| TopVia2    | Cut      | 10 mA/µm²          | 5.6 mA/µm²         |
++------------+----------+--------------------+--------------------+
+| TopMetal2  | Routing  | 16 mA/µm           | 8.96 mA/µm         |
++------------+----------+--------------------+--------------------+
+
+The density on each segment and via will be measured from the sign-off drop
+analysis at the workload's power.
+
+11.4 Electromigration
+---------------------
+
+The DC limits guard against electromigration, the transport of metal atoms by
+the electron current in a stressed line. Lifetime falls with current density
+and temperature as in Black's law, whose current exponent and its spread are
+discussed in Modeling of electromigration phenomena (F. Cacho and X.
+Federspiel), section 1.1. The same text shows in section 1.2.2 that back
+stress stops the transport in lines shorter than a critical product of current
+density and length (the Blech effect), and in section 1.3.4 that a grid fed
+through many vias can bear more than the single-line rule allows. The grid
+takes credit for neither and is held to the LEF's limit with the margin above.
+Early resistance change and stress evolution in Al interconnects (sections
+Model Description and Simulation Results) relates the slow rise of an aluminium
+line's resistance to the build-up of vacancies and stress before a void forms.
+Such a rise adds to the static drop over the life of the part, which the
+margin at 1.25 times the workload's power leaves room for.
+
+12 Test
+=======
+
+12.1 Scan
+---------
+
+Full scan uses eight chains stitched by location. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 5 are in the ``sample_clk``
+domain, chain 6 in ``hclk`` and chain 7 in ``tck``, so no chain mixes clocks.
+In the shift mode (``test_mode`` = 1, ``scan_en`` = 1) every clock runs at
+its shift period, and ``test_mode`` puts the sample domain's reset under the direct
+control of ``sample_rst_n``. No chain ends on a synchronizer's first stage.
+With about 3,500 scan flops (estimate), nearly all of them in the sample
+domain, the chain lengths will be set by scan insertion. The scan shift
+simulation covers every chain.
+
+12.2 BIST in production test
+----------------------------
+
+On the tester BIST is started through the TAP and read back from the TAP's
+BIST register once BIST_DONE is 1. ``sample_clk`` runs at 125 MHz and
+``sample_rst_n`` stays high for the whole run. The run and its registers are
+described in section 8 and in the Mangosteen-TRK Interface, section 7.
