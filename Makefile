@@ -1,0 +1,139 @@
+# ============================================================================
+# Makefile  Implementation flow and checks of the trk block
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+
+export TMPDIR := /tmp
+
+.DEFAULT_GOAL := place
+
+THREADS      := 8
+FLOW         := build/flow
+RESULTS      := $(FLOW)/results
+LOGS         := $(FLOW)/logs
+STAMPS       := $(FLOW)/stamps
+ORFS_WORK    := $(abspath $(FLOW)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/trk/base
+ORFS         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS)
+OPENROAD     := openroad -no_init -exit -threads $(THREADS)
+
+RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS  := constraints/trk_flow.sdc constraints/trk_mission.sdc
+STAGE_COMMON := flow/settings.tcl flow/stage.tcl flow/report_timing.tcl $(CONSTRAINTS)
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS) $(LOGS):
+	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage runs again only when the content of one of its inputs changed. Its
+# stamp holds the hash of those inputs, and the previous stage's stamp is one
+# of them, so a change reaches every later stage.
+#   $(1) stage   $(2) inputs   $(3) output   $(4) command
+define when_changed
+	@sum=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	if [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] && [ -f $(3) ]; then \
+	    echo "$(1): up to date"; \
+	else \
+	    echo "$(1): running"; start=$$(date +%s); \
+	    if ! ( $(4) ) > $(LOGS)/$(1).log 2>&1; then tail -30 $(LOGS)/$(1).log; exit 1; fi; \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	    echo $$sum > $@; \
+	fi
+endef
+
+# An OpenROAD stage of the project's own, reading the previous stage's database
+#   $(1) stage   $(2) script   $(3) previous stage
+define openroad_stage
+$(STAMPS)/$(1).sum: $(STAMPS)/$(3).sum FORCE | $(STAMPS) $(LOGS)
+	$$(call when_changed,$(1),$$< flow/$(2).tcl $$(STAGE_COMMON),$(RESULTS)/$(1).odb,$$(OPENROAD) flow/$(2).tcl)
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The flow SDC sources its shared part from beside itself, so that part goes
+# where the synthesis step copies the SDC.
+$(STAMPS)/1_synth.sum: FORCE | $(STAMPS) $(LOGS)
+	$(call when_changed,1_synth,design.json $(RTL) flow/config.mk $(CONSTRAINTS),$(RESULTS)/1_synth.odb,\
+	    $(ORFS) clean_synth && mkdir -p $(ORFS_RESULTS) $(RESULTS) && \
+	    cp constraints/trk_mission.sdc $(ORFS_RESULTS)/ && \
+	    $(ORFS) synth && \
+	    cp $(ORFS_RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v && \
+	    cp $(ORFS_RESULTS)/1_synth.odb $(RESULTS)/1_synth.odb)
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+$(eval $(call openroad_stage,2_1_floorplan,floorplan,1_synth))
+$(eval $(call openroad_stage,2_2_scan_replace,scan_replace,2_1_floorplan))
+$(eval $(call openroad_stage,2_3_power_grid,power_grid,2_2_scan_replace))
+$(eval $(call openroad_stage,3_1_global_place,global_place,2_3_power_grid))
+$(eval $(call openroad_stage,3_2_scan_chains,scan_chains,3_1_global_place))
+$(eval $(call openroad_stage,3_3_place,detail_place,3_2_scan_chains))
+
+.PHONY: synth floorplan scan_replace power_grid global_place scan_chains place
+synth:        $(STAMPS)/1_synth.sum
+floorplan:    $(STAMPS)/2_1_floorplan.sum
+scan_replace: $(STAMPS)/2_2_scan_replace.sum
+power_grid:   $(STAMPS)/2_3_power_grid.sum
+global_place: $(STAMPS)/3_1_global_place.sum
+scan_chains:  $(STAMPS)/3_2_scan_chains.sum
+place:        $(STAMPS)/3_3_place.sum
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check_floorplan check_floorplan_case early ci
+check_floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a database whose port sits on the wrong edge.
+check_floorplan_case: place
+	mkdir -p $(FLOW)/cases
+	$(OPENROAD) tests/cases/pin_wrong_edge.tcl > $(FLOW)/cases/pin_wrong_edge.log 2>&1
+	if CHECK_DATABASE=$(FLOW)/cases/pin_wrong_edge.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	        > $(FLOW)/cases/check_pin_wrong_edge.log 2>&1; then \
+	    echo "check_floorplan passed a port on the wrong edge"; exit 1; \
+	fi
+	grep "^FAIL  pin_edges" $(FLOW)/cases/check_pin_wrong_edge.log
+
+early: place
+	signoff run signoff/trk.toml --early $(RESULTS)/3_3_place.odb
+
+# Four-state reset check, and the same check on a copy whose interrupt
+# registers lost their reset, which it must fail.
+.PHONY: xcheck xcheck_case
+xcheck:
+	scripts/xcheck.sh . build/xcheck
+
+xcheck_case:
+	rm -rf build/xcheck_case
+	mkdir -p build/xcheck_case/src
+	cp -r design.json rtl tb scripts build/xcheck_case/src/
+	patch -s -d build/xcheck_case/src -p1 < tests/cases/xcheck_unreset_irq.patch
+	if scripts/xcheck.sh build/xcheck_case/src build/xcheck_case > build/xcheck_case/check.log 2>&1; then \
+	    echo "xcheck passed a design whose irq is unknown after reset"; exit 1; \
+	fi
+	grep "^XCHECK FAIL" build/xcheck_case/check.log
+
+# What CI runs on every landing
+ci:
+	signoff run signoff/trk.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci
+	$(MAKE) --no-print-directory xcheck xcheck_case
+	$(MAKE) --no-print-directory check_floorplan check_floorplan_case early
+
+.PHONY: clean_flow
+clean_flow:
+	rm -rf $(FLOW)

@@ -1,0 +1,518 @@
+# ============================================================================
+# check_floorplan.tcl  Placed database held to floorplan and scan targets
+# ============================================================================
+
+source flow/settings.tcl
+
+set database build/flow/results/3_3_place.odb
+if {[info exists ::env(CHECK_DATABASE)]} {
+    set database $::env(CHECK_DATABASE)
+}
+read_db $database
+
+set block [ord::get_db_block]
+set tech [$block getTech]
+set micron [$block getDbUnitsPerMicron]
+set passed 0
+set failed 0
+
+proc judge {name ok detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "PASS  $name  $detail"
+    } else {
+        incr failed
+        puts "FAIL  $name  $detail"
+    }
+}
+
+proc um {value} {
+    global micron
+    return [expr {double($value) / $micron}]
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# ----------------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------------
+
+set width [um [$core dx]]
+set height [um [$core dy]]
+set ratio [expr {$width / $height}]
+judge outline [expr {$ratio >= 1.8 && $ratio <= 2.2}] \
+    [format "core %.1f x %.1f um, %.2f:1, long side east-west" $width $height $ratio]
+
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        lappend cells $inst
+    }
+}
+set core_area [expr {$width * $height}]
+set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+# The starting utilization is that of the synthesized netlist
+set synthesized ""
+if {[file exists build/flow/reports/synth_area.txt]} {
+    set record [open build/flow/reports/synth_area.txt]
+    foreach line [split [read $record] \n] {
+        if {[regexp {^cell area \(um2\)\s+([0-9.]+)} $line -> area]} {
+            set synthesized [expr {100.0 * ($area + $macro_area) / $core_area}]
+        }
+    }
+    close $record
+}
+judge utilization_start [expr {$synthesized ne "" && abs($synthesized - 52.0) <= 2.0}] \
+    [expr {$synthesized eq "" ? "no synthesis area record" : [format "%.1f%% at synthesis (52%% planned)" $synthesized]}]
+judge utilization_placed [expr {$placed <= 70.0}] [format "%.1f%% placed, at most 70%%" $placed]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set buffer_macros {}
+set store_macros {}
+foreach inst $macros {
+    switch [[$inst getMaster] getName] \
+        $buffer_sram {lappend buffer_macros $inst} \
+        $store_sram  {lappend store_macros $inst}
+}
+judge macro_count [expr {[llength $buffer_macros] == 10 && [llength $store_macros] == 4}] \
+    "[llength $buffer_macros] buffer and [llength $store_macros] store macros"
+
+# Orientation and the rows that the pin edge faces. Pins lie on the bottom
+# edge of both masters, so R0 faces south and MX north.
+set bad {}
+foreach inst $macros {
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    if {$orient ni {R0 MX}} {
+        lappend bad "[$inst getName] $orient"
+        continue
+    }
+    set probe_y [expr {$orient eq "R0" ? [$box yMin] - round(($macro_halo + 10) * $micron) \
+                                       : [$box yMax] + round(($macro_halo + 10) * $micron)}]
+    set facing 0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {$probe_y >= [$row_box yMin] && $probe_y < [$row_box yMax] &&
+            [$row_box xMax] > [$box xMin] && [$row_box xMin] < [$box xMax]} {
+            set facing 1
+        }
+    }
+    if {!$facing} {
+        lappend bad "[$inst getName] pins face no rows"
+    }
+}
+judge macro_orientation [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad "; "] : "R0 or MX, pins facing rows"}]
+
+# Places: buffer rows flush with the south and north edges from the west
+# edge, store pairs back to back at mid-height, 145 um short of the east edge
+set tolerance [expr {round(2 * $micron)}]
+set bad {}
+set south {}
+set north {}
+foreach inst $buffer_macros {
+    set box [$inst getBBox]
+    if {abs([$box yMin] - [$core yMin]) <= $tolerance && [$inst getOrient] eq "MX"} {
+        lappend south $inst
+    } elseif {abs([$box yMax] - [$core yMax]) <= $tolerance && [$inst getOrient] eq "R0"} {
+        lappend north $inst
+    } else {
+        lappend bad "[$inst getName] in neither buffer row"
+    }
+}
+foreach row [list $south $north] label {south north} {
+    set west [$core xMax]
+    set east [$core xMin]
+    foreach inst $row {
+        set west [expr {min($west, [[$inst getBBox] xMin])}]
+        set east [expr {max($east, [[$inst getBBox] xMax])}]
+    }
+    if {[llength $row] != 5 || $west - [$core xMin] > $tolerance || [um [expr {$east - [$core xMin]}]] > 1250.0} {
+        lappend bad "$label row has [llength $row] macros from [format %.1f [um $west]] to [format %.1f [um $east]] um"
+    }
+}
+# Store macros 0 and 1 hold the south face's taps, 2 and 3 the north face's
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set spine_east [$core xMin]
+set store_names {}
+foreach inst $store_macros {
+    lappend store_names [$inst getName]
+}
+set index 0
+foreach name [lsort -dictionary $store_names] {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set spine_east [expr {max($spine_east, [$box xMax])}]
+    set lower [expr {$index < 2}]
+    incr index
+    if {$lower && [$inst getOrient] eq "R0" && abs([$box yMax] - $middle) <= round(4 * $micron)} continue
+    if {!$lower && [$inst getOrient] eq "MX" && abs([$box yMin] - $middle) <= round(4 * $micron)} continue
+    lappend bad "$name off the spine or on the wrong face"
+}
+set clearance [um [expr {[$core xMax] - $spine_east}]]
+if {abs($clearance - $store_east_clearance) > 5.0} {
+    lappend bad [format "spine ends %.1f um short of the east edge" $clearance]
+}
+judge macro_places [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad "; "] : "as planned"}]
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+set halo [expr {round($macro_halo * $micron)}]
+set bad {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    foreach cell $cells {
+        set cell_box [$cell getBBox]
+        if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
+            lappend bad "[$cell getName] near [$inst getName]"
+        }
+    }
+}
+judge keep_outs [expr {$macro_halo >= 10.0 && [llength $bad] == 0}] \
+    [expr {[llength $bad] ? "[llength $bad] cells, first [lindex $bad 0]" : "no cell within $macro_halo um of a macro"}]
+
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+}
+judge placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
+
+# ----------------------------------------------------------------------------
+# Pin edges
+# ----------------------------------------------------------------------------
+
+set edge_of_interface {
+    west  {mode_valid mode_data* bus_in*}
+    east  {sum_valid sum_data* sum_tag* bus_out*}
+    north {h* irq tms tdi tdo trst_n test_mode scan_* sample_clk sample_rst_n tck}
+}
+set bad {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set expected ""
+    dict for {edge patterns} $edge_of_interface {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set expected $edge
+            }
+        }
+    }
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0} {
+        lappend bad "$name unplaced"
+        continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    set actual ""
+    if {[$box xMin] <= [$die xMin]} { set actual west }
+    if {[$box xMax] >= [$die xMax]} { set actual east }
+    if {[$box yMax] >= [$die yMax]} { set actual north }
+    if {[$box yMin] <= [$die yMin]} { set actual south }
+    if {$actual ne $expected} {
+        lappend bad "$name on the [expr {$actual eq "" ? "inside" : $actual}] edge, planned $expected"
+    }
+    incr counted
+}
+judge pin_edges [expr {[llength $bad] == 0}] \
+    [expr {[llength $bad] ? "[llength $bad] of $counted, first: [lindex $bad 0]" : "$counted ports on their interface's edge"}]
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set top_signal [$tech findLayer TopMetal1]
+set bad {}
+if {$signal_top_layer ne "TopMetal1"} {
+    lappend bad "flow routes signals up to $signal_top_layer"
+}
+set max_layer [$block getMaxRoutingLayer]
+if {$max_layer > [$top_signal getRoutingLevel]} {
+    lappend bad "database allows signal routing to level $max_layer"
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
+                lappend bad "[$bterm getName] pin on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
+                lappend bad "[$net getName] on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+judge routing_layers [expr {[llength $bad] == 0}] \
+    [expr {[llength $bad] ? [lindex $bad 0] : "signals end at TopMetal1 (flow limit level $max_layer)"}]
+
+set bad {}
+foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    set feeds 0
+    if {$bterm ne "NULL"} {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+                    incr feeds
+                }
+            }
+        }
+    }
+    if {$feeds != 5} {
+        lappend bad "$net_name has $feeds TopMetal2 feed points"
+    }
+}
+judge supply_feeds [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad "; "] : "five VDD and five VSS on TopMetal2"}]
+
+# Every supply shape and every cell's supply pin reaches the grid
+set bad {}
+file mkdir build/flow/reports
+foreach net_name {VDD VSS} {
+    set errors build/flow/reports/check_power_grid_$net_name.txt
+    if {[catch {check_power_grid -net $net_name -error_file $errors}]} {
+        set record [open $errors]
+        set faults [regexp -all -line {^violation type} [read $record]]
+        close $record
+        lappend bad "$net_name has $faults unconnected shapes or pins"
+    }
+}
+judge supply_connection [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad "; "] : "VDD and VSS connected"}]
+
+# ----------------------------------------------------------------------------
+# Read capture
+# ----------------------------------------------------------------------------
+
+# Nets reached from a net through buffers, as repair leaves them
+proc buffered_nets {net} {
+    set nets [list $net]
+    set frontier [list $net]
+    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach current $frontier {
+            foreach iterm [$current getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                    set output [[$inst findITerm X] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next $output
+                    }
+                }
+            }
+        }
+        set nets [concat $nets $next]
+        set frontier $next
+    }
+    return $nets
+}
+
+proc next_in_chain {net} {
+    foreach current [buffered_nets $net] {
+        foreach iterm [$current getITerms] {
+            if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+                return [$iterm getInst]
+            }
+        }
+    }
+    return ""
+}
+
+proc reaches_port {net port} {
+    foreach current [buffered_nets $net] {
+        foreach bterm [$current getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Every flop that captures read data sits within 60 um of the macro pin
+set limit [expr {round(60 * $micron)}]
+set far {}
+set captures 0
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] -> pin_x pin_y
+        foreach net [buffered_nets [$iterm getNet]] {
+            foreach load [$net getITerms] {
+                if {[[$load getMTerm] getName] ne "D"} continue
+                incr captures
+                set box [[$load getInst] getBBox]
+                set distance [expr {max(0, [$box xMin] - $pin_x, $pin_x - [$box xMax]) +
+                                    max(0, [$box yMin] - $pin_y, $pin_y - [$box yMax])}]
+                if {$distance > $limit} {
+                    lappend far "[[$load getInst] getName] [format %.0f [um $distance]] um"
+                }
+            }
+        }
+    }
+}
+judge read_capture [expr {$captures > 0 && [llength $far] == 0}] \
+    [expr {[llength $far] ? "[llength $far] of $captures, first [lindex $far 0]" : "$captures capture flops within 60 um of their pins"}]
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Clock port and inversion parity of a clock pin, through inverters,
+# buffers and clock gates
+proc clock_of {iterm} {
+    set inversions 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return {"" 0}
+        }
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] [expr {$inversions % 2}]]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {"" 0}
+        }
+        set master [[$driver getMaster] getName]
+        if {[$driver findITerm GCLK] ne "NULL"} {
+            set iterm [$driver findITerm CLK]
+        } elseif {[regexp {^sg13g2_(inv|buf|clkinv|clkbuf|dlygate)} $master -> kind]} {
+            if {[string match *inv $kind]} {
+                incr inversions
+            }
+            set iterm [$driver findITerm A]
+        } else {
+            return {"" 0}
+        }
+    }
+    return {"" 0}
+}
+
+set scan_flops 0
+set plain_flops {}
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$inst findITerm SCD] ne "NULL"} {
+        incr scan_flops
+    } elseif {[$master isSequential] && [$inst findITerm GCLK] eq "NULL"} {
+        lappend plain_flops [$inst getName]
+    }
+}
+judge scan_replaced [expr {[llength $plain_flops] == 0}] \
+    [expr {[llength $plain_flops] ? "[llength $plain_flops] flops without scan, first [lindex $plain_flops 0]" : "$scan_flops scan flops, no plain flop"}]
+
+set expected_clocks {}
+dict for {clock count} $scan_chains {
+    for {set index 0} {$index < $count} {incr index} {
+        lappend expected_clocks $clock
+    }
+}
+
+set chained 0
+set bad {}
+set summary {}
+foreach scan_in $scan_in_ports scan_out $scan_out_ports expected $expected_clocks {
+    set bterm [$block findBTerm $scan_in]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        lappend bad "$scan_in missing"
+        continue
+    }
+    set inst [next_in_chain [$bterm getNet]]
+    set members {}
+    set clocks {}
+    set seen_rising 0
+    set order_ok 1
+    set last ""
+    while {$inst ne "" && [llength $members] <= $scan_flops} {
+        lassign [clock_of [$inst findITerm CLK]] clock inverted
+        dict incr clocks $clock
+        if {!$inverted} {
+            set seen_rising 1
+        } elseif {$seen_rising} {
+            set order_ok 0
+        }
+        lappend members $inst
+        set last $inst
+        set q_net [[$inst findITerm Q] getNet]
+        if {$q_net eq "NULL"} break
+        if {[reaches_port $q_net $scan_out]} break
+        set inst [next_in_chain $q_net]
+    }
+    set closed [expr {$last ne "" && [[$last findITerm Q] getNet] ne "NULL" && [reaches_port [[$last findITerm Q] getNet] $scan_out]}]
+    incr chained [llength $members]
+    set clock_names [dict keys $clocks]
+    if {!$closed} {
+        lappend bad "$scan_in does not reach $scan_out"
+    }
+    if {$clock_names ne [list $expected]} {
+        lappend bad "$scan_in chain clocked by {$clock_names}, planned $expected"
+    }
+    if {!$order_ok} {
+        lappend bad "$scan_in has a falling-edge flop after a rising-edge one"
+    }
+    if {$last ne ""} {
+        set d_net [[$last findITerm D] getNet]
+        set across [string match *stage1* [$last getName]]
+        if {$d_net eq "NULL" || [llength [$d_net getBTerms]]} {
+            set across 1
+        } else {
+            foreach iterm [$d_net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+                    set across 1
+                }
+                if {[$driver findITerm CLK] ne "NULL" && [lindex [clock_of [$driver findITerm CLK]] 0] ne $expected} {
+                    set across 1
+                }
+            }
+        }
+        if {$across} {
+            lappend bad "$scan_in ends on a synchronizer's first stage ([$last getName])"
+        }
+    }
+    lappend summary "$scan_in:[llength $members]"
+}
+judge scan_chains [expr {[llength $bad] == 0 && [llength $summary] == 8}] \
+    [expr {[llength $bad] ? [join $bad "; "] : "8 chains, one clock each: [join $summary { }]"}]
+judge scan_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in chains"
+
+puts "$passed passed, $failed failed"
+if {$failed} {
+    exit 1
+}
