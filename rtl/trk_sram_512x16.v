@@ -38,4 +38,19 @@ module trk_sram_512x16 (
         .A_BIST_BM   (16'hffff)
     );
 
+    // Functional enable low around every BIST port change, as the macro datasheet requires
+    reg bist_en_last;
+    reg men_last;
+
+    always @(posedge clk) begin
+        bist_en_last <= bist_en;
+        men_last     <= men;
+    end
+
+    always @(posedge clk) begin
+        if (bist_en != bist_en_last) begin
+            assert (!men && !men_last);
+        end
+    end
+
 endmodule
