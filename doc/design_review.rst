@@ -10,103 +10,154 @@ through it. Each fault found is listed in the following table with its failing
 case, its severity, the fix now in the Mangosteen-TRK Specification and
 Interface, and the testbench run or flow check that covers it.
 
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| ID     | Failing case                                   | Severity | Fix, or reason for none                        | Covered by       |
-+========+================================================+==========+================================================+==================+
-| DR-01  | With the update w ← w + μ·csgn(e)·conj(x), one | High     | The update subtracts, w ← w −                  | convergence      |
-|        | real tap at +0.25, no dispersion and x(t+1) =  |          | μ·csgn(e)·conj(x).                             |                  |
-|        | 100 give e = +25, and the tap grows in every   |          |                                                |                  |
-|        | sample until it saturates.                     |          |                                                |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-02  | ``sample_rst_n`` alone during a                | High     | Every crossing is a four-phase handshake or an | resets, ahb      |
-|        | sample-register read leaves ``hreadyout`` low  |          | event level that resets to idle. An end whose  |                  |
-|        | for good. ``hresetn`` alone with a request     |          | partner's synchronized ready is low clears     |                  |
-|        | left high starts a set change to set 0 after   |          | itself. Sample-register and store accesses end |                  |
-|        | the release, and event toggles give false      |          | with ERROR while SAMPLE_READY is 0. The        |                  |
-|        | interrupts in the same way.                    |          | minimum reset lengths cover the slowest        |                  |
-|        |                                                |          | receiving clock.                               |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-03  | After reset the live taps were never loaded,   | High     | A live-valid bit is set by a load and cleared  | store            |
-|        | and the first set change saves them over set   |          | by reset, BIST and a write to the live index.  |                  |
-|        | 0. A store write to the live index is          |          | The save runs only while it is set.            |                  |
-|        | overwritten at the next set change in the same |          |                                                |                  |
-|        | way.                                           |          |                                                |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-04  | 100 cycles after ``sample_rst_n`` alone, a tag | Medium   | A saturating fill count makes every sample     | tags             |
-|        | 199 samples behind the newest is in range but  |          | whose window reaches words not written since   |                  |
-|        | reads word 499, which holds data from before   |          | reset or BIST invalid.                         |                  |
-|        | the reset. After BIST the same read returns    |          |                                                |                  |
-|        | March data.                                    |          |                                                |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-05  | A BIST start in the cycle of a buffer write    | Medium   | A start waits until the store sequencer is     | bist             |
-|        | raises ``A_BIST_EN`` one cycle later, which    |          | idle. ``A_MEN`` and ``A_BIST_MEN`` are 0 in    |                  |
-|        | the macro datasheet forbids. A start during a  |          | the cycle before and after each change of      |                  |
-|        | set change loads March data into the live      |          | ``A_BIST_EN``. Set changes and store accesses  |                  |
-|        | taps.                                          |          | end with ERROR during BIST. BIST clears the    |                  |
-|        |                                                |          | fill count and live-valid and sets STORE_LOST. |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-06  | A first window with no valid sample has P = 0, | Medium   | Below COUNT_FLOOR, or at or below POWER_FLOOR, | tags             |
-|        | and the divider's divide-by-zero code becomes  |          | no result is produced. ε is held and FLOOR is  |                  |
-|        | ε, on which adaptation then locks.             |          | set.                                           |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-07  | A one-cycle ``sample_clk`` strobe of 8 ns is   | Medium   | Events cross as sticky pending levels with an  | ahb              |
-|        | missed by a two-flop synchronizer on the 10 ns |          | acknowledge. Plain synchronizers carry levels  |                  |
-|        | ``hclk`` about one time in five, and ``irq``   |          | only.                                          |                  |
-|        | stays low.                                     |          |                                                |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-08  | At six taps a saturated accumulator            | Low      | The rounding to 21 bits saturates, and so do   | store            |
-|        | 0x7FFF_FFFF rounds up past the top 21-bit code |          | the live accumulators.                         |                  |
-|        | and reloads as −1.0.                           |          |                                                |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-09  | A core of 2,240 × 1,120 µm holds 478,800 µm²   | Medium   | The core is about 2,340 × 1,170 µm, fixed from | floorplan check  |
-|        | of cells at 52%, against the 520,000 to        |          | the first synthesis, with macro places given   |                  |
-|        | 600,000 µm² that the scan flops and            |          | against the core edges.                        |                  |
-|        | multipliers need.                              |          |                                                |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-10  | March C− on all 14 macros at once draws about  | Medium   | BIST tests one macro at a time (61,440 cycles, | bist on the      |
-|        | 55 mW of macro power, eight times the 6.7 mW   |          | 0.49 ms).                                      | final netlist,   |
-|        | functional peak, so a grid sized for the       |          |                                                | power beside the |
-|        | workload fails in BIST.                        |          |                                                | workload's       |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-11  | At five or six taps a 64-bit record straddles  | Low      | The store word is packed by spine face, with   | setchange,       |
-|        | a lower and an upper store macro, so its       |          | three 42-bit records a face.                   | floorplan check  |
-|        | coefficients cross the spine.                  |          |                                                |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-12  | In the ``shift`` mode a 20 ns budget on        | Medium   | None needed. The 20 ns budget applies at 20    | shift-mode       |
-|        | ``tdo``, launched on the falling edge of a 40  |          | MHz only. In the ``shift`` mode every port has | timing           |
-|        | ns ``tck``, leaves no time.                    |          | 25% of 40 ns, which leaves ``tdo`` 10 ns.      |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-13  | A BIST run in mid-traffic restarts the block's | High     | The mode sample count runs through BIST. After | tags, resets     |
-|        | tag numbering, which the demodulator cannot    |          | ``sample_rst_n`` the sources hold              |                  |
-|        | see. Its tags then name samples up to 4,095    |          | ``mode_valid`` low for four edges, so both     |                  |
-|        | away and still pass the range check.           |          | sides start at 0.                              |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-14  | A set change 300 samples into a 1,024-sample   | Medium   | The window restarts at the tap switch and      | setchange        |
-|        | window closes a window that mixes two          |          | in-flight updates are dropped. Adaptation is   |                  |
-|        | channels, and the new taps adapt with an ε of  |          | held until the ε of a window that started      |                  |
-|        | the old channel.                               |          | after the switch is live.                      |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-15  | With ``hresetn`` through a two-flop            | Medium   | ``hresetn`` and ``trst_n`` are used directly.  | ahb, resets      |
-|        | synchronizer, a NONSEQ on the first ``hclk``   |          | ``hresetn`` is released synchronously by the   |                  |
-|        | edge after the release, which AMBA allows, is  |          | system, and the release of ``trst_n`` is held  |                  |
-|        | lost while ``hreadyout`` reads 1. The TAP      |          | to the 20 ns TAP budget.                       |                  |
-|        | ignores ``tms`` on its first two edges after   |          |                                                |                  |
-|        | ``trst_n`` in the same way.                    |          |                                                |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-16  | ``hresetn`` alone clears the sample end of a   | High     | Each end is reset by its own domain only and   | resets           |
-|        | handshake asynchronously while ``sample_clk``  |          | clears itself synchronously when the partner's |                  |
-|        | runs, so logic that samples it sees the change |          | synchronized ready is low. Four-phase          |                  |
-|        | anywhere in the cycle and can act on half a    |          | handshakes reset to idle.                      |                  |
-|        | state.                                         |          |                                                |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-17  | The read window keeps words read before BIST   | Medium   | Slot valid bits are cleared when their address | tags, bist       |
-|        | and serves them after it, and a slot keeps a   |          | is written and throughout BIST. The sample     |                  |
-|        | word after the packer has overwritten its      |          | after an out-of-range or fill failure starts a |                  |
-|        | address, so a span mixes samples 4,096 apart.  |          | refill.                                        |                  |
-|        | After an out-of-range sample the stream goes   |          |                                                |                  |
-|        | on from stale slots.                           |          |                                                |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
-| DR-18  | ``sample_rst_n`` during BIST leaves the macro  | Medium   | STORE_LOST resets to 1 and is set at BIST      | bist, resets     |
-|        | under test holding March data, and STORE_LOST, |          | start.                                         |                  |
-|        | which reset to 0, does not report it.          |          |                                                |                  |
-+--------+------------------------------------------------+----------+------------------------------------------------+------------------+
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| ID     | Failing case                                 | Severity | Fix, or reason for none                      | Covered by                           |
++========+==============================================+==========+==============================================+======================================+
+| DR-01  | With the update w ← w + μ·csgn(e)·conj(x),   | High     | The update subtracts, w ← w −                | workload (taps bit-exact after       |
+|        | one real tap at +0.25, no dispersion and     |          | μ·csgn(e)·conj(x).                           | sustained adaptation), convergence   |
+|        | x(t+1) = 100 give e = +25, and the tap grows |          |                                              | (ε against the true pointing error)  |
+|        | in every sample until it saturates.          |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-02  | ``sample_rst_n`` alone during a              | High     | Every crossing is a four-phase handshake or  | resets (each reset alone at its      |
+|        | sample-register read leaves ``hreadyout``    |          | an event level that resets to idle. An end   | minimum length across a register     |
+|        | low for good. ``hresetn`` alone with a       |          | whose partner's synchronized ready is low    | read, an event crossing and a        |
+|        | request left high starts a set change to set |          | clears itself. Sample-register and store     | SET_SELECT write, first access after |
+|        | 0 after the release, and event toggles give  |          | accesses end with ERROR while SAMPLE_READY   | each release), ahb (accesses while   |
+|        | false interrupts in the same way.            |          | is 0. The minimum reset lengths cover the    | the sample domain is in reset)       |
+|        |                                              |          | slowest receiving clock.                     |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-03  | After reset the live taps were never loaded, | High     | A live-valid bit is set by a load and        | store (256 sets, sample reset, first |
+|        | and the first set change saves them over set |          | cleared by reset, BIST and a write to the    | set change without a save, write to  |
+|        | 0. A store write to the live index is        |          | live index. The save runs only while it is   | the live set), setchange (saved set  |
+|        | overwritten at the next set change in the    |          | set.                                         | read back)                           |
+|        | same way.                                    |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-04  | 100 cycles after ``sample_rst_n`` alone, a   | Medium   | A saturating fill count makes every sample   | tags (random tags while the buffer   |
+|        | tag 199 samples behind the newest is in      |          | whose window reaches words not written since | fills after a sample reset),         |
+|        | range but reads word 499, which holds data   |          | reset or BIST invalid.                       | workload (fill at the longest        |
+|        | from before the reset. After BIST the same   |          |                                              | delay), bist (fill restart after     |
+|        | read returns March data.                     |          |                                              | BIST)                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-05  | A BIST start in the cycle of a buffer write  | Medium   | A start waits until the store sequencer is   | bist (starts in mid-traffic and from |
+|        | raises ``A_BIST_EN`` one cycle later, which  |          | idle. ``A_MEN`` and ``A_BIST_MEN`` are 0 in  | both ports in one cycle, TAP start   |
+|        | the macro datasheet forbids. A start during  |          | the cycle before and after each change of    | swept across a SET_SELECT write,     |
+|        | a set change loads March data into the live  |          | ``A_BIST_EN``. Set changes and store         | store access and set change refused  |
+|        | taps.                                        |          | accesses end with ERROR during BIST. BIST    | during BIST)                         |
+|        |                                              |          | clears the fill count and live-valid and     |                                      |
+|        |                                              |          | sets STORE_LOST.                             |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-06  | A first window with no valid sample has P =  | Medium   | Below COUNT_FLOOR, or at or below            | tags (window without a valid sample, |
+|        | 0, and the divider's divide-by-zero code     |          | POWER_FLOOR, no result is produced. ε is     | N below COUNT_FLOOR, P at or below   |
+|        | becomes ε, on which adaptation then locks.   |          | held and FLOOR is set.                       | POWER_FLOOR)                         |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-07  | A one-cycle ``sample_clk`` strobe of 8 ns is | Medium   | Events cross as sticky pending levels with   | ahb (160 windows of 64 samples with  |
+|        | missed by a two-flop synchronizer on the 10  |          | an acknowledge. Plain synchronizers carry    | the hclk phase wandering, one        |
+|        | ns ``hclk`` about one time in five, and      |          | levels only.                                 | interrupt for each window)           |
+|        | ``irq`` stays low.                           |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-08  | At six taps a saturated accumulator          | Low      | The rounding to 21 bits saturates, and so do | store (saturated taps at both signs  |
+|        | 0x7FFF_FFFF rounds up past the top 21-bit    |          | the live accumulators.                       | saved and loaded back, a tap driven  |
+|        | code and reloads as −1.0.                    |          |                                              | past both rails). The 21-bit         |
+|        |                                              |          |                                              | rounding is not built at NTAPS = 3.  |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-09  | A core of 2,240 × 1,120 µm holds 478,800 µm² | Medium   | The core is sized from the first synthesis   | Flow floorplan from the synthesized  |
+|        | of cells at 52%, against the 520,000 to      |          | at 52% utilization (Mangosteen-TRK           | area, scripts/check_floorplan.tcl    |
+|        | 600,000 µm² that the scan flops and          |          | Specification, section 10.1), with macro     | (outline, utilization at synthesis   |
+|        | multipliers need.                            |          | places given against the core edges.         | and after placement, macro places)   |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-10  | March C− on all 14 macros at once draws      | Medium   | BIST tests one macro at a time               | bist (length of one run), BIST       |
+|        | about 55 mW of macro power, eight times the  |          | (Specification, section 8).                  | simulation on the final netlist with |
+|        | 6.7 mW functional peak, so a grid sized for  |          |                                              | its power beside the workload's      |
+|        | the workload fails in BIST.                  |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-11  | At five or six taps a 64-bit record          | Low      | The store word is packed by spine face, with | scripts/check_floorplan.tcl (store   |
+|        | straddles a lower and an upper store macro,  |          | three 42-bit records a face.                 | pairs on their faces of the spine),  |
+|        | so its coefficients cross the spine.         |          |                                              | store (packing of every part),       |
+|        |                                              |          |                                              | setchange. The 42-bit packing is not |
+|        |                                              |          |                                              | built at NTAPS = 3.                  |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-12  | In the ``shift`` mode a 20 ns budget on      | Medium   | None needed. The 20 ns budget applies at 20  | Flow sign-off timing of the          |
+|        | ``tdo``, launched on the falling edge of a   |          | MHz only. In the ``shift`` mode every port   | ``shift`` mode at both corners       |
+|        | 40 ns ``tck``, leaves no time.               |          | has 25% of the period (Mangosteen-TRK        |                                      |
+|        |                                              |          | Integration, section 6).                     |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-13  | A BIST run in mid-traffic restarts the       | High     | The mode sample count runs through BIST.     | bist (mode count running on through  |
+|        | block's tag numbering, which the demodulator |          | After ``sample_rst_n`` the sources hold      | BIST), resets (first samples on the  |
+|        | cannot see. Its tags then name samples up to |          | ``mode_valid`` low as the Specification,     | third edge after release)            |
+|        | 4,095 away and still pass the range check.   |          | section 2.2, requires, so both sides start   |                                      |
+|        |                                              |          | at 0.                                        |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-14  | A set change 300 samples into a 1,024-sample | Medium   | The window restarts at the tap switch and    | setchange (set changes in mid-window |
+|        | window closes a window that mixes two        |          | in-flight updates are dropped. Adaptation is | with traffic and adaptation, hold    |
+|        | channels, and the new taps adapt with an ε   |          | held until the ε of a window that started    | through the first two windows of the |
+|        | of the old channel.                          |          | after the switch is live.                    | new set)                             |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-15  | With ``hresetn`` through a two-flop          | Medium   | ``hresetn`` and ``trst_n`` are used          | resets (AHB access in the first      |
+|        | synchronizer, a NONSEQ on the first ``hclk`` |          | directly. ``hresetn`` is released            | ``hclk`` cycle after ``hresetn``,    |
+|        | edge after the release, which AMBA allows,   |          | synchronously by the system, and the release | IDCODE on the first ``tck`` edge     |
+|        | is lost while ``hreadyout`` reads 1. The TAP |          | of ``trst_n`` is held to the TAP input       | after ``trst_n``), ahb (TAP after    |
+|        | ignores ``tms`` on its first two edges after |          | budget.                                      | ``trst_n`` at start-up)              |
+|        | ``trst_n`` in the same way.                  |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-16  | ``hresetn`` alone clears the sample end of a | High     | Each end is reset by its own domain only and | resets (``hresetn`` across a word    |
+|        | handshake asynchronously while               |          | clears itself synchronously when the         | read, an event crossing and a        |
+|        | ``sample_clk`` runs, so logic that samples   |          | partner's synchronized ready is low.         | SET_SELECT write), scripts/xcheck.sh |
+|        | it sees the change anywhere in the cycle and |          | Four-phase handshakes reset to idle.         | (no control output unknown after     |
+|        | can act on half a state.                     |          |                                              | reset)                               |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-17  | The read window keeps words read before BIST | Medium   | Slot valid bits are cleared when their       | tags (sum gaps near 4,096 mode       |
+|        | and serves them after it, and a slot keeps a |          | address is written and throughout BIST. The  | samples, out-of-range stretches),    |
+|        | word after the packer has overwritten its    |          | sample after an out-of-range or fill failure | bist (refill after BIST)             |
+|        | address, so a span mixes samples 4,096       |          | starts a refill.                             |                                      |
+|        | apart. After an out-of-range sample the      |          |                                              |                                      |
+|        | stream goes on from stale slots.             |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-18  | ``sample_rst_n`` during BIST leaves the      | Medium   | STORE_LOST resets to 1 and is set at BIST    | bist (sample reset during BIST,      |
+|        | macro under test holding March data, and     |          | start.                                       | STORE_LOST set at a start after a    |
+|        | STORE_LOST, which reset to 0, does not       |          |                                              | clear), resets (reset during BIST)   |
+|        | report it.                                   |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+
+2 Checks
+========
+
+Each testbench run compares the block with the reference model bit by bit and
+ends with a pass or fail verdict. Every run also checks the pass-through bus,
+``scan_out``, ``tdo`` and the form of every AHB-Lite response. The runs and the
+other checks named above are listed in the following table.
+
++-----------------------------+-----------------------------------------------------------------------+
+| Check                       | Scope                                                                 |
++=============================+=======================================================================+
+| workload                    | Sustained full-scale traffic with adaptation on at the longest delay. |
+|                             | Measures the throughput and gives the activity for power.             |
++-----------------------------+-----------------------------------------------------------------------+
+| convergence                 | Known echo channel, taps and ε against the model and ε against the    |
+|                             | true pointing error                                                   |
++-----------------------------+-----------------------------------------------------------------------+
+| tags                        | Tags over the whole range while the buffer fills, range ends, floors, |
+|                             | long gaps in the sum stream                                           |
++-----------------------------+-----------------------------------------------------------------------+
+| ahb                         | TAP instructions, every register and response, interrupts over        |
+|                             | wandering clock phases                                                |
++-----------------------------+-----------------------------------------------------------------------+
+| store                       | Store loads and read-back, live-valid, saturated taps, packing        |
++-----------------------------+-----------------------------------------------------------------------+
+| bist                        | BIST from both ports in mid-traffic, against set changes and store    |
+|                             | accesses, sample reset during a run                                   |
++-----------------------------+-----------------------------------------------------------------------+
+| setchange                   | Set changes paused and in mid-window, window restart, adaptation hold |
++-----------------------------+-----------------------------------------------------------------------+
+| resets                      | Each reset alone and all together at their minimum lengths, across    |
+|                             | transfers and event crossings                                         |
++-----------------------------+-----------------------------------------------------------------------+
+| scripts/xcheck.sh           | Four-state simulation in which no control output may be unknown after |
+|                             | reset                                                                 |
++-----------------------------+-----------------------------------------------------------------------+
+| scripts/check_floorplan.tcl | Placed database against the floorplan and scan targets                |
++-----------------------------+-----------------------------------------------------------------------+
+| Flow sign-off               | Setup and hold in every mode at both corners on the routed database   |
++-----------------------------+-----------------------------------------------------------------------+
+
+The sign-off timing and the BIST simulation on the final netlist need the
+routed database and have not been run yet.

@@ -41,11 +41,11 @@ measured on the routed database and given with the views.
 2 Outline, pins and supplies
 ============================
 
-The block is a rectangle near 2:1 with its long side east-west, about
-2,340 × 1,170 µm of core (estimate, Mangosteen-TRK Specification, section
-10.1). Signals use Metal1 to TopMetal1, and TopMetal2 carries power alone. The
-LEF obstructs every routing layer over the block except at the supply taps, so
-the chip routes no signal across it.
+The block is a rectangle near 2:1 with its long side east-west. Its core is
+derived in the Mangosteen-TRK Specification, section 10.1. Signals use Metal1
+to TopMetal1, and TopMetal2 carries power alone. The LEF obstructs every
+routing layer over the block except at the supply taps, so the chip routes no
+signal across it.
 
 The pins lie on three sides, as the following table shows. The order of the
 pins along each side and their layers are given by the LEF.
@@ -122,7 +122,8 @@ The channelizer and the demodulator must keep these rules:
   5.3). A sample outside that range is counted as a slip and sets
   RANGE_ERR.
 * The tag advances by one from each sum sample to the next. A jump starts a
-  refill, which costs the invalid sum samples given in section 5.4.
+  refill, which costs the invalid sum samples given in the Specification,
+  section 5.4.
 
 After reset and after BIST a sum sample is valid only once the buffer has been
 filled up to its tag's distance.

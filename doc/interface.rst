@@ -146,7 +146,9 @@ other domains.
 | Reset alone        | Effect at the other ports                                                      |
 +====================+================================================================================+
 | ``sample_rst_n``   | SAMPLE_READY falls. From then on every sample-domain access and every          |
-|                    | BIST_CTRL start ends with ERROR. An access that is waiting when SAMPLE_READY   |
+|                    | BIST_CTRL write ends with ERROR, until SAMPLE_READY reads 1 again within three |
+|                    | ``hclk`` cycles of the first ``sample_clk`` edge on which samples are taken    |
+|                    | (Specification, section 2.2). An access that is waiting when SAMPLE_READY      |
 |                    | falls ends with ERROR. A write in it may have landed before the reset, and     |
 |                    | STORE_LOST reads 1 afterwards in any case. The hclk registers answer as usual. |
 |                    | A TAP start is dropped. An event that has reached IRQ_STATUS stays there. A    |
@@ -154,7 +156,8 @@ other domains.
 +--------------------+--------------------------------------------------------------------------------+
 | ``hresetn``        | The sample domain runs on with its settings, store and taps. A sample-domain   |
 |                    | write that is in flight either lands whole or is dropped whole. Which of the   |
-|                    | two happens is free. Events that have not reached IRQ_STATUS are discarded.    |
+|                    | two happens is free. A set change that has started runs to its end. Events     |
+|                    | that have not reached IRQ_STATUS are discarded.                                |
 +--------------------+--------------------------------------------------------------------------------+
 | ``trst_n``         | A BIST run that has started continues. A TAP start in flight is either taken   |
 |                    | or dropped. Which of the two happens is free.                                  |
@@ -200,10 +203,11 @@ coherent.
 ===========
 
 The registers are listed in the following table. Addresses 0x000 to 0x010 are
-hclk registers, and 0x100 to 0x16C are sample-domain registers reached through
-the handshake. The tap registers exist for k = 0 to NTAPS − 1 only. Unlisted
-addresses end with ERROR. Bits that are not listed read as 0 and are ignored
-on write.
+hclk registers, and 0x100 to 0x154 are sample-domain registers reached through
+the handshake. The tap registers exist for k = 0 to NTAPS − 1 only, which is
+k = 0 to 2 at NTAPS = 3. The slots of k = 3 to 5 (0x158 to 0x16C) end with
+ERROR like every other unlisted address. Bits that are not listed read as 0
+and are ignored on write.
 
 +------------+-----------------+----------------+--------------+------------------------------------------------------------+
 | Address    | Name            | Access         | Reset        | Fields                                                     |
@@ -252,8 +256,9 @@ on write.
 | 0x144 + 8k | TAP_Q[k]        | RO             | 0x00000000   | [31:0] live accumulator AQ of tap k                        |
 +------------+-----------------+----------------+--------------+------------------------------------------------------------+
 
-Writing 1 to a W1C bit clears it and writing 0 leaves it. When the bit is set in the cycle of the clear, it stays set. The fields that need
-more than a name are described in the following table.
+Writing 1 to a W1C bit clears it and writing 0 leaves it. When the bit is set
+in the cycle of the clear, it stays set. The fields that need more than a name
+are described in the following table.
 
 +------------------+-----------------+--------------------------------------------------------------------+
 | Register         | Field           | Function                                                           |
@@ -261,10 +266,12 @@ more than a name are described in the following table.
 | STATUS           | SAMPLE_READY    | The sample domain is out of reset, as seen through the hclk        |
 |                  |                 | synchronizer                                                       |
 +------------------+-----------------+--------------------------------------------------------------------+
-| STATUS           | BIST_BUSY       | 1 from an accepted start until the idle cycle after the last       |
-|                  |                 | macro, and while a start from BIST_CTRL is crossing                |
+| STATUS           | BIST_BUSY       | 1 from the BIST_CTRL write that starts a run, while the start      |
+|                  |                 | crosses, until the run ends (Specification, section 8). A start    |
+|                  |                 | from the TAP shows here once it has reached the sample domain.     |
 +------------------+-----------------+--------------------------------------------------------------------+
-| STATUS           | BIST_DONE       | Set at the end of a run, cleared at the start of the next          |
+| STATUS           | BIST_DONE       | Set at the end of a run, cleared at the start of the next. After a |
+|                  |                 | completed run BIST_BUSY never reads 0 while BIST_DONE reads 0.     |
 +------------------+-----------------+--------------------------------------------------------------------+
 | STATUS           | BIST_FAIL       | A miscompare occurred in the last run                              |
 +------------------+-----------------+--------------------------------------------------------------------+
@@ -310,8 +317,9 @@ more than a name are described in the following table.
 | STORE_ADDR       | PART            | Selects store word bits [32p+31:32p] for PART = p                  |
 +------------------+-----------------+--------------------------------------------------------------------+
 | STORE_DATA       | all             | A read returns the selected part from the store. A write writes it |
-|                  |                 | and leaves the rest of the word. A write while INDEX equals        |
-|                  |                 | LIVE_INDEX clears LIVE_VALID.                                      |
+|                  |                 | and leaves the rest of the word. Both complete once the macro      |
+|                  |                 | access has been made. A write while INDEX equals LIVE_INDEX clears |
+|                  |                 | LIVE_VALID.                                                        |
 +------------------+-----------------+--------------------------------------------------------------------+
 | TAP_I, TAP_Q     | all             | The live accumulators, taken at one ``sample_clk`` edge            |
 +------------------+-----------------+--------------------------------------------------------------------+
@@ -329,22 +337,27 @@ following table.
 +------------------------------------------+----------------------------------------------------------+
 | Requests                                 | Outcome                                                  |
 +==========================================+==========================================================+
-| Buffer write and buffer read in the same | The read goes first and the completed word waits in the  |
-| cycle                                    | holding buffer. A refill that starts while a word waits  |
-|                                          | lets the write go first. Nothing is visible at the       |
+| Buffer write and buffer read in the same | The read goes first. The completed word waits in the     |
+| cycle                                    | holding buffer and takes the port in the next cycle      |
+|                                          | (Specification, section 5.1). Nothing is visible at the  |
 |                                          | ports, and no mode sample is lost.                       |
 +------------------------------------------+----------------------------------------------------------+
-| STORE_DATA access or SET_SELECT write    | ERROR, nothing changes                                   |
-| while SET_BUSY is 1                      |                                                          |
+| STORE_DATA access or SET_SELECT write    | Whichever reaches the sample domain first is served      |
+| and a BIST start from either port        | first. An access that arrives after the start ends with  |
+|                                          | ERROR and changes nothing, even while STATUS.BIST_BUSY   |
+|                                          | still reads 0. A start that arrives after the access     |
+|                                          | waits until the store sequencer is idle, so a set change |
+|                                          | completes with SET_DONE before the run begins. Which     |
+|                                          | arrives first is free when the two cross at about the    |
+|                                          | same time.                                               |
 +------------------------------------------+----------------------------------------------------------+
-| STORE_DATA access or SET_SELECT write    | ERROR, nothing changes                                   |
-| while BIST_BUSY is 1                     |                                                          |
-+------------------------------------------+----------------------------------------------------------+
-| BIST start during a set change or store  | The start waits until the store sequencer is idle. The   |
-| access                                   | set change completes with SET_DONE, then the run begins. |
+| STORE_DATA access or SET_SELECT write    | ERROR, nothing changes. Because these writes complete    |
+| while SET_BUSY is 1                      | only once the sequencer has finished, this happens only  |
+|                                          | after ``hresetn`` cut a SET_SELECT write short.          |
 +------------------------------------------+----------------------------------------------------------+
 | BIST start during sample traffic         | Functional buffer access stops. Sum samples are invalid  |
-|                                          | during the run and refill after it.                      |
+|                                          | during the run and refill after it (Specification,       |
+|                                          | section 8).                                              |
 +------------------------------------------+----------------------------------------------------------+
 | BIST start while BIST_BUSY is 1          | Ignored and acknowledged (OKAY from AHB-Lite)            |
 +------------------------------------------+----------------------------------------------------------+
@@ -378,8 +391,8 @@ following table.
 | STORE_ADDR, CTRL or floor write during a | Taken as usual                                           |
 | set change or BIST                       |                                                          |
 +------------------------------------------+----------------------------------------------------------+
-| W1C clear and a set of that bit in the   | The bit stays 1                                          |
-| same cycle                               |                                                          |
+| W1C clear and a set of that bit in the   | The bit stays 1. This holds for IRQ_STATUS, RANGE_ERR    |
+| same cycle                               | and STORE_LOST.                                          |
 +------------------------------------------+----------------------------------------------------------+
 | ``sample_rst_n`` during a set change     | The change is abandoned. Set LIVE_INDEX may be partly    |
 |                                          | written, which STORE_LOST (1 after reset) reports.       |
@@ -401,10 +414,14 @@ last enabled bit is cleared. The four events are:
 * SET_DONE, at the tap switch of a set change,
 * BIST_DONE, at the end of a run.
 
-An event sets its IRQ_STATUS bit within 12 ``hclk`` cycles at the nominal
-clock rates. Events of one kind that occur while the previous one is still
-crossing merge into one report after it, so a bit that software clears in the
-meantime is set again. Events are discarded while ``hresetn`` is asserted.
+Every event is delivered at least once. An event of a kind whose previous
+report is still crossing is queued, and all queued events of that kind are
+sent as one further report once the previous one has completed its round trip.
+A bit that software clears in the meantime is therefore set again, and a
+burst of events gives one or two reports. An event sets its IRQ_STATUS bit
+within 16 ``hclk`` cycles at the nominal clock rates, including the wait
+behind a report of its kind. Events are discarded while ``hresetn`` is
+asserted.
 
 7 TAP
 =====
@@ -444,6 +461,9 @@ the fields in the following table.
 | 7:4      | BIST_FAIL_MACRO      | Ignored                                  |
 +----------+----------------------+------------------------------------------+
 
-Capture-DR loads the BIST status through the tck synchronizers, up to three
-``tck`` cycles late. A start requested in Update-DR crosses to the sample
-domain and is handled as in section 5.
+The instruction register and the BIST request are updated on the rising
+``tck`` edge that leaves Update-IR or Update-DR. Capture-DR loads the BIST
+status through the tck synchronizers, up to three ``tck`` cycles late. A
+start requested in Update-DR crosses to the sample domain and is handled as
+in section 5. BIST_BUSY in this register is also 1 while that start is still
+crossing.

@@ -31,10 +31,13 @@ Both sample inputs are valid-qualified 20-bit streams without backpressure.
 The block takes one complex sample per cycle on each, 125 MS/s. The sustained
 workload run of the testbench will measure the throughput.
 
-NTAPS is planned at 4 and may be 3 to 6. It is fixed after the first synthesis
-at the value that comes nearest 32,000 cells (estimate, mostly tap
-multipliers). The rules below hold for every legal NTAPS, and figures that
-depend on it are given for 4.
+NTAPS, the number of adaptive taps, is 3. It was fixed after the first
+synthesis, which gave 53,426 cells (751,274 µm² of cells) at NTAPS = 4, about
+5,600 cells a tap. Of the legal values 3 to 6, NTAPS = 3 comes nearest the
+estimate of 32,000 cells, which counts mostly tap multipliers. The cell count
+at NTAPS = 3 will be measured by the next synthesis. NTAPS remains a parameter
+of the design, the rules below hold for every legal value, and figures that
+depend on it are given for 3.
 
 2 Clocks, resets and modes
 ==========================
@@ -171,8 +174,9 @@ Every crossing between domains follows these rules:
   IRQ_STATUS bit on the synchronized pending level and raises an ack level. The
   sample side clears pending on the synchronized ack, and the hclk side drops
   ack once it sees pending low. Events of one kind that occur during a round
-  trip merge into one, which is reported when the round trip has ended. While
-  hclk_ready is low the sample side clears its pending flags.
+  trip are queued and sent as one further round trip after it has ended, so
+  every event sets its IRQ_STATUS bit at least once after it occurs. While
+  hclk_ready is low the sample side clears its pending and queued flags.
 
 The crossings are listed in the following table.
 
@@ -279,16 +283,15 @@ The stages are listed in the following table.
 | 0       | ``sum_valid``, ``sum_data`` and ``sum_tag`` captured at the east edge, mode sample        |
 |         | captured at the west edge                                                                 |
 +---------+-------------------------------------------------------------------------------------------+
-| 1       | Tag decoded into word address and lane, range and fill checks, refill control, window     |
-|         | counter                                                                                   |
+| 1       | Distance of the tag behind the newest mode sample, word gap and tag sequence              |
 +---------+-------------------------------------------------------------------------------------------+
-| 2       | Read request at the macros, which are the stage 2 registers                               |
+| 2       | Range, fill and refill decisions, window words W−1 to W+2 of the newest sample            |
 +---------+-------------------------------------------------------------------------------------------+
-| 3       | Macro read data captured in flops beside the macro pins                                   |
+| 3       | Lanes of the span selected                                                                |
 +---------+-------------------------------------------------------------------------------------------+
-| 4       | Tap span x(t−PRE) to x(t+POST) taken from the window slots                                |
+| 4       | Tap span x(t−PRE) to x(t+POST) taken from the window slots, sample validity decided       |
 +---------+-------------------------------------------------------------------------------------------+
-| 5       | Sample vector enters the equalizer, product ε·s started                                   |
+| 5       | Sample vector enters the equalizer, product ε·s started, window membership counted        |
 +---------+-------------------------------------------------------------------------------------------+
 | 6, 7    | Complex tap products in two-stage multipliers (10 × 16 bits). Coefficients are read in    |
 |         | stage 6.                                                                                  |
@@ -302,14 +305,22 @@ The stages are listed in the following table.
 | 11      | Accumulators updated at edge E0+11                                                        |
 +---------+-------------------------------------------------------------------------------------------+
 
+Buffer reads run beside these stages. The missing words of the newest window
+are requested in the order W, W+1, W+2 and W−1. The port registers load at the
+next edge and the macro reads at the edge after. The data are captured beside
+the pins at the following edge and land in their slot at the one after that.
+A sample therefore takes its span from words fetched for earlier samples,
+which the prefetch of W+2 and the invalid samples of a refill (section 5.4)
+provide.
+
 The update of a sample lands six cycles after the sample enters the
 equalizer at stage 5. The bound is ten cycles, so four are kept for stages
 that timing closure may add. Because coefficients are read between E0+5 and
 E0+6, a sample captured at E0 uses every update of the samples captured at or
 before E0−6. The sample vector travels with its sample to stage 11, so tag
 jumps and gaps in ``sum_valid`` never misalign an update. The correlator
-accumulates at stage 10 or later. Its exact stage is free because only window
-membership is visible.
+counts window membership at stage 5 and accumulates at stage 10 or later.
+The stage of the sums is free because only membership is visible.
 
 4 Arithmetic
 ============
@@ -400,10 +411,10 @@ The update of tap k, with S = CTRL.LMS_SHIFT (0 to 15), is::
    AQ ← sat32( AQ − uQ·2^S )
 
 This is w ← w − μ·csgn(e)·conj(x). The update subtracts, which moves each tap
-against the correlation of the error with its sample and so reduces the error. u reaches +1,024 when both parts of x are −512
-and both signs are −1, so u needs 12 bits. One update moves a coefficient by
-u·2^(S−31) of 1.0. With samples normalized to full scale (512 LSB = 1.0) the
-step size is μ = 2^(S−22).
+against the correlation of the error with its sample and so reduces the
+error. u reaches +1,024 when both parts of x are −512 and both signs are −1,
+so u needs 12 bits. One update moves a coefficient by u·2^(S−31) of 1.0, so μ
+is 2^(S−31) per sample LSB.
 
 ε is the ratio of the correlation to the sum power. It is 16 bits signed with
 2^13 = 1.0, which covers nearly ±4 at a resolution of 2^−13. The divider never
@@ -513,7 +524,8 @@ the four reads of a refill and a write that may take the port among them.
 ---------------------------
 
 A sum sample (``sum_valid`` = 1) is valid if it is in range, passes the fill
-check, is not one of a refill's eight samples and BIST is not running. A
+check, is not one of a refill's eight samples and is clear of BIST by the rule
+of section 8. A
 sample whose window words are missing for any other reason is invalid as
 well. Only valid samples are accumulated (N, C and P) and used for adaptation,
 but every sum sample counts toward the window length. Each invalid sum sample
@@ -534,34 +546,44 @@ so P > 0 whenever a result is produced and a division by zero never reaches
 the divider. Without a result, ε keeps its previous value (0 after reset) and
 SAMPLE_STATUS.FLOOR is set. The next window that produces a result clears it.
 
-At every close WIN_VALID takes N and WIN_COUNT advances. The WINDOW event is
-raised once EPS, FLOOR and WIN_VALID show that window. A change of WIN_LOG2 and
-the tap switch of a set change restart the window. The partial window is then
-discarded, with no result, no event and no count. After a WIN_LOG2 change the
-new window starts with the first sum sample counted after the write takes
-effect, and after a set change with the first sample that uses the new taps.
+A window closes when its last sum sample reaches stage 5. At every close,
+with or without a result, EPS, EPS_VALID, FLOOR, WIN_VALID (which takes N) and
+WIN_COUNT change together once the division of the closed window has ended,
+at most 28 cycles later. The WINDOW event is raised in the same cycle, so
+software that answers it reads the matching EPS.
+
+A change of WIN_LOG2 and the tap switch of a set change restart the window.
+The partial window is then discarded, with no result, no event and no count.
+A window that closed before the restart is still published. After a WIN_LOG2
+change the new window starts with the first sum sample counted after the write
+takes effect, and after a set change with the first sample that uses the new
+taps.
 
 6.2 Live estimate
 -----------------
 
-The loop error uses a live copy of ε. Windows are numbered as they start, and
-a discarded window is not counted. When the first sample of window j (j ≥ 1)
-reaches stage 9, live ε is loaded with the value that the result register held
-when window j−1 closed. That is the newest result of window j−2 or earlier. The
-divider finishes within the shortest window, so the result of window j−2 is
-always in place by then, and the rule depends neither on the divider's latency
-nor on gaps in ``sum_valid``. Live ε is 0 after reset and is read in
-EPS_LIVE.
+The loop error uses a live copy of ε. Windows are numbered in order, and a
+partial window discarded by a restart takes no number. When window j−1
+closes, the value of the result register at that moment is kept for window j.
+The division of window j−1 has only just started then, so the kept value is
+the newest result of window j−2 or earlier. Live ε takes the kept value at
+edge E0+8 of the first sample of window j, and that sample's own loop error
+already uses it. The result of window k is therefore used from window k+2 on.
+A window lasts at least 64 cycles, longer than the publication delay of
+section 6.1, so the result of window j−2 is always in place when window j−1
+closes, whatever the gaps in ``sum_valid``. Live ε is 0 after reset and is
+read in EPS_LIVE.
 
 6.3 Adaptation hold
 -------------------
 
 A tap update is applied for a sample if the sample is valid, CTRL.ADAPT_EN is
-1 and SAMPLE_STATUS.ADAPT_HOLD is 0. The hold is set by reset and by the tap
-switch of every set change. It is cleared when live ε is loaded from a result
-of a window that started after the last switch, or, after reset, from the
-result of any window. ADAPT_EN is 0 after reset, and software may set it at any
-time.
+1 and SAMPLE_STATUS.ADAPT_HOLD is 0. ADAPT_EN, LMS_SHIFT and the hold are taken
+for each sample in its stage 9 cycle, from edge E0+8 to E0+9. The hold is set
+by reset and by the tap switch of every set change. It is cleared when live ε
+is loaded from a result of a window that started after the last switch, or,
+after reset, from the result of any window. ADAPT_EN is 0 after reset, and
+software may set it at any time.
 
 7 Coefficient store
 ===================
@@ -579,8 +601,8 @@ shows.
 +---------+--------------------------------+----------------------------------------+------------------------------+
 | NTAPS   | Record                         | Place                                  | Saved value                  |
 +=========+================================+========================================+==============================+
-| 3, 4    | {AQ[31:0], AI[31:0]}, 64 bits  | Tap k in macro k. At NTAPS = 3 macro 3 | A, exact                     |
-|         |                                | holds zeros.                           |                              |
+| 3, 4    | {AQ[31:0], AI[31:0]}, 64 bits  | Tap k in macro k. At NTAPS = 3 a save  | A, exact                     |
+|         |                                | writes zeros to macro 3.               |                              |
 +---------+--------------------------------+----------------------------------------+------------------------------+
 | 5, 6    | {RQ[20:0], RI[20:0]}, 42 bits  | Taps 0 to 2 in bits [127:0], taps 3 to | R = sat21((A + 2^10) >> 11), |
 |         |                                | 5 in bits [255:128], record r of a     | loaded as A = R·2^11         |
@@ -589,17 +611,23 @@ shows.
 |         |                                | at NTAPS = 5, hold zeros.              |                              |
 +---------+--------------------------------+----------------------------------------+------------------------------+
 
-The sum A + 2^10 is formed in 33 bits and >> is an arithmetic shift. The
-rounding saturates, so that an accumulator at 0x7FFF_FFFF does not round up
-past the top 21-bit code and reload as a negative coefficient. The live
-accumulators saturate as well.
+At NTAPS = 3 taps 0 and 1 lie on the south face and tap 2 on the north face.
+Macro 3 stores no coefficient. STORE_DATA parts 6 and 7 read and write it like
+any other part, but a load never passes its contents to the taps. It is still
+placed and tested by BIST, because the store is specified as four macros.
+
+The packing for five and six taps is kept as a parameterized option of the
+design and is not built at NTAPS = 3. The sum A + 2^10 is formed in 33 bits
+and >> is an arithmetic shift. The rounding saturates, so that an accumulator
+at 0x7FFF_FFFF does not round up past the top 21-bit code and reload as a
+negative coefficient. The live accumulators saturate as well.
 
 7.2 Set change
 --------------
 
-A write of n to SET_SELECT starts a set change. When BIST_BUSY or SET_BUSY is
-1, the write ends with ERROR and nothing changes.
-Otherwise the change runs in these steps:
+A write of n to SET_SELECT starts a set change. When BIST is pending or
+running in the sample domain, or the store sequencer is busy, the write ends
+with ERROR and nothing changes. Otherwise the change runs in these steps:
 
 1. Tap updates stop at once, and updates already in the pipeline are dropped.
 2. If LIVE_VALID is 1, the live accumulators are written to set LIVE_INDEX.
@@ -611,10 +639,11 @@ Otherwise the change runs in these steps:
 5. The SET_DONE event is raised.
 
 SAMPLE_STATUS.SET_BUSY is 1 from the accepted write until the switch, and the
-AHB-Lite write completes once the switch has been made. The
-samples in flight at the switch were equalized with the old taps. They belong
-to the discarded window and their updates are dropped, so no window mixes two
-channels and no new tap adapts with an ε of the old channel.
+AHB-Lite write completes once the switch has been made. A later access
+therefore reads SET_BUSY 0, unless ``hresetn`` cut the write short while the
+change ran on. The samples in flight at the switch were equalized with the old
+taps. They belong to the discarded window and their updates are dropped, so no
+window mixes two channels and no new tap adapts with an ε of the old channel.
 
 The save in step 2 runs only while LIVE_VALID is 1. A load sets it, and reset,
 BIST and a STORE_DATA write to the live index clear it. Without it, the first
@@ -637,30 +666,39 @@ BIST runs March C− on each of the 14 macros in turn, the ten buffer macros
 first and then the four store macros, on ``sample_clk`` at 125 MHz through the
 macros' BIST ports. The elements are ⇑(w0), ⇑(r0,w1), ⇑(r1,w0), ⇓(r0,w1),
 ⇓(r1,w0) and ⇑(r0), ten operations per word, with all-0 and all-1 data. The
-March operations take 10 × (10 × 512 + 4 × 256) = 61,440 cycles, 0.49 ms,
-plus a few idle cycles around each macro.
+March operations take 10 × (10 × 512 + 4 × 256) = 61,440 cycles. Each macro
+adds a select and a closing cycle, and the run has guard cycles at both ends.
+With the store sequencer idle, a run takes 61,476 cycles (0.49 ms) from the
+cycle in which the start reaches the sample domain to the BIST_DONE event.
 
 A run is started by a write of 1 to BIST_CTRL bit 0 or by the TAP's BIST
 instruction (Update-DR with bit 0 = 1). A start waits until the store
-sequencer is idle. A start while a run is pending or running is ignored and
-still acknowledged. Functional access to the macros is off for the whole run.
+sequencer is idle, including a store request that arrives in the same cycle.
+A start while a run is pending or running is ignored and still acknowledged.
 Around every change of a macro's ``A_BIST_EN``, its ``A_MEN`` and
 ``A_BIST_MEN`` are both 0 in the cycle before and the cycle after, as the
 macro datasheet requires (section Operation Tables).
 
-At the start STORE_LOST is set, LIVE_VALID is cleared and every window slot
-becomes invalid. During the run every sum sample is invalid and counts as a
-slip, and the mode sample count keeps running. At the end the fill count is
-cleared, LIVE_VALID is cleared again, the BIST_DONE event is raised and the
-next sum sample starts a refill. The store then holds the March background and
-must be reloaded by software.
+BIST holds the macros from two cycles before the first ``A_BIST_EN`` rises
+until two cycles after the last one falls, and the run ends in the cycle after
+that. No functional read or write is made in this interval. At its start
+STORE_LOST is set, LIVE_VALID is cleared and every window slot becomes
+invalid. A sum sample is invalid and counts as a slip if any cycle from its
+capture edge E0 to edge E0+4 lies in the interval or is its end cycle. An
+out-of-range sample still sets RANGE_ERR. The mode sample count keeps running
+and the fill count is held at 0. At the end LIVE_VALID is cleared again, and
+the first sum sample captured after the end cycle starts a refill. The store
+then holds the March background and must be reloaded by software.
 
-BIST_BUSY is 1 from the accepted start until the idle cycle after the last
-macro. BIST_DONE is set at the end and cleared at the start. BIST_FAIL is set
-on any miscompare in the run and cleared at the start. BIST_FAIL_MACRO gives
-the first failing macro in test order and is 0 when none failed. Buffer macro
-i, which holds word bits [16i+15:16i], is number i, and store macro j is
-number 10 + j.
+The run is busy in the sample domain from the cycle in which the start
+arrives. BIST_DONE is set in the end cycle, and two cycles later busy falls
+and the BIST_DONE event is raised, so busy never reads 0 with BIST_DONE 0
+after a completed run. STATUS.BIST_BUSY and the TAP's BIST register also read
+busy while their own start is still crossing to the sample domain. BIST_DONE
+is cleared at the start. BIST_FAIL is set on any miscompare in the run and
+cleared at the start. BIST_FAIL_MACRO gives the first failing macro in test
+order and is 0 when none failed. Buffer macro i, which holds word bits
+[16i+15:16i], is number i, and store macro j is number 10 + j.
 
 A sample reset ends a run at once, without the idle cycles, so the macro under
 test holds undefined data. STORE_LOST reads 1 after any sample reset, which
@@ -693,10 +731,11 @@ lie on one long edge on Metal2 to Metal4, and the macros obstruct Metal1 to
 Metal4. The supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` run vertically on
 Metal4.
 
-A buffer read is launched by the macro clock at edge E0+2 and captured in a
-flop at E0+3. Every macro output goes straight into a flop within about 50 µm
-of its pin, and every macro input comes straight from a flop. The read path
-at the slow corner (1.08 V, 125 °C) has the following budget.
+A buffer read is launched by the macro clock one edge after its port
+registers are loaded and is captured in a flop at the next edge. Every macro
+output goes straight into a flop within about 50 µm of its pin, and every
+macro input comes straight from a flop. The read path at the slow corner
+(1.08 V, 125 °C) has the following budget.
 
 +----------------------------------------------------+------------+------------+
 | Item                                               | 512x16     | 256x64     |
@@ -731,13 +770,15 @@ Liberty is characterized at 1.32 V and −55 °C and serves the fast corner
 10.1 Outline
 ------------
 
-The macros take 825,800 µm² (10 × 236.80 × 191.34 plus 4 × 784.48 × 118.78).
-About 3,500 scan flops at 63.5 µm² and 28,500 other cells at about 13 µm²
-give some 600,000 µm² of standard cells (estimate). At 52% utilization,
-counting the macros, the core needs 1,425,800 / 0.52 = 2,742,000 µm², which at
-2:1 is about 2,340 × 1,170 µm (estimate), with the long side east-west. The
-outline will be fixed from the area of the first synthesis, and macro places
-are given against the core edges.
+The macros take 825,815 µm² (10 × 236.80 × 191.34 plus 4 × 784.48 × 118.78).
+The first synthesis, at NTAPS = 4, left 749,726 µm² of standard cells as
+counted at the floorplan, after the buffers that synthesis inserts are
+removed. At 52% utilization, counting the macros, the core needs
+1,575,541 / 0.52 = 3,029,900 µm². Near 2:1 on the site grid that is a core of
+2,458.56 × 1,232.28 µm, with the long side east-west, inside a margin of
+30.24 µm. Macro places are given against the core edges. At NTAPS = 3 the
+cells shrink by about one tap slice, and the outline will be fitted again to
+52% from the next synthesis.
 
 10.2 Macro places
 -----------------
@@ -755,7 +796,7 @@ Their places are given in the following table.
 |                    | to about 1,200 µm                                    |                      |
 +--------------------+------------------------------------------------------+----------------------+
 | Store, lower pair  | Two 256x64 side by side, top edge on the core's      | R0, pins south       |
-|                    | horizontal centre line, from about 620 µm to 145 µm  |                      |
+|                    | horizontal centre line, from about 740 µm to 145 µm  |                      |
 |                    | short of the east edge                               |                      |
 +--------------------+------------------------------------------------------+----------------------+
 | Store, upper pair  | Two 256x64 on top of the lower pair, bottom edge on  | MX, pins north       |
@@ -763,7 +804,7 @@ Their places are given in the following table.
 +--------------------+------------------------------------------------------+----------------------+
 
 The two store pairs stand back to back and form the spine. Between the buffer
-rows and the spine the bands are about 275 µm tall.
+rows and the spine the bands are about 306 µm tall.
 
 10.3 Data flow
 --------------
