@@ -134,6 +134,11 @@ ci:
 	$(MAKE) --no-print-directory xcheck xcheck_case
 	$(MAKE) --no-print-directory check_floorplan check_floorplan_case early
 
+# Layout picture of the placed database for the README
+.PHONY: picture
+picture: place
+	openroad -python scripts/layout_picture.py $(RESULTS)/3_3_place.odb doc/layout_placed.png 800
+
 .PHONY: clean_flow
 clean_flow:
 	rm -rf $(FLOW)

@@ -1,47 +1,88 @@
 # ============================================================================
-# layout_picture.py  Render a placed or routed DEF to a PNG
+# layout_picture.py  Placement picture of a database, coloured by unit
 # ============================================================================
-# Usage: $PYTHON_EXE scripts/layout_picture.py DEF OUT.png [WIDTH]
+# Usage: openroad -python scripts/layout_picture.py DATABASE.odb OUT.png [WIDTH]
 
-import os
+import struct
 import sys
+import zlib
 
-import klayout.db as db
-import klayout.lay as lay
+import numpy
+import odb
 
-def_path = sys.argv[1]
+database_path = sys.argv[1]
 png_path = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
 
-pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
-platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+database = odb.dbDatabase.create()
+odb.read_db(database, database_path)
+block = database.getChip().getBlock()
+die = block.getDieArea()
+scale = width / die.dx()
+height = int(die.dy() * scale) + 1
 
-# Technology and cell views
-lefs = [
-    os.path.join(platform, "lef", "sg13g2_tech.lef"),
-    os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
-    os.path.join(pdk, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef", "RM_IHPSG13_1P_512x16_c2_bm_bist.lef"),
-    os.path.join(pdk, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
+# Unit colours, by instance name prefix
+colours = [
+    ("u_delay_buffer", (60, 110, 200)),
+    ("u_equalizer", (40, 160, 80)),
+    ("u_correlator", (230, 140, 30)),
+    ("u_coef_store", (150, 80, 180)),
+    ("u_mbist", (200, 50, 50)),
+    ("u_passthrough", (40, 180, 190)),
+    ("u_ahb_regs", (120, 120, 40)),
+    ("u_sample_regs", (120, 120, 40)),
+    ("u_tap", (120, 120, 40)),
 ]
+other = (140, 140, 160)
+macro = (90, 90, 90)
 
-options = db.LoadLayoutOptions()
-lefdef = options.lefdef_config
-lefdef.lef_files = lefs
-lefdef.read_lef_with_def = False
-lefdef.produce_cell_outlines = True
-lefdef.cell_outline_layer = "OUTLINE (99/0)"
+# Area-weighted colour sums per pixel
+weight = numpy.zeros((height, width))
+paint = numpy.zeros((height, width, 3))
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.load_layout(def_path, options, True)
-view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
-view.max_hier()
-view.zoom_fit()
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.getName().startswith("sg13g2_fill") or master.getName().startswith("sg13g2_decap"):
+        continue
+    box = inst.getBBox()
+    x0 = int((box.xMin() - die.xMin()) * scale)
+    x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
+    y0 = int((die.yMax() - box.yMax()) * scale)
+    y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
+    if master.isBlock():
+        colour = macro
+        share = 1.0
+    else:
+        name = inst.getName()
+        colour = next((c for prefix, c in colours if name.startswith(prefix)), other)
+        share = min(1.0, box.getDX() * box.getDY() * scale * scale / ((x1 - x0) * (y1 - y0)))
+    weight[y0:y1, x0:x1] += share
+    paint[y0:y1, x0:x1] += numpy.array(colour) * share
 
-layout = view.active_cellview().layout()
-box = view.box()
-height = max(1, int(width * box.height() / max(box.width(), 1e-9)))
-view.save_image(png_path, width, height)
+# Blend onto white by local density
+density = numpy.clip(weight, 0.0, 1.0)[:, :, None]
+mean = paint / numpy.maximum(weight, 1e-9)[:, :, None]
+image = (255 * (1 - density) + mean * density).astype(numpy.uint8)
+
+# Core outline
+for x in (0, width - 1):
+    image[:, x] = 0
+for y in (0, height - 1):
+    image[y, :] = 0
+
+# PNG writer
+rows = b"".join(b"\x00" + image[y].tobytes() for y in range(height))
+
+
+def chunk(kind, data):
+    body = kind + data
+    return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xffffffff)
+
+
+with open(png_path, "wb") as output:
+    output.write(b"\x89PNG\r\n\x1a\n")
+    output.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    output.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+    output.write(chunk(b"IEND", b""))
+
 print(f"wrote {png_path} ({width} x {height})")
