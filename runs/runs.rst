@@ -1,0 +1,17 @@
+Runs of the trk block
+=====================
+
+The table lists every flow run that decided something. Timing is at the slow
+corner (setup) and the fast corner (hold) with ideal clocks and placement
+parasitics. Area counts standard cells only. Overflow and DRC columns stay empty
+until global and detailed routing are run.
+
+==== ========== ============ ========== ========== ========== ========== ======== ===== ==========================
+Run  Commit     Stage        WNS (ns)   TNS (ns)   Hold (ns)  Overflow   DRC      NTAPS Cell area (um2)
+==== ========== ============ ========== ========== ========== ========== ======== ===== ==========================
+r01  a0c1bfa^   synthesis    --         --         --         --         --       4     749,726 (53,386 cells)
+r02  5d206b3^   placement    -3.134     -921.7     -0.268     --         --       4     751,274 (synthesis)
+r03  5d206b3    placement    -0.492     -13.26     -0.265     --         --       3     825,557 (55,786 cells)
+==== ========== ============ ========== ========== ========== ========== ======== ===== ==========================
+
+RTL freeze has not been declared.

@@ -1,0 +1,82 @@
+# Mangosteen-TRK
+
+Mangosteen-TRK is the tracking correlator of a gateway's tracking receiver. It
+equalizes the feed's higher-order-mode channel (TE21 or TE01) with a complex FIR
+whose taps adapt by sign-error LMS, correlates the result against the sum signal
+that the demodulator rebuilds, and reports the complex pointing error. A 4,096-sample
+delay buffer in ten SRAM macros aligns the two streams by a tag on each sum sample,
+and 256 tap sets live in a coefficient store of four SRAM macros. The channelizer's
+192-bit bus crosses the block through two registers. Software reaches it over
+AHB-Lite, test over full scan and an IEEE 1149.1 TAP that also starts memory BIST.
+
+The block is one flat level, `trk`, in IHP SG13G2 at 125 MHz.
+
+![Placed layout, coloured by unit](doc/layout_placed.png)
+
+The picture is the placed database of commit `5d206b3` (`make picture`): SRAM rows
+of the delay buffer on the west half of the south and north edges, the coefficient
+store on the spine, the delay buffer logic (blue) at the west, the equalizer's tap
+slices (green) on both faces of the spine, the correlator (orange) and the store
+sequencer (purple) along the spine.
+
+## Status
+
+The block is not signed off. The RTL, the testbench, the constraints and the flow
+through detailed placement are in; clock tree, routing, GDS and the full sign-off
+run have not been run yet. Open items stand in `signoff/pending`.
+
+## Targets and results
+
+The table gives each target of the specification against the last measured
+figure, with the run that produced it.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Adaptive taps (NTAPS) | planned 4, 3 to 6 | 3 (nearest 32,000 cells) | first synthesis, `runs/r01_first_synthesis.rst` |
+| Synthesized cells | about 32,000, at most 64,000 | 46,411 (49,430 with ABC buffers) | `make synth` at `5d206b3` |
+| Placed cells | | 55,786, 825,557 um2 | `make place` at `5d206b3` |
+| Starting utilization | 52% | 52.0% (57.6% placed) | `make place` at `5d206b3` |
+| Core outline | near 2:1, long side east-west | 2,393.76 x 1,198.26 um | `make place` at `5d206b3` |
+| Throughput | 125 MS/s | 125.0 MS/s (`FIGURE throughput_msps`) | `signoff --only bench` at `e81bb13` |
+| Setup, sample_clk, slow corner, placed | WNS within -0.40 ns at placement | -0.49 ns (81 endpoints) | `make place` at `5d206b3` |
+| Setup, hclk and tck, slow corner, placed | met | +1.26 ns and +3.94 ns | `make place` at `5d206b3` |
+| Hold, fast corner | met after the clock tree | -0.27 ns before the tree (ideal clocks) | `make place` at `5d206b3` |
+| Bench, coverage | every run passes, 90% lines and branches | 8 of 8 runs pass, coverage passes | `signoff --only bench,coverage` at `e81bb13` |
+| Mutants | 85% of 30, 70% of 20 control | 76.7% and 70% | `signoff --only mutants` at `e81bb13` |
+| Static IR drop | 1.6% at the workload's power | not run | |
+| Current density | 56% of the LEF limit at the workload's power | not run | |
+| DRC, LVS, antennas | clean | not run | |
+
+Timing is flat: the block is one level, so sign-off's timing is the whole design's.
+
+## Use
+
+The tools the project needs are installed on the machine: the `signoff` command
+(the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the
+`ihp-sg13g2` kit in `$PDK_ROOT`, OpenROAD, Yosys, Verilator and Icarus Verilog.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the sign-off checks of the lock, design, bench, coverage and mutants, the
+four-state reset check (`scripts/xcheck.sh`) and its failing case, the flow
+through placement with the floorplan check (`scripts/check_floorplan.tcl`) and
+its failing case, and `signoff run --early` on the placed database. Other
+targets: `make synth`, `make floorplan`, `make place`, `make picture`.
+`build/` holds every result and can be deleted at any time.
+
+## Contents
+
+| Path | Contents |
+|---|---|
+| `rtl/` | Verilog of the block, one module per file, with wrappers for macros, clock gates and synchronizers |
+| `model/` | Bit-exact reference model of the sample path and the store |
+| `tb/` | Self-checking top-level testbench and the four-state reset bench |
+| `constraints/` | SDC by mode (`func`, `shift`, `bist`) and the flow's own SDC |
+| `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
+| `scripts/` | The project's own checks and the layout picture |
+| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `doc/` | Specification, interface, integration notes and design review |
+| `runs/` | Table of runs and a record of each run that decided something |
+| `tests/cases/` | Inputs that the project's own checks must fail on |
