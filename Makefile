@@ -128,11 +128,28 @@ xcheck_case:
 	fi
 	grep "^XCHECK FAIL" build/xcheck_case/check.log
 
+# Shift through every chain of the placed netlist, and through a copy with
+# chain 3 cut at its first flop, which must fail.
+.PHONY: scan_shift scan_shift_case
+scan_shift: place
+	scripts/scan_shift.sh $(RESULTS)/3_3_place.odb $(FLOW)/reports/scan_chains.txt build/scan
+
+scan_shift_case: place
+	mkdir -p build/scan_case
+	CASE_DATABASE=$(RESULTS)/3_3_place.odb CASE_CHAINS=$(FLOW)/reports/scan_chains.txt \
+	    CASE_OUTPUT=build/scan_case/cut.odb $(OPENROAD) tests/cases/scan_cut_chain.tcl > build/scan_case/cut.log 2>&1
+	if scripts/scan_shift.sh build/scan_case/cut.odb $(FLOW)/reports/scan_chains.txt build/scan_case \
+	        > build/scan_case/check.log 2>&1; then \
+	    echo "scan_shift passed a cut chain"; exit 1; \
+	fi
+	grep "^SCAN FAIL chain 3" build/scan_case/check.log
+
 # What CI runs on every landing
 ci:
 	signoff run signoff/trk.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci
 	$(MAKE) --no-print-directory xcheck xcheck_case
 	$(MAKE) --no-print-directory check_floorplan check_floorplan_case early
+	$(MAKE) --no-print-directory scan_shift scan_shift_case
 
 # Layout picture of the placed database for the README
 .PHONY: picture
