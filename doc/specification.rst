@@ -29,13 +29,14 @@ reaches it through full scan and an IEEE 1149.1 TAP, and memory BIST covers all
 
 Both sample inputs are valid-qualified 20-bit streams without backpressure.
 The block takes one complex sample per cycle on each, 125 MS/s. The sustained
-workload run of the testbench will measure the throughput.
+workload run of the testbench measured 125.0 MS/s (commit ``e81bb13``).
 
 NTAPS, the number of adaptive taps, is 3. It was fixed after the first
 synthesis, which gave 53,426 cells (751,274 µm² of cells) at NTAPS = 4, about
 5,600 cells a tap. Of the legal values 3 to 6, NTAPS = 3 comes nearest the
-estimate of 32,000 cells, which counts mostly tap multipliers. The cell count
-at NTAPS = 3 will be measured by the next synthesis. NTAPS remains a parameter
+estimate of 32,000 cells, which counts mostly tap multipliers. At NTAPS = 3
+synthesis gave 46,411 cells (665,634 µm² of cells, commit ``5d206b3``).
+NTAPS remains a parameter
 of the design, the rules below hold for every legal value, and figures that
 depend on it are given for 3.
 
@@ -771,14 +772,13 @@ Liberty is characterized at 1.32 V and −55 °C and serves the fast corner
 ------------
 
 The macros take 825,815 µm² (10 × 236.80 × 191.34 plus 4 × 784.48 × 118.78).
-The first synthesis, at NTAPS = 4, left 749,726 µm² of standard cells as
-counted at the floorplan, after the buffers that synthesis inserts are
-removed. At 52% utilization, counting the macros, the core needs
-1,575,541 / 0.52 = 3,029,900 µm². Near 2:1 on the site grid that is a core of
-2,458.56 × 1,232.28 µm, with the long side east-west, inside a margin of
-30.24 µm. Macro places are given against the core edges. At NTAPS = 3 the
-cells shrink by about one tap slice, and the outline will be fitted again to
-52% from the next synthesis.
+Synthesis at NTAPS = 3 leaves 665,634 µm² of standard cells, counted after the
+buffers that synthesis inserts are removed. At 52% utilization, counting the
+macros, the core needs 1,491,449 / 0.52 = 2,868,171 µm². Near 2:1 on the site
+grid that is a core of 2,393.76 × 1,198.26 µm, with the long side east-west,
+inside a margin of 30.24 µm. Macro places are given against the core edges.
+Placement, scan replacement, repair and port buffers bring the placed
+utilization to 57.6% (commit ``5d206b3``).
 
 10.2 Macro places
 -----------------
@@ -796,7 +796,7 @@ Their places are given in the following table.
 |                    | to about 1,200 µm                                    |                      |
 +--------------------+------------------------------------------------------+----------------------+
 | Store, lower pair  | Two 256x64 side by side, top edge on the core's      | R0, pins south       |
-|                    | horizontal centre line, from about 740 µm to 145 µm  |                      |
+|                    | horizontal centre line, from about 675 µm to 145 µm  |                      |
 |                    | short of the east edge                               |                      |
 +--------------------+------------------------------------------------------+----------------------+
 | Store, upper pair  | Two 256x64 on top of the lower pair, bottom edge on  | MX, pins north       |
@@ -804,7 +804,7 @@ Their places are given in the following table.
 +--------------------+------------------------------------------------------+----------------------+
 
 The two store pairs stand back to back and form the spine. Between the buffer
-rows and the spine the bands are about 306 µm tall.
+rows and the spine the bands are about 289 µm tall.
 
 10.3 Data flow
 --------------
