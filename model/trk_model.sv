@@ -180,7 +180,10 @@ package trk_model_pkg;
     longint saturations_low;
 
     function new(int taps);
-      ntaps = taps;
+      ntaps            = taps;
+      saturations_high = 0;
+      saturations_low  = 0;
+      bist_active      = 0;
       pre   = taps / 2;
       for (int k = 0; k < 6; k++)
         tap_offset[k] = (k < pre) ? k - pre : k - pre + 1;

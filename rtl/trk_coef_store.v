@@ -263,6 +263,7 @@ module trk_coef_store #(
         for (k = 0; k < 4; k = k + 1) begin : g_macro
             trk_sram_256x64 u_sram (
                 .clk       (clk),
+                .rst_n     (rst_n),
                 .men       (macro_enable[k]),
                 .wen       (macro_write),
                 .ren       (macro_read),

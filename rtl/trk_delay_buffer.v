@@ -526,6 +526,7 @@ module trk_delay_buffer #(
         for (index = 0; index < 10; index = index + 1) begin : g_macro
             trk_sram_512x16 u_sram (
                 .clk       (clk),
+                .rst_n     (rst_n),
                 .men       (mem_enable),
                 .wen       (mem_write),
                 .ren       (mem_read),

@@ -4,6 +4,7 @@
 
 module trk_sram_512x16 (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        men,
     input  wire        wen,
     input  wire        ren,
@@ -42,13 +43,18 @@ module trk_sram_512x16 (
     reg bist_en_last;
     reg men_last;
 
-    always @(posedge clk) begin
-        bist_en_last <= bist_en;
-        men_last     <= men;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_en_last <= 1'b0;
+            men_last     <= 1'b0;
+        end else begin
+            bist_en_last <= bist_en;
+            men_last     <= men;
+        end
     end
 
     always @(posedge clk) begin
-        if (bist_en != bist_en_last) begin
+        if (rst_n && bist_en != bist_en_last) begin
             assert (!men && !men_last);
         end
     end

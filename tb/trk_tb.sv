@@ -132,10 +132,10 @@ module trk_tb;
   // Verdict
   // ==========================================================================
 
-  bit    failed;
+  bit    failed          = 1'b0;
   string test_name;
-  int    register_checks;
-  int    window_checks;
+  int    register_checks = 0;
+  int    window_checks   = 0;
 
   function automatic void fail(string reason);
     if (!failed)
@@ -152,7 +152,7 @@ module trk_tb;
   // Clocks
   // ==========================================================================
 
-  real sample_period;
+  real sample_period = 8.0;
   real hclk_half   = 5.0;
   real hclk_spread = 0.0;
   real tck_half    = 25.0;
@@ -234,24 +234,25 @@ module trk_tb;
   // Sample source
   // ==========================================================================
 
-  bit  mode_on;
-  int  mode_percent;
-  bit  sum_on;
-  int  sum_percent;
-  int  sum_delay;
-  int  sum_start;
-  int  data_kind;
+  bit  mode_on       = 1'b0;
+  int  mode_percent  = 100;
+  bit  sum_on        = 1'b0;
+  int  sum_percent   = 100;
+  int  sum_delay     = 100;
+  int  sum_start     = 0;
+  int  data_kind     = NOISE;
   int  sum_script[$];
-  int  source_start;
-  bit  reset_traffic;
-  int  source_edges;
-  int  source_count;
+  int  source_start  = 4;
+  bit  reset_traffic = 1'b0;
+  int  source_edges  = 0;
+  int  source_count  = 0;
   int  ring_i[4096];
   int  ring_q[4096];
-  real point_i;
-  real point_q;
-  real echo_i;
-  real echo_q;
+  real point_i       = 0.0;
+  real point_q       = 0.0;
+  real echo_i        = 0.0;
+  real echo_q        = 0.0;
+  int  echo_span     = 400;
 
   // Script entries: SCRIPT_IDLE, a tag (0..4095), or follow(distance)
   function automatic int follow(int distance);
@@ -271,8 +272,8 @@ module trk_tb;
     prior = (number - 1) & 4095;
     case (data_kind)
       ECHO: begin
-        ring_i[slot] = random_range(-400, 400);
-        ring_q[slot] = random_range(-400, 400);
+        ring_i[slot] = random_range(-echo_span, echo_span);
+        ring_q[slot] = random_range(-echo_span, echo_span);
         clean_i = point_i * ring_i[slot] - point_q * ring_q[slot];
         clean_q = point_i * ring_q[slot] + point_q * ring_i[slot];
         prior_i = point_i * ring_i[prior] - point_q * ring_q[prior];
@@ -400,13 +401,13 @@ module trk_tb;
   trk_model models[$];
   trk_model snapshot;
   edge_t    record[$];
-  bit       recording;
-  bit       models_stale;
-  int       sample_phase;
-  bit       models_reset;
-  longint   bus_edges;
-  bit [191:0] bus_history [2];
-  bit       bist_done_expected;
+  bit       recording          = 1'b0;
+  bit       models_stale       = 1'b0;
+  int       sample_phase       = 0;
+  bit       models_reset       = 1'b0;
+  longint   bus_edges          = 0;
+  bit [191:0] bus_history [2] = '{192'd0, 192'd0};
+  bit       bist_done_expected = 1'b0;
 
   // Every edge at which the block takes samples steps the models. The
   // synchronized reset is high before the third rising edge after release.
@@ -523,8 +524,8 @@ module trk_tb;
   // AHB-Lite master
   // ==========================================================================
 
-  bit ahb_aborted;
-  int irq_enable_value;
+  bit ahb_aborted      = 1'b0;
+  int irq_enable_value = 0;
 
   // The master works on falling hclk edges: it drives there and reads the slave's
   // outputs there, half a period clear of the rising edge that samples both.
@@ -800,8 +801,8 @@ module trk_tb;
   // TAP driver
   // ==========================================================================
 
-  int tap_state;
-  bit tap_walk;
+  int tap_state = TAP_RESET;
+  bit tap_walk  = 1'b0;
 
   function automatic int tap_next(int state, bit select);
     case (state)
@@ -977,6 +978,7 @@ module trk_tb;
     point_q       = 0.0;
     echo_i        = 0.0;
     echo_q        = 0.0;
+    echo_span     = 400;
     tap_state     = TAP_RESET;
     for (int m = 0; m < 4096; m++) begin
       ring_i[m] = 0;
@@ -1025,8 +1027,8 @@ module trk_tb;
   // Run: workload
   // ==========================================================================
 
-  real steady_start_ns;
-  real steady_end_ns;
+  real steady_start_ns = 0.0;
+  real steady_end_ns   = 0.0;
 
   task automatic wait_irq(int limit_cycles);
     for (int n = 0; n < limit_cycles; n++) begin
@@ -1207,9 +1209,14 @@ module trk_tb;
     bit [31:0] data;
     int        range_ends[4];
     int        gaps[4];
+    real       rail_i[4];
+    real       rail_q[4];
+    bit [31:0] rail_eps;
 
     range_ends = '{RANGE_MAX + 1, RANGE_MAX, RANGE_MIN - 1, RANGE_MIN};
     gaps       = '{3800, 4000, 4096, 4100};
+    rail_i     = '{5.0, -5.0, 5.0, -5.0};
+    rail_q     = '{5.0, 5.0, -5.0, -5.0};
 
     data_kind = NOISE;
     sum_delay = 200;
@@ -1275,6 +1282,48 @@ module trk_tb;
     check_all();
     check_events();
     data_kind = NOISE;
+
+    // eps at both rails of each part: the mode input is 5(+-1 +-1j) times the
+    // sum input, beyond the largest eps of 32767 / 8192, with no tap adapted yet
+    data_kind = ECHO;
+    echo_span = 48;
+    echo_i    = 0.0;
+    echo_q    = 0.0;
+    sum_delay = 100;
+    write_ctrl(1'b0, 0, 6);
+    foreach (rail_i[n]) begin
+      point_i = rail_i[n];
+      point_q = rail_q[n];
+      traffic(1'b1, 1'b1);
+      wait_sample(400);
+      pause();
+      check_all();
+      read_ok(ADDR_EPS, data);
+      rail_eps = {16'(rail_q[n] > 0.0 ? 32767 : -32767), 16'(rail_i[n] > 0.0 ? 32767 : -32767)};
+      if (data !== rail_eps)
+        fail($sformatf("EPS 0x%08h with the mode input at %0.0f %0.0fj times the sum input, expected 0x%08h",
+                       data, rail_i[n], rail_q[n], rail_eps));
+    end
+    check_events();
+    data_kind = NOISE;
+    echo_span = 400;
+
+    // Read bursts against buffer writes, with adaptation on. Every tag of a
+    // burst jumps, so the window is fetched again in every cycle. Each burst
+    // starts one lane later than the one before, and the follow run after it
+    // uses the words completed during the burst.
+    write_ctrl(1'b1, 8, 6);
+    traffic(1'b1, 1'b0);
+    wait_sample(200);
+    for (int lane = 0; lane < 8; lane++) begin
+      repeat (24) sum_script.push_back(follow(random_range(RANGE_MIN, 1000)));
+      repeat (120) sum_script.push_back(follow(60));
+      repeat (9 + lane) sum_script.push_back(SCRIPT_IDLE);
+    end
+    run_script();
+    pause();
+    check_all();
+    check_events();
 
     // Sum gap while the mode side runs on: the continued tag is stale or overwritten
     foreach (gaps[n]) begin
@@ -1978,15 +2027,26 @@ module trk_tb;
     wait_bist_end(started, 1'b1);
     after_bist_checks();
 
-    // Sample reset during BIST keeps the store marked as lost
+    // Sample reset during BIST keeps the store marked as lost. The start lands
+    // in a burst of jumping tags, so the buffer port has a read or a write in
+    // every cycle as the macros pass to BIST. Every sample of the burst is a
+    // slip with or without BIST, so the start cycle needs no resolving.
     write_sample(ADDR_SAMPLE_STATUS, 32'h10);
     check_sample(ADDR_SAMPLE_STATUS);
+    traffic(1'b1, 1'b0);
+    wait_sample(200);
+    for (int n = 0; n < 2000; n++)
+      sum_script.push_back(follow(random_range(RANGE_MIN, RANGE_MAX)));
+    wait_sample(20);
     tap_ir(IR_BIST, unused);
     tap_dr(8, 64'h1, captured);
     tap_go_idle();
     wait_bist_busy(started);
     foreach (models[n])
       models[n].bist_start();
+    if (sum_script.size() == 0)
+      fail("the burst of jumping tags ends before BIST starts");
+    sum_script.delete();
     traffic(1'b1, 1'b1);
     wait_sample(random_range(2000, 6000));
     sample_reset_pulse();
@@ -2093,6 +2153,11 @@ module trk_tb;
     longint    first;
     longint    last;
     int        held_windows;
+    int        target;
+    int        to;
+    int        landed;
+    longint    lag;
+    trk_model  current;
 
     data_kind = ECHO;
     point_i   = random_range(-40, 40) / 100.0;
@@ -2164,6 +2229,46 @@ module trk_tb;
       previous = sets[n];
     end
 
+    // Changes that switch just after a window has closed, while its eps is
+    // still being divided. That window started before the switch, so its
+    // result must not end the hold of the new set.
+    write_ctrl(1'b1, 11, 6);
+    landed = 0;
+    for (int n = 0; n < 6; n++) begin
+      to = sets[n % 3];
+      traffic(1'b1, 1'b1);
+      wait_sample(random_range(300, 400));
+      target = (57 + 2 * n) % 64;
+      for (int wait_cycles = 0; model().window_fill != target; wait_cycles++) begin
+        @(posedge sample_clk);
+        if (wait_cycles > 1000)
+          fail("the window never reaches the fill where the change is written");
+      end
+      @(posedge hclk);
+      begin_record();
+      models_stale = 1'b1;
+      first = snapshot.cycle + 1;
+      write_ok(ADDR_SET_SELECT, to);
+      last = model().cycle + 16;
+      wait_sample(4 * 64);
+      pause();
+      resolve_set_change(previous, to, first, last);
+      lag     = 0;
+      current = model();
+      for (int w = 0; w < current.window_log.size(); w++)
+        if (current.window_log[w].last_cycle < current.switch_at)
+          lag = current.switch_at - current.window_log[w].last_cycle;
+      note($sformatf("switch %0d cycles after the last sample of a window", lag));
+      if (lag >= 1 && lag <= 12)
+        landed++;
+      check_all();
+      check_events();
+      settle_models();
+      previous = to;
+    end
+    if (landed == 0)
+      fail("no set change switched within 12 cycles after a window closed");
+
     // Changing WIN_LOG2 restarts the window
     traffic(1'b1, 1'b1);
     wait_sample(300);
@@ -2180,7 +2285,7 @@ module trk_tb;
   // Run: resets
   // ==========================================================================
 
-  bit [31:0] ctrl_expected;
+  bit [31:0] ctrl_expected = 32'd0;
 
   task automatic expect_ctrl(bit [31:0] data);
     if ((data & 32'h1FF1) != (ctrl_expected & 32'h1FF1))
@@ -2436,8 +2541,10 @@ module trk_tb;
     for (int step = 0; step < 16; step++)
       sample_reset_in_event(step);
 
-    // First samples taken on the third edge after release
+    // First samples taken on the third edge after release. STORE_ADDR is the
+    // last register written before the reset and must read 0 after it.
     source_start = 2;
+    write_sample(ADDR_STORE_ADDR, {21'd0, 3'(random_range(1, 7)), 8'(random_range(1, 255))});
     sample_reset_pulse();
     wait_ready();
     pause();
