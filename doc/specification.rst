@@ -669,7 +669,7 @@ macros' BIST ports. The elements are ⇑(w0), ⇑(r0,w1), ⇑(r1,w0), ⇓(r0,w1)
 ⇓(r1,w0) and ⇑(r0), ten operations per word, with all-0 and all-1 data. The
 March operations take 10 × (10 × 512 + 4 × 256) = 61,440 cycles. Each macro
 adds a select and a closing cycle, and the run has guard cycles at both ends.
-With the store sequencer idle, a run takes 61,476 cycles (0.49 ms) from the
+With the store sequencer idle, a run takes 61,477 cycles (0.49 ms) from the
 cycle in which the start reaches the sample domain to the BIST_DONE event.
 
 A run is started by a write of 1 to BIST_CTRL bit 0 or by the TAP's BIST
@@ -681,7 +681,7 @@ Around every change of a macro's ``A_BIST_EN``, its ``A_MEN`` and
 macro datasheet requires (section Operation Tables).
 
 BIST holds the macros from two cycles before the first ``A_BIST_EN`` rises
-until two cycles after the last one falls, and the run ends in the cycle after
+until three cycles after the last one falls, and the run ends in the cycle after
 that. No functional read or write is made in this interval. At its start
 STORE_LOST is set, LIVE_VALID is cleared and every window slot becomes
 invalid. A sum sample is invalid and counts as a slip if any cycle from its

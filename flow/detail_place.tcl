@@ -19,6 +19,12 @@ repair_timing -setup -skip_last_gasp -max_passes 3
 
 detailed_placement
 optimize_mirroring
+
+# Legalization moves cells a few microns from where the repair timed them,
+# so a second repair pass on the legal placement takes the last misses.
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -max_passes 3
+detailed_placement
 check_placement -verbose
 
 # The read capture flops, fixed since global placement, may move again.

@@ -59,121 +59,202 @@ module trk_correlator (
     end
 
     // ------------------------------------------------------------------------
-    // Window flags, stages 5 to 10
+    // Window flags, stages 5 to 12
     // ------------------------------------------------------------------------
     // Samples of a discarded partial window still in flight need no marking:
     // they reach the sums before the first sample of the new window, which
     // restarts the sums.
-    reg  [5:0] first_flag;
-    reg  [5:0] last_flag;
+    reg  [7:0] first_flag;
+    reg  [7:0] last_flag;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            first_flag <= 6'd0;
-            last_flag  <= 6'd0;
+            first_flag <= 8'd0;
+            last_flag  <= 8'd0;
         end else begin
-            first_flag <= {first_flag[4:0], first_now};
-            last_flag  <= {last_flag[4:0], last_now};
+            first_flag <= {first_flag[6:0], first_now};
+            last_flag  <= {last_flag[6:0], last_now};
         end
     end
 
     // ------------------------------------------------------------------------
-    // Stage 9: partial products of y * conj(s) and |s|^2
+    // Stages 9 and 10: y and s carried to the multipliers
     // ------------------------------------------------------------------------
-    wire signed [11:0] y_i_value = y_i;
-    wire signed [11:0] y_q_value = y_q;
-    wire signed [9:0]  s_i_value = y_s[19:10];
-    wire signed [9:0]  s_q_value = y_s[9:0];
-    wire signed [4:0]  s_i_high  = y_s[19:15];
-    wire signed [5:0]  s_i_low   = {1'b0, y_s[14:10]};
-    wire signed [4:0]  s_q_high  = y_s[9:5];
-    wire signed [5:0]  s_q_low   = {1'b0, y_s[4:0]};
-
-    reg  signed [16:0] yi_si_high_s9;
-    reg  signed [16:0] yi_si_low_s9;
-    reg  signed [16:0] yq_sq_high_s9;
-    reg  signed [16:0] yq_sq_low_s9;
-    reg  signed [16:0] yq_si_high_s9;
-    reg  signed [16:0] yq_si_low_s9;
-    reg  signed [16:0] yi_sq_high_s9;
-    reg  signed [16:0] yi_sq_low_s9;
-    reg  signed [14:0] si_si_high_s9;
-    reg  signed [14:0] si_si_low_s9;
-    reg  signed [14:0] sq_sq_high_s9;
-    reg  signed [14:0] sq_sq_low_s9;
-    reg                ok_s9;
+    // y and s come a long way from the equalizer, so they first pass a plain
+    // register that leaves the wire a cycle without logic. A copy for each
+    // group of products then sits beside its multipliers. The copies are kept
+    // through synthesis, which would otherwise merge equal registers.
+    reg  [23:0] y_s9;
+    reg  [19:0] s_s9;
+    reg         ok_s9;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            yi_si_high_s9 <= 17'sd0;
-            yi_si_low_s9  <= 17'sd0;
-            yq_sq_high_s9 <= 17'sd0;
-            yq_sq_low_s9  <= 17'sd0;
-            yq_si_high_s9 <= 17'sd0;
-            yq_si_low_s9  <= 17'sd0;
-            yi_sq_high_s9 <= 17'sd0;
-            yi_sq_low_s9  <= 17'sd0;
-            si_si_high_s9 <= 15'sd0;
-            si_si_low_s9  <= 15'sd0;
-            sq_sq_high_s9 <= 15'sd0;
-            sq_sq_low_s9  <= 15'sd0;
-            ok_s9         <= 1'b0;
+            y_s9  <= 24'd0;
+            s_s9  <= 20'd0;
+            ok_s9 <= 1'b0;
         end else begin
-            yi_si_high_s9 <= y_i_value * s_i_high;
-            yi_si_low_s9  <= y_i_value * s_i_low;
-            yq_sq_high_s9 <= y_q_value * s_q_high;
-            yq_sq_low_s9  <= y_q_value * s_q_low;
-            yq_si_high_s9 <= y_q_value * s_i_high;
-            yq_si_low_s9  <= y_q_value * s_i_low;
-            yi_sq_high_s9 <= y_i_value * s_q_high;
-            yi_sq_low_s9  <= y_i_value * s_q_low;
-            si_si_high_s9 <= s_i_value * s_i_high;
-            si_si_low_s9  <= s_i_value * s_i_low;
-            sq_sq_high_s9 <= s_q_value * s_q_high;
-            sq_sq_low_s9  <= s_q_value * s_q_low;
-            ok_s9         <= y_ok;
+            y_s9  <= {y_i, y_q};
+            s_s9  <= y_s;
+            ok_s9 <= y_ok;
+        end
+    end
+
+    reg  [23:0] y_in_phase_s10;
+    reg  [19:0] s_in_phase_s10;
+    reg  [23:0] y_quadrature_s10;
+    reg  [19:0] s_quadrature_s10;
+    reg  [19:0] s_power_s10;
+    reg         ok_s10;
+
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            y_in_phase_s10 <= 24'd0;
+            s_in_phase_s10 <= 20'd0;
+        end else begin
+            y_in_phase_s10 <= y_s9;
+            s_in_phase_s10 <= s_s9;
+        end
+    end
+
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            y_quadrature_s10 <= 24'd0;
+            s_quadrature_s10 <= 20'd0;
+        end else begin
+            y_quadrature_s10 <= y_s9;
+            s_quadrature_s10 <= s_s9;
+        end
+    end
+
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s_power_s10 <= 20'd0;
+        end else begin
+            s_power_s10 <= s_s9;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ok_s10 <= 1'b0;
+        end else begin
+            ok_s10 <= ok_s9;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Stage 10: per-sample terms
+    // Stage 11: partial products of y * conj(s) and |s|^2
     // ------------------------------------------------------------------------
-    wire signed [22:0] yi_si = (yi_si_high_s9 <<< 5) + yi_si_low_s9;
-    wire signed [22:0] yq_sq = (yq_sq_high_s9 <<< 5) + yq_sq_low_s9;
-    wire signed [22:0] yq_si = (yq_si_high_s9 <<< 5) + yq_si_low_s9;
-    wire signed [22:0] yi_sq = (yi_sq_high_s9 <<< 5) + yi_sq_low_s9;
-    wire signed [19:0] si_si = (si_si_high_s9 <<< 5) + si_si_low_s9;
-    wire signed [19:0] sq_sq = (sq_sq_high_s9 <<< 5) + sq_sq_low_s9;
+    // CI takes yI*sI + yQ*sQ, CQ takes yQ*sI - yI*sQ.
+    wire signed [11:0] in_phase_y_i      = y_in_phase_s10[23:12];
+    wire signed [11:0] in_phase_y_q      = y_in_phase_s10[11:0];
+    wire signed [4:0]  in_phase_s_i_high = s_in_phase_s10[19:15];
+    wire signed [5:0]  in_phase_s_i_low  = {1'b0, s_in_phase_s10[14:10]};
+    wire signed [4:0]  in_phase_s_q_high = s_in_phase_s10[9:5];
+    wire signed [5:0]  in_phase_s_q_low  = {1'b0, s_in_phase_s10[4:0]};
+
+    wire signed [11:0] quadrature_y_i      = y_quadrature_s10[23:12];
+    wire signed [11:0] quadrature_y_q      = y_quadrature_s10[11:0];
+    wire signed [4:0]  quadrature_s_i_high = s_quadrature_s10[19:15];
+    wire signed [5:0]  quadrature_s_i_low  = {1'b0, s_quadrature_s10[14:10]};
+    wire signed [4:0]  quadrature_s_q_high = s_quadrature_s10[9:5];
+    wire signed [5:0]  quadrature_s_q_low  = {1'b0, s_quadrature_s10[4:0]};
+
+    wire signed [9:0]  power_s_i       = s_power_s10[19:10];
+    wire signed [9:0]  power_s_q       = s_power_s10[9:0];
+    wire signed [4:0]  power_s_i_high  = s_power_s10[19:15];
+    wire signed [5:0]  power_s_i_low   = {1'b0, s_power_s10[14:10]};
+    wire signed [4:0]  power_s_q_high  = s_power_s10[9:5];
+    wire signed [5:0]  power_s_q_low   = {1'b0, s_power_s10[4:0]};
+
+    reg  signed [16:0] yi_si_high_s11;
+    reg  signed [16:0] yi_si_low_s11;
+    reg  signed [16:0] yq_sq_high_s11;
+    reg  signed [16:0] yq_sq_low_s11;
+    reg  signed [16:0] yq_si_high_s11;
+    reg  signed [16:0] yq_si_low_s11;
+    reg  signed [16:0] yi_sq_high_s11;
+    reg  signed [16:0] yi_sq_low_s11;
+    reg  signed [14:0] si_si_high_s11;
+    reg  signed [14:0] si_si_low_s11;
+    reg  signed [14:0] sq_sq_high_s11;
+    reg  signed [14:0] sq_sq_low_s11;
+    reg                ok_s11;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            yi_si_high_s11 <= 17'sd0;
+            yi_si_low_s11  <= 17'sd0;
+            yq_sq_high_s11 <= 17'sd0;
+            yq_sq_low_s11  <= 17'sd0;
+            yq_si_high_s11 <= 17'sd0;
+            yq_si_low_s11  <= 17'sd0;
+            yi_sq_high_s11 <= 17'sd0;
+            yi_sq_low_s11  <= 17'sd0;
+            si_si_high_s11 <= 15'sd0;
+            si_si_low_s11  <= 15'sd0;
+            sq_sq_high_s11 <= 15'sd0;
+            sq_sq_low_s11  <= 15'sd0;
+            ok_s11         <= 1'b0;
+        end else begin
+            yi_si_high_s11 <= in_phase_y_i * in_phase_s_i_high;
+            yi_si_low_s11  <= in_phase_y_i * in_phase_s_i_low;
+            yq_sq_high_s11 <= in_phase_y_q * in_phase_s_q_high;
+            yq_sq_low_s11  <= in_phase_y_q * in_phase_s_q_low;
+            yq_si_high_s11 <= quadrature_y_q * quadrature_s_i_high;
+            yq_si_low_s11  <= quadrature_y_q * quadrature_s_i_low;
+            yi_sq_high_s11 <= quadrature_y_i * quadrature_s_q_high;
+            yi_sq_low_s11  <= quadrature_y_i * quadrature_s_q_low;
+            si_si_high_s11 <= power_s_i * power_s_i_high;
+            si_si_low_s11  <= power_s_i * power_s_i_low;
+            sq_sq_high_s11 <= power_s_q * power_s_q_high;
+            sq_sq_low_s11  <= power_s_q * power_s_q_low;
+            ok_s11         <= ok_s10;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 12: per-sample terms
+    // ------------------------------------------------------------------------
+    wire signed [22:0] yi_si = (yi_si_high_s11 <<< 5) + yi_si_low_s11;
+    wire signed [22:0] yq_sq = (yq_sq_high_s11 <<< 5) + yq_sq_low_s11;
+    wire signed [22:0] yq_si = (yq_si_high_s11 <<< 5) + yq_si_low_s11;
+    wire signed [22:0] yi_sq = (yi_sq_high_s11 <<< 5) + yi_sq_low_s11;
+    wire signed [19:0] si_si = (si_si_high_s11 <<< 5) + si_si_low_s11;
+    wire signed [19:0] sq_sq = (sq_sq_high_s11 <<< 5) + sq_sq_low_s11;
     wire        [19:0] power_sum = si_si + sq_sq;
 
-    reg  signed [22:0] cross_i_s10;
-    reg  signed [22:0] cross_q_s10;
-    reg         [19:0] power_s10;
-    reg                ok_s10;
+    reg  signed [22:0] cross_i_s12;
+    reg  signed [22:0] cross_q_s12;
+    reg         [19:0] power_s12;
+    reg                ok_s12;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cross_i_s10 <= 23'sd0;
-            cross_q_s10 <= 23'sd0;
-            power_s10   <= 20'd0;
-            ok_s10      <= 1'b0;
+            cross_i_s12 <= 23'sd0;
+            cross_q_s12 <= 23'sd0;
+            power_s12   <= 20'd0;
+            ok_s12      <= 1'b0;
         end else begin
-            cross_i_s10 <= yi_si + yq_sq;
-            cross_q_s10 <= yq_si - yi_sq;
-            power_s10   <= power_sum;
-            ok_s10      <= ok_s9;
+            cross_i_s12 <= yi_si + yq_sq;
+            cross_q_s12 <= yq_si - yi_sq;
+            power_s12   <= power_sum;
+            ok_s12      <= ok_s11;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Stage 11: window sums
+    // Stage 13: window sums
     // ------------------------------------------------------------------------
     reg  signed [38:0] sum_i;
     reg  signed [38:0] sum_q;
     reg         [35:0] sum_power;
     reg         [16:0] sum_count;
     reg                close_start;
-
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -183,18 +264,18 @@ module trk_correlator (
             sum_count   <= 17'd0;
             close_start <= 1'b0;
         end else begin
-            if (first_flag[5]) begin
-                sum_i     <= ok_s10 ? {{16{cross_i_s10[22]}}, cross_i_s10} : 39'sd0;
-                sum_q     <= ok_s10 ? {{16{cross_q_s10[22]}}, cross_q_s10} : 39'sd0;
-                sum_power <= ok_s10 ? {16'd0, power_s10} : 36'd0;
-                sum_count <= {16'd0, ok_s10};
-            end else if (ok_s10) begin
-                sum_i     <= sum_i + {{16{cross_i_s10[22]}}, cross_i_s10};
-                sum_q     <= sum_q + {{16{cross_q_s10[22]}}, cross_q_s10};
-                sum_power <= sum_power + {16'd0, power_s10};
+            if (first_flag[7]) begin
+                sum_i     <= ok_s12 ? {{16{cross_i_s12[22]}}, cross_i_s12} : 39'sd0;
+                sum_q     <= ok_s12 ? {{16{cross_q_s12[22]}}, cross_q_s12} : 39'sd0;
+                sum_power <= ok_s12 ? {16'd0, power_s12} : 36'd0;
+                sum_count <= {16'd0, ok_s12};
+            end else if (ok_s12) begin
+                sum_i     <= sum_i + {{16{cross_i_s12[22]}}, cross_i_s12};
+                sum_q     <= sum_q + {{16{cross_q_s12[22]}}, cross_q_s12};
+                sum_power <= sum_power + {16'd0, power_s12};
                 sum_count <= sum_count + 17'd1;
             end
-            close_start <= last_flag[5];
+            close_start <= last_flag[7];
         end
     end
 

@@ -191,8 +191,11 @@ module trk_equalizer #(
         end
     endfunction
 
-    reg  signed [11:0] y_i_s8;
-    reg  signed [11:0] y_q_s8;
+    // The sum is registered ahead of its saturation, which is done at the
+    // start of stage 9, so the products from the slices have the whole cycle
+    // for their wires and the sum.
+    reg         [14:0] total_i_s8;
+    reg         [14:0] total_q_s8;
     reg  signed [26:0] loop_i_s8;
     reg  signed [26:0] loop_q_s8;
     reg         [19:0] sum_s8;
@@ -200,21 +203,24 @@ module trk_equalizer #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            y_i_s8    <= 12'sd0;
-            y_q_s8    <= 12'sd0;
-            loop_i_s8 <= 27'sd0;
-            loop_q_s8 <= 27'sd0;
-            sum_s8    <= 20'd0;
-            ok_s8     <= 1'b0;
+            total_i_s8 <= 15'd0;
+            total_q_s8 <= 15'd0;
+            loop_i_s8  <= 27'sd0;
+            loop_q_s8  <= 27'sd0;
+            sum_s8     <= 20'd0;
+            ok_s8      <= 1'b0;
         end else begin
-            y_i_s8    <= saturate_y(total_i[29:15]);
-            y_q_s8    <= saturate_y(total_q[29:15]);
-            loop_i_s8 <= loop_i_s7;
-            loop_q_s8 <= loop_q_s7;
-            sum_s8    <= sum_s7;
-            ok_s8     <= ok_s7;
+            total_i_s8 <= total_i[29:15];
+            total_q_s8 <= total_q[29:15];
+            loop_i_s8  <= loop_i_s7;
+            loop_q_s8  <= loop_q_s7;
+            sum_s8     <= sum_s7;
+            ok_s8      <= ok_s7;
         end
     end
+
+    wire signed [11:0] y_i_s8 = saturate_y(total_i_s8);
+    wire signed [11:0] y_q_s8 = saturate_y(total_q_s8);
 
     assign y_ok = ok_s8;
     assign y_i  = y_i_s8;

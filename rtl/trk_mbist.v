@@ -186,17 +186,17 @@ module trk_mbist (
                     end
                 end
 
-                // Last read is compared three cycles after it was issued
+                // Last read is compared four cycles after it was issued
                 TAIL: begin
                     tail_count     <= tail_count + 3'd1;
                     buffer_bist_en <= 10'd0;
                     store_bist_en  <= 4'd0;
-                    if (tail_count == 3'd2) begin
+                    if (tail_count == 3'd3) begin
                         done        <= 1'b1;
                         bist_active <= 1'b0;
                         bist_end    <= 1'b1;
                     end
-                    if (tail_count == 3'd4) begin
+                    if (tail_count == 3'd5) begin
                         busy       <= 1'b0;
                         done_pulse <= 1'b1;
                         state      <= IDLE;
@@ -227,7 +227,14 @@ module trk_mbist (
     reg  [3:0]   macro_1;
     reg  [3:0]   macro_2;
     reg  [3:0]   macro_3;
-    wire [15:0]  mismatch;
+    reg          check_4;
+    reg          expect_4;
+    reg  [3:0]   macro_4;
+    reg  [15:0]  select_4;
+    reg  [15:0]  zeros_4;
+    reg  [15:0]  ones_4;
+    wire [15:0]  zeros;
+    wire [15:0]  ones;
     wire         miss;
 
     always @(posedge clk) begin
@@ -245,6 +252,10 @@ module trk_mbist (
             macro_1  <= 4'd0;
             macro_2  <= 4'd0;
             macro_3  <= 4'd0;
+            check_4  <= 1'b0;
+            expect_4 <= 1'b0;
+            macro_4  <= 4'd0;
+            select_4 <= 16'd0;
         end else begin
             check_1  <= (state == TEST) && is_read;
             check_2  <= check_1;
@@ -255,21 +266,44 @@ module trk_mbist (
             macro_1  <= macro;
             macro_2  <= macro_1;
             macro_3  <= macro_2;
+            check_4  <= check_3;
+            expect_4 <= expect_3;
+            macro_4  <= macro_3;
+            select_4 <= 16'd1 << macro_3;
         end
     end
 
+    // Each word is reduced to all-zeros and all-ones flags, which are
+    // registered before the expected background is applied. The expected bit
+    // then reaches a few flops instead of the compare of every macro.
     genvar index;
     generate
         for (index = 0; index < 10; index = index + 1) begin : g_buffer_compare
-            assign mismatch[index] = |(buffer_capture[16*index+15:16*index] ^ {16{expect_3}});
+            assign zeros[index] = ~|buffer_capture[16*index+15:16*index];
+            assign ones[index]  = &buffer_capture[16*index+15:16*index];
         end
         for (index = 0; index < 4; index = index + 1) begin : g_store_compare
-            assign mismatch[10+index] = |(store_dout[64*index+63:64*index] ^ {64{expect_3}});
+            assign zeros[10+index] = ~|store_dout[64*index+63:64*index];
+            assign ones[10+index]  = &store_dout[64*index+63:64*index];
         end
     endgenerate
 
-    assign mismatch[15:14] = 2'b00;
-    assign miss            = check_3 & mismatch[macro_3];
+    assign zeros[15:14] = 2'b11;
+    assign ones[15:14]  = 2'b11;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            zeros_4 <= 16'd0;
+            ones_4  <= 16'd0;
+        end else begin
+            zeros_4 <= zeros;
+            ones_4  <= ones;
+        end
+    end
+
+    // The macro under test is decoded a cycle early, so no index has to
+    // reach the flags of every macro.
+    assign miss = check_4 & |(select_4 & ~(expect_4 ? ones_4 : zeros_4));
 
     // Status
     always @(posedge clk or negedge rst_n) begin
@@ -281,7 +315,7 @@ module trk_mbist (
             fail_macro <= 4'd0;
         end else if (miss && !fail) begin
             fail       <= 1'b1;
-            fail_macro <= macro_3;
+            fail_macro <= macro_4;
         end
     end
 

@@ -22,14 +22,21 @@ module trk_tap_slice (
     reg  [31:0] accumulator_i;
     reg  [31:0] accumulator_q;
 
-    wire signed [15:0] coefficient_i = accumulator_i[31:16];
-    wire signed [15:0] coefficient_q = accumulator_q[31:16];
+    // Coefficient copies, one per product pair
+    reg  signed [15:0] coefficient_ii;
+    reg  signed [15:0] coefficient_iq;
+    reg  signed [15:0] coefficient_qq;
+    reg  signed [15:0] coefficient_qi;
 
     // ------------------------------------------------------------------------
     // Stage 5: sample in
     // ------------------------------------------------------------------------
+    // The second copy feeds the coefficient_q products. Both copies are kept
+    // through synthesis, which would otherwise merge equal registers.
     reg  [19:0] x_s5;
+    reg  [19:0] x_copy_s5;
 
+    (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             x_s5 <= 20'd0;
@@ -38,15 +45,28 @@ module trk_tap_slice (
         end
     end
 
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x_copy_s5 <= 20'd0;
+        end else begin
+            x_copy_s5 <= span_x;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Stage 6: partial products
     // ------------------------------------------------------------------------
     // Each 10-bit operand is split into a signed upper half and an unsigned
     // lower half, so one stage holds a 16 x 5 multiplier at most.
-    wire signed [4:0] x_i_high = x_s5[19:15];
-    wire signed [5:0] x_i_low  = {1'b0, x_s5[14:10]};
-    wire signed [4:0] x_q_high = x_s5[9:5];
-    wire signed [5:0] x_q_low  = {1'b0, x_s5[4:0]};
+    wire signed [4:0] x_i_high      = x_s5[19:15];
+    wire signed [5:0] x_i_low       = {1'b0, x_s5[14:10]};
+    wire signed [4:0] x_q_high      = x_s5[9:5];
+    wire signed [5:0] x_q_low       = {1'b0, x_s5[4:0]};
+    wire signed [4:0] x_copy_i_high = x_copy_s5[19:15];
+    wire signed [5:0] x_copy_i_low  = {1'b0, x_copy_s5[14:10]};
+    wire signed [4:0] x_copy_q_high = x_copy_s5[9:5];
+    wire signed [5:0] x_copy_q_low  = {1'b0, x_copy_s5[4:0]};
 
     reg  signed [20:0] ii_high_s6;
     reg  signed [20:0] ii_low_s6;
@@ -70,14 +90,14 @@ module trk_tap_slice (
             qi_low_s6  <= 21'sd0;
             x_s6       <= 20'd0;
         end else begin
-            ii_high_s6 <= coefficient_i * x_i_high;
-            ii_low_s6  <= coefficient_i * x_i_low;
-            qq_high_s6 <= coefficient_q * x_q_high;
-            qq_low_s6  <= coefficient_q * x_q_low;
-            iq_high_s6 <= coefficient_i * x_q_high;
-            iq_low_s6  <= coefficient_i * x_q_low;
-            qi_high_s6 <= coefficient_q * x_i_high;
-            qi_low_s6  <= coefficient_q * x_i_low;
+            ii_high_s6 <= coefficient_ii * x_i_high;
+            ii_low_s6  <= coefficient_ii * x_i_low;
+            qq_high_s6 <= coefficient_qq * x_copy_q_high;
+            qq_low_s6  <= coefficient_qq * x_copy_q_low;
+            iq_high_s6 <= coefficient_iq * x_q_high;
+            iq_low_s6  <= coefficient_iq * x_q_low;
+            qi_high_s6 <= coefficient_qi * x_copy_i_high;
+            qi_low_s6  <= coefficient_qi * x_copy_i_low;
             x_s6       <= x_s5;
         end
     end
@@ -183,6 +203,7 @@ module trk_tap_slice (
         .gated_clk   (accumulator_clk)
     );
 
+    (* keep *)
     always @(posedge accumulator_clk or negedge rst_n) begin
         if (!rst_n) begin
             accumulator_i <= 32'd0;
@@ -193,6 +214,37 @@ module trk_tap_slice (
         end else begin
             accumulator_i <= next_i;
             accumulator_q <= next_q;
+        end
+    end
+
+    // The copies load with the accumulators, so stage 6 still multiplies by
+    // the live coefficients. The accumulators are kept as well, because a
+    // plain register equal to a kept one is merged into it.
+    (* keep *)
+    always @(posedge accumulator_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coefficient_ii <= 16'sd0;
+            coefficient_iq <= 16'sd0;
+        end else if (tap_load) begin
+            coefficient_ii <= tap_load_value[31:16];
+            coefficient_iq <= tap_load_value[31:16];
+        end else begin
+            coefficient_ii <= next_i[31:16];
+            coefficient_iq <= next_i[31:16];
+        end
+    end
+
+    (* keep *)
+    always @(posedge accumulator_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coefficient_qq <= 16'sd0;
+            coefficient_qi <= 16'sd0;
+        end else if (tap_load) begin
+            coefficient_qq <= tap_load_value[63:48];
+            coefficient_qi <= tap_load_value[63:48];
+        end else begin
+            coefficient_qq <= next_q[31:16];
+            coefficient_qi <= next_q[31:16];
         end
     end
 
