@@ -19,12 +19,18 @@ changes next to a window close, which shows a window counted as fresh one
 window early. [[inserted]] now holds scan_en at 0, so a mutant on a clock
 gate's test enable is set aside.
 
-=============== ========== ==========
-Draw            Before     After
-=============== ========== ==========
-All modules     23 of 30   26 of 30
-Control logic   14 of 20   16 of 20
-=============== ========== ==========
+=============== ========== ========== ================
+Draw            a0c1bfa    8c964f5    0e4ed58
+=============== ========== ========== ================
+All modules     23 of 30   26 of 30   25 of 30
+Control logic   14 of 20   16 of 20   16 of 20
+=============== ========== ========== ================
+
+The timing fixes of run r06 changed the RTL's text, so the draw at 0e4ed58
+holds other mutants. It catches 25 of 30, one under the bar, and the item
+stands in signoff/pending. The new survivor holds the buffer macros' BIST read
+enable at 1, which only makes each BIST write also read the written word back;
+the compare takes read data only from read operations.
 
 The survivors left change nothing at the ports under legal stimulus, so no run
 can catch them. The BIST fail-macro field stays 0 because the kit's macro

@@ -12,7 +12,7 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)   Hold (ns)  Overflow   DRC    
 r01  a0c1bfa^   synthesis    --         --         --         --         --       4     749,726 (53,386 cells)
 r02  5d206b3^   placement    -3.134     -921.7     -0.268     --         --       4     751,274 (synthesis)
 r03  5d206b3    placement    -0.492     -13.26     -0.265     --         --       3     825,557 (55,786 cells)
-r06  (this)     placement    -0.043     -0.164     -0.266     --         --       3     46,810 synthesized, 58.6%
+r06  0e4ed58    placement    -0.043     -0.164     -0.266     --         --       3     46,810 synthesized, 58.6%
 ==== ========== ============ ========== ========== ========== ========== ======== ===== ==========================
 
 RTL freeze has not been declared.

@@ -13,7 +13,7 @@ The block is one flat level, `trk`, in IHP SG13G2 at 125 MHz.
 
 ![Placed layout, coloured by unit](doc/layout_placed.png)
 
-The picture is the placed database of commit `5d206b3` (`make picture`): SRAM rows
+The picture is the placed database of commit `0e4ed58` (`make picture`): SRAM rows
 of the delay buffer on the west half of the south and north edges, the coefficient
 store on the spine, the delay buffer logic (blue) at the west, the equalizer's tap
 slices (green) on both faces of the spine, the correlator (orange) and the store
@@ -22,8 +22,10 @@ sequencer (purple) along the spine.
 ## Status
 
 The block is not signed off. The RTL, the testbench, the constraints and the flow
-through detailed placement are in; clock tree, routing, GDS and the full sign-off
-run have not been run yet. Open items stand in `signoff/pending`.
+through detailed placement are in, and placed setup timing meets the milestone
+bar. Clock tree, routing, GDS, power, IR drop, DRC, LVS and the full sign-off
+run have not been run yet, and RTL freeze has not been declared. Misses of the
+checks that CI runs stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -33,16 +35,16 @@ figure, with the run that produced it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Adaptive taps (NTAPS) | planned 4, 3 to 6 | 3 (nearest 32,000 cells) | first synthesis, `runs/r01_first_synthesis.rst` |
-| Synthesized cells | about 32,000, at most 64,000 | 46,411 (49,430 with ABC buffers) | `make synth` at `5d206b3` |
-| Placed cells | | 55,786, 825,557 um2 | `make place` at `5d206b3` |
-| Starting utilization | 52% | 52.0% (57.6% placed) | `make place` at `5d206b3` |
-| Core outline | near 2:1, long side east-west | 2,393.76 x 1,198.26 um | `make place` at `5d206b3` |
-| Throughput | 125 MS/s | 125.0 MS/s (`FIGURE throughput_msps`) | `signoff --only bench` at `e81bb13` |
-| Setup, sample_clk, slow corner, placed | WNS within -0.40 ns at placement | -0.49 ns (81 endpoints) | `make place` at `5d206b3` |
-| Setup, hclk and tck, slow corner, placed | met | +1.26 ns and +3.94 ns | `make place` at `5d206b3` |
-| Hold, fast corner | met after the clock tree | -0.27 ns before the tree (ideal clocks) | `make place` at `5d206b3` |
-| Bench, coverage | every run passes, 90% lines and branches | 8 of 8 runs pass, coverage passes | `signoff --only bench,coverage` at `e81bb13` |
-| Mutants | 85% of 30, 70% of 20 control | 76.7% and 70% | `signoff --only mutants` at `e81bb13` |
+| Synthesized cells | about 32,000, at most 64,000 | 46,810 without ABC buffers | `make synth` at `0e4ed58` |
+| Scan flops, chains | eight chains, one clock each | 6,303 flops in 8 chains, all shift | `make scan_shift` at `0e4ed58` |
+| Starting utilization | 52% | 52.8% (58.6% placed) | `make check_floorplan` at `0e4ed58` |
+| Core outline | near 2:1, long side east-west | 2,393.76 x 1,198.26 um | `make place` at `0e4ed58` |
+| Throughput | 125 MS/s | 125.0 MS/s (`FIGURE throughput_msps`) | `signoff --only bench` at `0e4ed58` |
+| Setup, sample_clk, slow corner, placed | WNS within -0.40 ns at placement | -0.043 ns (6 endpoints) | `make place` at `0e4ed58`, `runs/r06_placement_timing.rst` |
+| Setup, hclk and tck, slow corner, placed | met | +1.37 ns and +4.08 ns | `make place` at `0e4ed58` |
+| Hold, fast corner | met after the clock tree | -0.27 ns before the tree (ideal clocks) | `make place` at `0e4ed58` |
+| Bench, coverage | every run passes, 90% lines and branches | 8 of 8 runs pass, coverage passes | `signoff --only bench,coverage` at `0e4ed58` |
+| Mutants | 85% of 30, 70% of 20 control | 83.3% (25 of 30) and 80% (16 of 20) | `signoff --only mutants` at `0e4ed58`, `runs/r05_mutants.rst` |
 | Static IR drop | 1.6% at the workload's power | not run | |
 | Current density | 56% of the LEF limit at the workload's power | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -62,7 +64,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off checks of the lock, design, bench, coverage and mutants, the
 four-state reset check (`scripts/xcheck.sh`) and its failing case, the flow
 through placement with the floorplan check (`scripts/check_floorplan.tcl`) and
-its failing case, and `signoff run --early` on the placed database. Other
+its failing case, `signoff run --early` on the placed database, and the scan
+shift simulation through all eight chains (`scripts/scan_shift.sh`) with its
+failing case. A clean-clone run takes about 8 minutes. Other
 targets: `make synth`, `make floorplan`, `make place`, `make picture`.
 `build/` holds every result and can be deleted at any time.
 
