@@ -92,6 +92,17 @@ scan_chains:  $(STAMPS)/3_2_scan_chains.sum
 place:        $(STAMPS)/3_3_place.sum
 
 # ----------------------------------------------------------------------------
+# Clock tree and global routing
+# ----------------------------------------------------------------------------
+
+$(eval $(call openroad_stage,4_1_cts,clock_tree,3_3_place))
+$(eval $(call openroad_stage,5_1_grt,global_route,4_1_cts))
+
+.PHONY: cts global_route
+cts:          $(STAMPS)/4_1_cts.sum
+global_route: $(STAMPS)/5_1_grt.sum
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -149,6 +160,7 @@ ci:
 	signoff run signoff/trk.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci
 	$(MAKE) --no-print-directory xcheck xcheck_case
 	$(MAKE) --no-print-directory check_floorplan check_floorplan_case early
+	signoff run signoff/trk.toml --only crossings,structure -D stage=3_3_place -j 12 --out build/signoff/ci-placed
 	$(MAKE) --no-print-directory scan_shift scan_shift_case
 
 # Layout picture of the placed database for the README

@@ -2,9 +2,11 @@ Runs of the trk block
 =====================
 
 The table lists every flow run that decided something. Timing is at the slow
-corner (setup) and the fast corner (hold) with ideal clocks and placement
-parasitics. Area counts standard cells only. Overflow and DRC columns stay empty
-until global and detailed routing are run.
+corner (setup) and the fast corner (hold), with ideal clocks and placement
+parasitics up to placement, propagated clocks from the clock tree on, and
+global-route parasitics at global routing. In the r04 rows, WNS is the worst
+path group and TNS the sum over the groups. Area counts standard cells only.
+The DRC column stays empty until detailed routing is run.
 
 ==== ========== ============ ========== ========== ========== ========== ======== ===== ==========================
 Run  Commit     Stage        WNS (ns)   TNS (ns)   Hold (ns)  Overflow   DRC      NTAPS Cell area (um2)
@@ -12,7 +14,10 @@ Run  Commit     Stage        WNS (ns)   TNS (ns)   Hold (ns)  Overflow   DRC    
 r01  a0c1bfa^   synthesis    --         --         --         --         --       4     749,726 (53,386 cells)
 r02  5d206b3^   placement    -3.134     -921.7     -0.268     --         --       4     751,274 (synthesis)
 r03  5d206b3    placement    -0.492     -13.26     -0.265     --         --       3     825,557 (55,786 cells)
+r04  690730b+   clock tree   +0.018     0.0        +0.037     --         --       3     931,257 (59,091 cells)
+r04  690730b+   global route -1.891     -77.79     -1.232     0          --       3     932,150 (59,255 cells)
 r06  0e4ed58    placement    -0.043     -0.164     -0.266     --         --       3     46,810 synthesized, 58.6%
 ==== ========== ============ ========== ========== ========== ========== ======== ===== ==========================
 
-RTL freeze has not been declared.
+A commit marked + had uncommitted RTL edits in its working tree. RTL freeze
+has not been declared.

@@ -5,9 +5,13 @@
 include = "signoff/trk.limits.toml"
 design  = "design.json"
 
+# The layout stage to judge: the final database, or in CI the placed one
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.odb"
+odb   = "build/flow/results/$stage.odb"
 gds   = "build/flow/results/6_final.gds"
 
 # ----------------------------------------------------------------------------
@@ -41,3 +45,51 @@ reason = "scan flops replace plain flops and the chains are stitched by location
 workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.g_event[*].u_receive.ack", "u_ahb_regs.u_bist_request.req", "u_ahb_regs.u_reg_request.req",
+          "u_mbist.busy", "u_mbist.done", "u_mbist.fail", "u_mbist.fail_macro",
+          "u_sample_regs.g_event[*].u_send.pending", "u_sample_regs.u_ahb_bist_response.ack",
+          "u_sample_regs.u_reg_response.ack", "u_sample_regs.u_tap_bist_response.ack", "u_tap.u_bist_request.req"]
+reason = "four-phase request and acknowledge levels, event pending and acknowledge levels, and BIST status levels, each into a two-flop synchronizer; the status bits are read only while they are stable"
+
+[[crossing]]
+scheme = "reset"
+from   = ["sample_rst_n"]
+to     = ["u_sample_reset.stage1", "u_sample_reset.stage2"]
+modes  = ["func", "bist"]
+reason = "sample_rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hclk_ready", "sample_ready", "tck_ready"]
+reason = "each domain's ready level follows its own reset through one flop, and the other domains take it through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.reg_write", "u_ahb_regs.reg_wdata", "u_ahb_regs.reg_addr"]
+to     = ["u_sample_regs.access_write", "u_sample_regs.access_wdata", "u_sample_regs.access_addr"]
+reason = "held from before the request level rises until the response; loaded when the request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sample_regs.reg_rdata", "u_sample_regs.reg_error"]
+to     = ["u_ahb_regs.sample_rdata", "u_ahb_regs.hreadyout", "u_ahb_regs.hresp", "u_ahb_regs.state"]
+reason = "held while the acknowledge level is high; used only in the cycle in which the acknowledge synchronizer shows it"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP asynchronously; trst_n must be released at least 20 ns before a rising tck edge, so its release meets recovery"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "AHB-Lite IDLE and BUSY both get a zero-wait OKAY, so only htrans[1] is needed to find a transfer"

@@ -1,0 +1,79 @@
+# ============================================================================
+# global_route.tcl  Global routing, antenna repair and routed timing
+# ============================================================================
+
+source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] report_timing.tcl]
+open_stage 4_1_cts.odb
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+# TopMetal2 carries only power, so signals and clocks stop at TopMetal1.
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
+                   -clock  $signal_bottom_layer-$signal_top_layer
+
+# Metal2 and Metal3 are derated hardest, because crowding them slows
+# the detailed router most. The floorplan already put the tracks on the
+# cells' 0.48 by 0.42 um grid.
+set_global_routing_layer_adjustment Metal2                    0.65
+set_global_routing_layer_adjustment Metal3                    0.50
+set_global_routing_layer_adjustment Metal4-$signal_top_layer  0.15
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+pin_access
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $reports_dir/5_grt_congestion.rpt -congestion_report_iter_step 5
+
+# ----------------------------------------------------------------------------
+# Timing before antenna repair
+# ----------------------------------------------------------------------------
+
+# The SDC is read again once the wires are estimated, so that the port
+# budgets count from the tree's mean arrival, as after the clock tree stage.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+
+report_stage_timing 5_grt_before_antennas
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Diodes are legalized in place, and every net of a moved cell is routed
+# again. The margin covers the gap between global routes and final wires.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports_dir/5_grt_antennas.txt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_design_area
+report_stage_timing 5_grt_timing
+
+foreach corner {slow fast} {
+    report_clock_skew -setup -scenes $corner -digits 3 > $reports_dir/5_grt_skew_$corner.txt
+    report_clock_skew -hold -scenes $corner -digits 3 >> $reports_dir/5_grt_skew_$corner.txt
+    report_clock_latency -scenes $corner -digits 3 > $reports_dir/5_grt_latency_$corner.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 \
+    > $reports_dir/5_grt_electrical.txt
+
+# Worst hold path with its clock tree
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3 \
+    > $reports_dir/5_grt_hold_clock_path.txt
+
+# Setup at the fast corner and hold at the slow one
+report_checks -path_delay max -scenes fast -format slack_only -digits 3 > $reports_dir/5_grt_other_corners.txt
+report_checks -path_delay min -scenes slow -format slack_only -digits 3 >> $reports_dir/5_grt_other_corners.txt
+
+save_stage 5_1_grt.odb

@@ -23,9 +23,13 @@ sequencer (purple) along the spine.
 
 The block is not signed off. The RTL, the testbench, the constraints and the flow
 through detailed placement are in, and placed setup timing meets the milestone
-bar. Clock tree, routing, GDS, power, IR drop, DRC, LVS and the full sign-off
-run have not been run yet, and RTL freeze has not been declared. Misses of the
-checks that CI runs stand in `signoff/pending`.
+bar. The clock tree and global routing stages exist and were run once on an
+earlier netlist (`runs/r04_clock_tree_global_route.rst`): timing met after the
+clock tree, and global routing had no overflow but missed setup by 1.9 ns where
+nets and clock trunks detour around the coefficient-store row, so detailed
+routing was not started. Detailed routing, GDS, power, IR drop, current density,
+DRC, LVS and the full sign-off run have not been run, and RTL freeze has not
+been declared. Misses of the checks that CI runs stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -64,10 +68,13 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off checks of the lock, design, bench, coverage and mutants, the
 four-state reset check (`scripts/xcheck.sh`) and its failing case, the flow
 through placement with the floorplan check (`scripts/check_floorplan.tcl`) and
-its failing case, `signoff run --early` on the placed database, and the scan
+its failing case, `signoff run --early` on the placed database, sign-off's
+crossings and structure checks on the placed netlist, and the scan
 shift simulation through all eight chains (`scripts/scan_shift.sh`) with its
-failing case. A clean-clone run takes about 8 minutes. Other
-targets: `make synth`, `make floorplan`, `make place`, `make picture`.
+failing case. A clean-clone run takes about 9 minutes. Other
+targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make global_route`, `make picture`. The stages always work in `build/flow`
+with 8 threads.
 `build/` holds every result and can be deleted at any time.
 
 ## Contents
