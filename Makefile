@@ -20,6 +20,9 @@ ORFS         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS)
 OPENROAD     := openroad -no_init -exit -threads $(THREADS)
 
+export FLOW_DIR     = $(FLOW)
+export FLOW_THREADS = $(THREADS)
+
 RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS  := constraints/trk_flow.sdc constraints/trk_mission.sdc
 STAGE_COMMON := flow/settings.tcl flow/stage.tcl flow/report_timing.tcl $(CONSTRAINTS)

@@ -4,8 +4,16 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-set results_dir build/flow/results
-set reports_dir build/flow/reports
+# The Makefile passes its build folder and thread count
+set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+    set flow_dir $::env(FLOW_DIR)
+}
+if {[info exists ::env(FLOW_THREADS)]} {
+    set flow_threads $::env(FLOW_THREADS)
+}
+set results_dir $flow_dir/results
+set reports_dir $flow_dir/reports
 file mkdir $reports_dir
 
 set_thread_count $flow_threads

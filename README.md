@@ -73,8 +73,8 @@ crossings and structure checks on the placed netlist, and the scan
 shift simulation through all eight chains (`scripts/scan_shift.sh`) with its
 failing case. A clean-clone run takes about 9 minutes. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make global_route`, `make picture`. The stages always work in `build/flow`
-with 8 threads.
+`make global_route`, `make picture`. `FLOW` and `THREADS` on make's command
+line move the build folder (default `build/flow`) and the thread count (default 8).
 `build/` holds every result and can be deleted at any time.
 
 ## Contents
