@@ -136,8 +136,21 @@ The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 For shift, ``test_mode`` and ``scan_en`` are 1 and every clock runs at its
 shift period.
 With ``test_mode`` at 1 the three reset ports act directly on their domains,
-so the chip's test controller holds them high during shift. The chain lengths
-will come from scan insertion and are given with the netlist.
+so the chip's test controller holds them high during shift. The chain outputs
+are low whenever ``scan_en`` is low. The chain lengths of the layout netlist
+are given in the following table.
+
++---------+----------------+-------+
+| Chain   | Clock          | Flops |
++=========+================+=======+
+| 0 to 4  | ``sample_clk`` | 1,015 |
++---------+----------------+-------+
+| 5       | ``sample_clk`` | 1,011 |
++---------+----------------+-------+
+| 6       | ``hclk``       | 138   |
++---------+----------------+-------+
+| 7       | ``tck``        | 79    |
++---------+----------------+-------+
 
 BIST is started from the TAP (instruction BIST, 0b1000) or by software through
 BIST_CTRL, and its result is read in the TAP's BIST register or in STATUS.

@@ -69,7 +69,7 @@ and ``bist`` modes.
 +---------------------+--------+-------+----------------+--------+--------------+------------------------------------------+
 | ``scan_in[7:0]``    | 8      | in    | each chain's   | North  | 25%          | Chain inputs, not read by the RTL        |
 +---------------------+--------+-------+----------------+--------+--------------+------------------------------------------+
-| ``scan_out[7:0]``   | 8      | out   | each chain's   | North  | 25%          | Chain outputs, 0 in the RTL              |
+| ``scan_out[7:0]``   | 8      | out   | each chain's   | North  | 25%          | Chain outputs, low while scan_en is low  |
 +---------------------+--------+-------+----------------+--------+--------------+------------------------------------------+
 | ``sample_clk``      | 1      | in    | none           | North  | none         | Sample clock                             |
 +---------------------+--------+-------+----------------+--------+--------------+------------------------------------------+

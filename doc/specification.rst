@@ -928,9 +928,10 @@ domain, chain 6 in ``hclk`` and chain 7 in ``tck``, so no chain mixes clocks.
 In the shift mode (``test_mode`` = 1, ``scan_en`` = 1) every clock runs at
 its shift period, and ``test_mode`` puts the sample domain's reset under the direct
 control of ``sample_rst_n``. No chain ends on a synchronizer's first stage.
-With about 3,500 scan flops (estimate), nearly all of them in the sample
-domain, the chain lengths will be set by scan insertion. The scan shift
-simulation covers every chain.
+Each chain reaches its ``scan_out`` port through an AND gate with ``scan_en``,
+so the ports are low in functional mode, as in the RTL, where they are tied
+low. The chain lengths are set by scan insertion and given in the
+integration notes. The scan shift simulation covers every chain.
 
 12.2 BIST in production test
 ----------------------------

@@ -195,11 +195,23 @@ foreach chain $chains {
         set previous [output_net $inst]
     }
 
-    # The RTL ties scan_out low until the chain reaches it
+    # The RTL ties scan_out low. The chain reaches the port through an AND
+    # with scan_en, so the port stays low in functional mode.
+    set last [$block findInst [lindex $order end]]
+    set gate_name scan_out_gate_[string map {[ "" ] ""} [string range $scan_out [string first {[} $scan_out] end]]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $gate_name]
+    lassign [$last getLocation] last_x last_y
+    $gate setLocation $last_x $last_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable_net
+    set gated_net [odb::dbNet_create $block ${gate_name}_out]
+    [$gate findITerm X] connect $gated_net
+
     set bterm [$block findBTerm $scan_out]
     set old_net [$bterm getNet]
     $bterm disconnect
-    $bterm connect $previous
+    $bterm connect $gated_net
     if {[llength [$old_net getBTerms]] == 0} {
         set loads 0
         foreach iterm [$old_net getITerms] {

@@ -93,3 +93,19 @@ reason = "IEEE 1149.1 resets the TAP asynchronously; trst_n must be released at 
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "AHB-Lite IDLE and BUSY both get a zero-wait OKAY, so only htrans[1] is needed to find a transfer"
+
+# ----------------------------------------------------------------------------
+# Registers that synthesis merged or renamed
+# ----------------------------------------------------------------------------
+[[retimed]]
+registers = ["set_index[7]", "bist_start", "store_wdata[0]", "store_wdata[1]", "store_wdata[2]", "store_wdata[3]",
+             "store_wdata[4]", "store_wdata[5]", "store_wdata[6]",
+             "u_mbist.ones_4[14]", "u_mbist.ones_4[15]", "u_mbist.zeros_4[15]",
+             "u_equalizer.total_i_s8[14]", "u_equalizer.total_q_s8[14]",
+             "u_coef_store.g_macro[3].u_sram.din", "u_delay_buffer.g_macro[0].u_sram.ren",
+             "u_delay_buffer.g_expect[1].word[0]", "u_delay_buffer.g_expect[2].word[1]",
+             "u_delay_buffer.g_expect[3].word[0]", "u_delay_buffer.g_expect[3].word[1]",
+             "u_delay_buffer.expect_3[9]", "u_delay_buffer.expect_3[19]", "u_delay_buffer.expect_3[27]",
+             "u_delay_buffer.expect_3[28]", "u_delay_buffer.select_3[0]", "u_delay_buffer.select_3[5]",
+             "u_delay_buffer.flight_land"]
+reason = "synthesis merges registers whose next states are equal (sign bits that repeat the bit below them, equal bits of the expected addresses and span selects, bits of the BIST pattern words, the write data of the unused store macro) and keeps one of each under another name; the four read-landing flags keep their names but are left unpaired by the register matching, so what they feed rests on the random cycles too"
