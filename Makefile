@@ -106,6 +106,46 @@ cts:          $(STAMPS)/4_1_cts.sum
 global_route: $(STAMPS)/5_1_grt.sum
 
 # ----------------------------------------------------------------------------
+# Detailed routing, ECO and final database
+# ----------------------------------------------------------------------------
+
+$(eval $(call openroad_stage,5_2_route,detail_route,5_1_grt))
+
+# The ECO reads parasitics extracted in a session of their own
+$(STAMPS)/5_3_eco.sum: $(STAMPS)/5_2_route.sum FORCE | $(STAMPS) $(LOGS)
+	$(call when_changed,5_3_eco,$< flow/extract.tcl flow/eco.tcl $(STAGE_COMMON),$(RESULTS)/5_3_eco.odb,\
+	    EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACRO_NAMES  := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+STREAM_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lef/$(macro).lef)
+STREAM_GDS   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/gds/$(macro).gds)
+
+# The layout technology names its LEF files relative to the DEF's folder,
+# so both live in the results folder. The memories' GDS holds empty
+# placeholder cells of the bit-cell kit.
+EMPTY_CELLS  := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(STAMPS)/6_final.sum: $(STAMPS)/5_3_eco.sum FORCE | $(STAMPS) $(LOGS)
+	$(call when_changed,6_final,$< flow/final.tcl flow/extract.tcl flow/final_timing.tcl $(STAGE_COMMON),$(RESULTS)/6_final.gds,\
+	    $(OPENROAD) flow/final.tcl && \
+	    $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	        --output $(RESULTS)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(RESULTS) \
+	        --map-files $(PLATFORM_DIR)/sg13g2.map && \
+	    GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz -rd design_name=trk \
+	        -rd in_def=$$(realpath $(RESULTS))/6_final.def -rd in_files="$(STREAM_GDS)" \
+	        -rd seal_file= -rd out_file=$(RESULTS)/6_final.gds -rd tech_file=$(RESULTS)/klayout.lyt \
+	        -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && \
+	    EXTRACT_STAGE=6_final $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/final_timing.tcl)
+
+.PHONY: route eco final
+route:        $(STAMPS)/5_2_route.sum
+eco:          $(STAMPS)/5_3_eco.sum
+final:        $(STAMPS)/6_final.sum
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -158,6 +198,57 @@ scan_shift_case: place
 	fi
 	grep "^SCAN FAIL chain 3" build/scan_case/check.log
 
+# BIST power beside the workload's, which comes from the last full sign-off
+# run of signoff/trk.toml. Without that run there is nothing to compare, so
+# the target stops before the simulation.
+POWER_STAGE ?= 6_final
+FULL_REPORT := build/signoff/trk/report.json
+BIST_REPORT := build/signoff/bist_power/report.json
+
+define POWER_TABLE
+import json
+import sys
+
+names = ["power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw",
+         "combinational_power_mw", "leakage_power_mw"]
+columns = []
+for path in sys.argv[1:]:
+    report = json.load(open(path))
+    figures = report["checks"].get("power", {}).get("figures", {})
+    if "power_mw" not in figures:
+        sys.exit(f"{path} holds no power figure")
+    database = next((name for name in report["inputs"] if name.endswith(".odb")), "unknown")
+    columns.append((database.split("/")[-1], figures))
+
+print(f"{'':<24}{'workload':>16}{'BIST':>16}")
+print(f"{'database':<24}" + "".join(f"{database:>16}" for database, _ in columns))
+for name in names:
+    print(f"{name:<24}" + "".join(f"{figures[name]['value']:>16.3f}" for _, figures in columns))
+endef
+export POWER_TABLE
+
+.PHONY: bist_power
+bist_power:
+	test -f $(FULL_REPORT) || { echo "$(FULL_REPORT) is missing: run signoff on signoff/trk.toml first"; exit 1; }
+	signoff run signoff/trk_bist_power.toml --only power -D stage=$(POWER_STAGE) -j $(THREADS) --out build/signoff/bist_power
+	python3 -c "$$POWER_TABLE" $(FULL_REPORT) $(BIST_REPORT)
+
+# Current density of every grid segment and via, from the currents that the
+# ir check of a sign-off run wrote, and the inputs that the check must fail on
+.PHONY: current_density current_density_case
+SIGNOFF_OUT ?= build/signoff/trk
+SRAM_LEFS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+GRID_LEFS   := --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+               --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+               --lef $(SRAM_LEFS)/RM_IHPSG13_1P_512x16_c2_bm_bist.lef \
+               --lef $(SRAM_LEFS)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+current_density:
+	python3 scripts/current_density.py $(SIGNOFF_OUT) $(GRID_LEFS) --report $(SIGNOFF_OUT)/current_density.txt
+
+current_density_case:
+	tests/cases/current_density_overload.sh $(SIGNOFF_OUT) build/current_density_case $(GRID_LEFS)
+
 # What CI runs on every landing
 ci:
 	signoff run signoff/trk.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci
@@ -165,6 +256,29 @@ ci:
 	$(MAKE) --no-print-directory check_floorplan check_floorplan_case early
 	signoff run signoff/trk.toml --only crossings,structure -D stage=3_3_place -j 12 --out build/signoff/ci-placed
 	$(MAKE) --no-print-directory scan_shift scan_shift_case
+
+# ----------------------------------------------------------------------------
+# Sign-off of the final layout
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS := 12
+
+.PHONY: check_final scan_shift_final signoff
+check_final: final
+	CHECK_DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+scan_shift_final: final
+	scripts/scan_shift.sh $(RESULTS)/6_final.odb $(FLOW)/reports/scan_chains.txt build/scan_final
+
+# The whole sign-off, then the project's own checks of the final layout.
+# Every step runs, and the target fails if any of them failed.
+signoff: final
+	status=0; \
+	signoff run signoff/trk.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in check_final scan_shift_final current_density bist_power; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # Layout picture of the placed database for the README
 .PHONY: picture

@@ -103,7 +103,7 @@ set store_height [expr {[$master getHeight] / 1000.0}]
 
 set spine_y [expr {$core_y0 + round($core_height / 2 / $row_height) * $row_height}]
 set spine_x1 [expr {$core_x1 - $store_east_clearance - $store_width}]
-set spine_x0 [expr {$spine_x1 - $macro_gap - $store_width}]
+set spine_x0 [expr {$spine_x1 - $store_channel - $store_width}]
 
 place_macro -macro_name [lindex $store_macros 0] -location [list $spine_x0 [expr {$spine_y - $store_height}]] -orientation R0
 place_macro -macro_name [lindex $store_macros 1] -location [list $spine_x1 [expr {$spine_y - $store_height}]] -orientation R0
@@ -116,6 +116,14 @@ foreach name [concat $buffer_macros $store_macros] {
 
 # Keep-outs: no row within the halo of a macro
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The channel between the store columns holds no cells: all its layers stay
+# free for the routes and clock trunks that cross the store row.
+set channel_x0 [expr {round(($spine_x0 + $store_width) * 1000)}]
+set channel_x1 [expr {round($spine_x1 * 1000)}]
+set channel_y0 [expr {round(($spine_y - $store_height - $macro_halo) * 1000)}]
+set channel_y1 [expr {round(($spine_y + $store_height + $macro_halo) * 1000)}]
+odb::dbBlockage_create $block $channel_x0 $channel_y0 $channel_x1 $channel_y1
 
 # ----------------------------------------------------------------------------
 # Pins

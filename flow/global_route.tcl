@@ -21,6 +21,28 @@ set_global_routing_layer_adjustment Metal2                    0.65
 set_global_routing_layer_adjustment Metal3                    0.50
 set_global_routing_layer_adjustment Metal4-$signal_top_layer  0.15
 
+# The memories obstruct Metal2 and Metal4 only between their own supply
+# stripes. Detailed routes in those gaps shorted to the macros' metal, so
+# both layers are closed over every macro but for its pin edge.
+set block [ord::get_db_block]
+set pin_edge_clearance 5.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / 1000.0}]
+    set y0 [expr {[$box yMin] / 1000.0}]
+    set x1 [expr {[$box xMax] / 1000.0}]
+    set y1 [expr {[$box yMax] / 1000.0}]
+    if {[$inst getOrient] eq "R0"} {
+        set y0 [expr {$y0 + $pin_edge_clearance}]
+    } else {
+        set y1 [expr {$y1 - $pin_edge_clearance}]
+    }
+    foreach layer {Metal2 Metal4} {
+        set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 1.0
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
@@ -40,14 +62,36 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 
+report_stage_timing 5_grt_before_repair
+
+# ----------------------------------------------------------------------------
+# Repair with global-route parasitics
+# ----------------------------------------------------------------------------
+
+# Routed estimates lengthen the nets that cross or pass the macro rows.
+# Repaired cells are legalized and their nets routed again incrementally.
+set grt_hold_margin 0.05
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $grt_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/5_grt_congestion_repair.rpt
+
+estimate_parasitics -global_routing
 report_stage_timing 5_grt_before_antennas
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Diodes are legalized in place, and every net of a moved cell is routed
-# again. The margin covers the gap between global routes and final wires.
+# Antenna repair on the routes of the incremental rounds stopped with edge
+# usage of 65535 (GRT-0228, GRT-0229), so the repaired netlist is routed
+# afresh first. Diodes are legalized in place, and every net of a moved cell
+# is routed again. The margin covers the gap between global routes and
+# final wires.
+global_route -congestion_iterations 50 \
+    -congestion_report_file $reports_dir/5_grt_congestion_final.rpt -congestion_report_iter_step 5
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $reports_dir/5_grt_antennas.txt

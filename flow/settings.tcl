@@ -42,6 +42,9 @@ set site                CoreSite
 set macro_gap              4.8
 set macro_halo            12.0
 set store_east_clearance 145.0
+# Channel between the two store columns, kept free of cells, so that nets
+# and clock trunks cross the store row there and not only round its ends.
+set store_channel        100.0
 
 # Pin edges by interface (die edges: left, right, top)
 set pin_layer_horizontal  Metal3

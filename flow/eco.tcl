@@ -1,0 +1,160 @@
+# ============================================================================
+# eco.tcl  Timing ECO on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] report_timing.tcl]
+open_stage 5_2_route.odb
+set block [ord::get_db_block]
+
+foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/5_2_route_$corner.spef
+}
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+
+report_stage_timing 5_eco_before
+
+# ----------------------------------------------------------------------------
+# Connections before the ECO
+# ----------------------------------------------------------------------------
+
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/$x/$y/[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set signature [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set signature [$net getName] [net_signature $net]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Only cells that the repair adds or resizes may move. Fillers come out for
+# the new cells and go back once they are legal.
+set eco_hold_margin 0.02
+remove_fillers
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
+                   -clock  $signal_bottom_layer-$signal_top_layer
+global_route -start_incremental
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+# The tree builder leaves the root of a small tree (tck) above Liberty's
+# fanout limit of 8. Its loads are split by position among new buffers of
+# the tree's own cell, so every branch gains the same stage.
+set clock_fanout_limit 8
+set clock_buffer sg13g2_buf_16
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] -> x y
+            lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+        }
+    }
+    if {[llength $loads] <= $clock_fanout_limit} continue
+    set loads [lsort -integer -index 1 $loads]
+    set net_name [$net getName]
+    for {set first 0} {$first < [llength $loads]} {incr first $clock_fanout_limit} {
+        set group [lrange $loads $first [expr {$first + $clock_fanout_limit - 1}]]
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load name x y
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} {
+                error "clock load $name not found"
+            }
+            lappend pins $pin
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set location [list [expr {$sum_x / [llength $group] / 1000.0}] [expr {$sum_y / [llength $group] / 1000.0}]]
+        insert_buffer -buffer_cell $clock_buffer -net $net_name -load_pins $pins -location $location \
+            -buffer_name clock_split_$split_count -net_name clock_split_$split_count
+        incr split_count
+    }
+    puts "clock net $net_name: [llength $loads] loads split"
+}
+
+# repair_design keeps to a fanout limit only where one is set, and the flow
+# SDC sets none. Setup repair can leave buffers above the limit, so the
+# design rules are repaired again before hold.
+set_max_fanout $clock_fanout_limit [current_design]
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_design
+repair_timing -hold -hold_margin $eco_hold_margin
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $signature $name] && [dict get $signature $name] eq [net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr touched
+}
+puts "ECO nets to route: $touched"
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+global_route -end_incremental
+
+set route_arguments [list \
+    -output_drc           $reports_dir/5_eco_drc.rpt \
+    -verbose 1]
+detailed_route {*}$route_arguments
+
+set antenna_round 0
+while {[check_antennas] && $antenna_round < 3} {
+    incr antenna_round
+    puts "antenna round $antenna_round"
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route {*}$route_arguments
+}
+check_antennas -report_file $reports_dir/5_eco_antennas.txt
+
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $filler_cells
+global_connect
+
+if {![design_is_routed]} {
+    error "design has unrouted nets"
+}
+save_stage 5_3_eco.odb
