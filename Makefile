@@ -109,11 +109,13 @@ global_route: $(STAMPS)/5_1_grt.sum
 # Detailed routing, ECO and final database
 # ----------------------------------------------------------------------------
 
-$(eval $(call openroad_stage,5_2_route,detail_route,5_1_grt))
+$(STAMPS)/5_2_route.sum: $(STAMPS)/5_1_grt.sum FORCE | $(STAMPS) $(LOGS)
+	$(call when_changed,5_2_route,$< flow/detail_route.tcl flow/macro_blockages.tcl $(STAGE_COMMON),$(RESULTS)/5_2_route.odb,\
+	    $(OPENROAD) flow/detail_route.tcl)
 
 # The ECO reads parasitics extracted in a session of their own
 $(STAMPS)/5_3_eco.sum: $(STAMPS)/5_2_route.sum FORCE | $(STAMPS) $(LOGS)
-	$(call when_changed,5_3_eco,$< flow/extract.tcl flow/eco.tcl $(STAGE_COMMON),$(RESULTS)/5_3_eco.odb,\
+	$(call when_changed,5_3_eco,$< flow/extract.tcl flow/eco.tcl flow/macro_blockages.tcl $(STAGE_COMMON),$(RESULTS)/5_3_eco.odb,\
 	    EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -70,11 +70,11 @@ Interface, and the testbench run or flow check that covers it.
 |        | 6.7 mW functional peak, so a grid sized for  |          |                                              | its power beside the workload's      |
 |        | the workload fails in BIST.                  |          |                                              |                                      |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| DR-11  | At five or six taps a 64-bit record          | Low      | The store word is packed by spine face, with | scripts/check_floorplan.tcl (store   |
-|        | straddles a lower and an upper store macro,  |          | three 42-bit records a face.                 | pairs on their faces of the spine),  |
-|        | so its coefficients cross the spine.         |          |                                              | store (packing of every part),       |
-|        |                                              |          |                                              | setchange. The 42-bit packing is not |
-|        |                                              |          |                                              | built at NTAPS = 3.                  |
+| DR-11  | At five or six taps a 64-bit record          | Low      | The store word is packed by spine face, with | store (packing of every part),       |
+|        | straddles a lower and an upper store macro,  |          | three 42-bit records a face.                 | setchange. The 42-bit packing is not |
+|        | so its coefficients cross the spine.         |          |                                              | built at NTAPS = 3, whose floorplan  |
+|        |                                              |          |                                              | has no spine: every tap macro faces  |
+|        |                                              |          |                                              | the south band (check_floorplan).    |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 | DR-12  | In the ``shift`` mode a 20 ns budget on      | Medium   | None needed. The 20 ns budget applies at 20  | Flow sign-off timing of the          |
 |        | ``tdo``, launched on the falling edge of a   |          | MHz only. In the ``shift`` mode every port   | ``shift`` mode at both corners       |

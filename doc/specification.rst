@@ -593,11 +593,9 @@ software may set it at any time.
 -----------
 
 The store holds 256 sets in four 256x64 macros, with the set index as address.
-Macro j holds bits [64j+63:64j] of the 256-bit store word. The lower pair
-(macros 0 and 1) lies on the south face of the spine and holds the records of
-the south-face tap slices, the upper pair those of the north face, so no
-coefficient crosses the spine. The records are packed as the following table
-shows.
+Macro j holds bits [64j+63:64j] of the 256-bit store word. Bits 127:0
+(macros 0 and 1) form the first face of the store word and bits 255:128 the
+second. The records are packed as the following table shows.
 
 +---------+--------------------------------+----------------------------------------+------------------------------+
 | NTAPS   | Record                         | Place                                  | Saved value                  |
@@ -612,8 +610,8 @@ shows.
 |         |                                | at NTAPS = 5, hold zeros.              |                              |
 +---------+--------------------------------+----------------------------------------+------------------------------+
 
-At NTAPS = 3 taps 0 and 1 lie on the south face and tap 2 on the north face.
-Macro 3 stores no coefficient. STORE_DATA parts 6 and 7 read and write it like
+At NTAPS = 3 the macros of taps 0, 1 and 2 all face the south band, where the
+tap slices sit. Macro 3 stores no coefficient. STORE_DATA parts 6 and 7 read and write it like
 any other part, but a load never passes its contents to the taps. It is still
 placed and tested by BIST, because the store is specified as four macros.
 
@@ -795,30 +793,35 @@ Their places are given in the following table.
 | Buffer, north row  | Five 512x16 along the north edge, from the west edge | R0, pins south       |
 |                    | to about 1,200 µm                                    |                      |
 +--------------------+------------------------------------------------------+----------------------+
-| Store, lower pair  | Two 256x64 side by side, top edge on the core's      | R0, pins south       |
-|                    | horizontal centre line, from about 675 µm to 145 µm  |                      |
-|                    | short of the east edge                               |                      |
+| Store row          | Macros 0 and 1 side by side, bottom edge at the      | R0, pins south       |
+|                    | core's mid-height, with a 100 µm channel between     |                      |
+|                    | them, ending 145 µm short of the east edge           |                      |
 +--------------------+------------------------------------------------------+----------------------+
-| Store, upper pair  | Two 256x64 on top of the lower pair, bottom edge on  | MX, pins north       |
-|                    | the centre line                                      |                      |
+| Store, south-east  | Macro 2 on the south edge, flush with the east edge  | MX, pins north       |
++--------------------+------------------------------------------------------+----------------------+
+| Store, north-east  | Macro 3 on the north edge, flush with the east edge  | R0, pins south       |
 +--------------------+------------------------------------------------------+----------------------+
 
-The two store pairs stand back to back and form the spine. Between the buffer
-rows and the spine the bands are about 289 µm tall.
+The store row splits the core into a south band, about 550 µm tall, and a
+north band. Every macro that holds a tap record faces the south band. The
+channel in the store row holds no cells, so that nets and clock trunks cross
+the row there on every layer. The memories obstruct Metal2 and Metal4 only
+between their own supply stripes, so global routing closes both layers over
+every macro but for its pin edge.
 
 10.3 Data flow
 --------------
 
 Logic follows the data. The mode input, bus stage one, the packer, the read
-window and the BIST controller sit between the buffer rows at the west. Each
-tap slice (multiplier and accumulator) sits on the face of the spine whose
-macros hold its record. The correlator, the sum input register and bus stage
-two sit at the east. The AHB-Lite slave, the TAP and the scan ports sit at the
+window and the BIST controller sit between the buffer rows at the west. The
+tap slices (multipliers and accumulators) sit in the south band, in front of
+the macros that hold their records. The correlator sits in the north band, and
+the sum input register and bus stage two at the east. The AHB-Lite slave, the TAP and the scan ports sit at the
 north edge, east of the buffer row. The pin sides follow the same flow and are
 given in the Mangosteen-TRK Interface, section 1.
 
-The 192-bit bus runs on Metal5 through the bands and over the spine, with a
-repeater row in the bands. It has one full cycle from stage one at the west to
+The 192-bit bus runs on Metal5 through the bands, with repeaters in the
+bands. It has one full cycle from stage one at the west to
 stage two at the east, over 1.6 to 2.2 mm (estimate).
 
 10.4 Clocking

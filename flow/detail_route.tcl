@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] macro_blockages.tcl]
 open_stage 5_1_grt.odb
 
 # ----------------------------------------------------------------------------
@@ -20,6 +21,8 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
+
+set macro_blockages [block_macro_metal4]
 
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
                    -clock  $signal_bottom_layer-$signal_top_layer
@@ -49,6 +52,8 @@ check_antennas -report_file $reports_dir/5_route_antennas.txt
 # ----------------------------------------------------------------------------
 # Database
 # ----------------------------------------------------------------------------
+
+remove_blockages $macro_blockages
 
 # Extraction drops the router's patches, so the database is written first.
 if {![design_is_routed]} {

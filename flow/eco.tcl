@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] macro_blockages.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
 open_stage 5_2_route.odb
 set block [ord::get_db_block]
@@ -135,6 +136,7 @@ puts "ECO nets to route: $touched"
 # ----------------------------------------------------------------------------
 
 global_route -end_incremental
+set macro_blockages [block_macro_metal4]
 
 set route_arguments [list \
     -output_drc           $reports_dir/5_eco_drc.rpt \
@@ -149,6 +151,7 @@ while {[check_antennas] && $antenna_round < 3} {
     detailed_route {*}$route_arguments
 }
 check_antennas -report_file $reports_dir/5_eco_antennas.txt
+remove_blockages $macro_blockages
 
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $filler_cells

@@ -53,7 +53,10 @@ initialize_floorplan -site $site \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# TopMetal1's LEF pitch of 2.28 um is below its width plus spacing
+# (1.64 + 1.64 um), so neighbouring tracks could not both be used and global
+# routing counted half again the real capacity over the macros.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # ----------------------------------------------------------------------------
@@ -93,22 +96,21 @@ foreach name [lrange $buffer_macros 5 9] column {0 1 2 3 4} {
     place_macro -macro_name $name -location [list $x [expr {$core_y1 - $buffer_height}]] -orientation R0
 }
 
-# Coefficient store: the lower pair (taps 0 and 1, south face) with pins
-# south and the upper pair (taps 2 and 3, north face) with pins north, back
-# to back on a row boundary at the core's mid-height.
+# Coefficient store
 set store_macros [instances_of $store_sram]
 set master [[ord::get_db] findMaster $store_sram]
 set store_width  [expr {[$master getWidth] / 1000.0}]
 set store_height [expr {[$master getHeight] / 1000.0}]
 
-set spine_y [expr {$core_y0 + round($core_height / 2 / $row_height) * $row_height}]
-set spine_x1 [expr {$core_x1 - $store_east_clearance - $store_width}]
-set spine_x0 [expr {$spine_x1 - $store_channel - $store_width}]
+set row_y  [expr {$core_y0 + round($core_height * $store_row_fraction / $row_height) * $row_height}]
+set row_x1 [expr {$core_x1 - $store_east_clearance - $store_width}]
+set row_x0 [expr {$row_x1 - $store_channel - $store_width}]
+set edge_x [expr {$core_x1 - $store_width}]
 
-place_macro -macro_name [lindex $store_macros 0] -location [list $spine_x0 [expr {$spine_y - $store_height}]] -orientation R0
-place_macro -macro_name [lindex $store_macros 1] -location [list $spine_x1 [expr {$spine_y - $store_height}]] -orientation R0
-place_macro -macro_name [lindex $store_macros 2] -location [list $spine_x0 $spine_y] -orientation MX
-place_macro -macro_name [lindex $store_macros 3] -location [list $spine_x1 $spine_y] -orientation MX
+place_macro -macro_name [lindex $store_macros 0] -location [list $row_x0 $row_y] -orientation R0
+place_macro -macro_name [lindex $store_macros 1] -location [list $row_x1 $row_y] -orientation R0
+place_macro -macro_name [lindex $store_macros 2] -location [list $edge_x $core_y0] -orientation MX
+place_macro -macro_name [lindex $store_macros 3] -location [list $edge_x [expr {$core_y1 - $store_height}]] -orientation R0
 
 foreach name [concat $buffer_macros $store_macros] {
     [$block findInst $name] setPlacementStatus FIRM
@@ -117,12 +119,12 @@ foreach name [concat $buffer_macros $store_macros] {
 # Keep-outs: no row within the halo of a macro
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# The channel between the store columns holds no cells: all its layers stay
-# free for the routes and clock trunks that cross the store row.
-set channel_x0 [expr {round(($spine_x0 + $store_width) * 1000)}]
-set channel_x1 [expr {round($spine_x1 * 1000)}]
-set channel_y0 [expr {round(($spine_y - $store_height - $macro_halo) * 1000)}]
-set channel_y1 [expr {round(($spine_y + $store_height + $macro_halo) * 1000)}]
+# The channel between the two macros of the store row holds no cells: all
+# its layers stay free for the routes and clock trunks that cross the row.
+set channel_x0 [expr {round(($row_x0 + $store_width) * 1000)}]
+set channel_x1 [expr {round($row_x1 * 1000)}]
+set channel_y0 [expr {round(($row_y - $macro_halo) * 1000)}]
+set channel_y1 [expr {round(($row_y + $store_height + $macro_halo) * 1000)}]
 odb::dbBlockage_create $block $channel_x0 $channel_y0 $channel_x1 $channel_y1
 
 # ----------------------------------------------------------------------------
@@ -134,13 +136,16 @@ set west_low  [expr {$core_y0 + $buffer_height + $macro_halo}]
 set west_high [expr {$core_y1 - $buffer_height - $macro_halo}]
 set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:$west_low-$west_high
 
-# Sum input and bus out along the whole east edge
-set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
+# Sum input and bus out on the east edge between the two edge macros
+set east_low  [expr {$core_y0 + $store_height + $macro_halo}]
+set east_high [expr {$core_y1 - $store_height - $macro_halo}]
+set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:$east_low-$east_high
 
-# Bus, interrupt, TAP, test, clocks and resets on the north edge east of the
-# north buffer row
-set north_low [expr {$core_x0 + 5 * $buffer_width + 4 * $macro_gap + $macro_halo}]
-set_io_pin_constraint -pin_names [get_ports $north_ports] -region top:$north_low-$core_x1
+# Bus, interrupt, TAP, test, clocks and resets on the north edge between the
+# north buffer row and the spare store macro
+set north_low  [expr {$core_x0 + 5 * $buffer_width + 4 * $macro_gap + $macro_halo}]
+set north_high [expr {$edge_x - $macro_halo}]
+set_io_pin_constraint -pin_names [get_ports $north_ports] -region top:$north_low-$north_high
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20
 

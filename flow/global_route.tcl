@@ -19,7 +19,10 @@ set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
 # cells' 0.48 by 0.42 um grid.
 set_global_routing_layer_adjustment Metal2                    0.65
 set_global_routing_layer_adjustment Metal3                    0.50
-set_global_routing_layer_adjustment Metal4-$signal_top_layer  0.15
+set_global_routing_layer_adjustment Metal4-Metal5             0.15
+# Over the macros TopMetal1 is the only vertical layer, so its whole
+# capacity is offered.
+set_global_routing_layer_adjustment $signal_top_layer         0.0
 
 # The memories obstruct Metal2 and Metal4 only between their own supply
 # stripes. Detailed routes in those gaps shorted to the macros' metal, so
@@ -48,7 +51,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 pin_access
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations 50 -critical_nets_percentage 10 -verbose \
     -congestion_report_file $reports_dir/5_grt_congestion.rpt -congestion_report_iter_step 5
 
 # ----------------------------------------------------------------------------
@@ -69,14 +72,15 @@ report_stage_timing 5_grt_before_repair
 # ----------------------------------------------------------------------------
 
 # Routed estimates lengthen the nets that cross or pass the macro rows.
-# Repaired cells are legalized and their nets routed again incrementally.
+# Incremental routing during repair stopped with edge usage of 65535
+# (GRT-0228), so the repaired and legalized netlist is routed afresh.
 set grt_hold_margin 0.05
-global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/5_grt_congestion_repair.rpt
+global_route -congestion_iterations 50 -critical_nets_percentage 10 \
+    -congestion_report_file $reports_dir/5_grt_congestion_repair.rpt -congestion_report_iter_step 5
 
 estimate_parasitics -global_routing
 report_stage_timing 5_grt_before_antennas
@@ -85,13 +89,8 @@ report_stage_timing 5_grt_before_antennas
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Antenna repair on the routes of the incremental rounds stopped with edge
-# usage of 65535 (GRT-0228, GRT-0229), so the repaired netlist is routed
-# afresh first. Diodes are legalized in place, and every net of a moved cell
-# is routed again. The margin covers the gap between global routes and
-# final wires.
-global_route -congestion_iterations 50 \
-    -congestion_report_file $reports_dir/5_grt_congestion_final.rpt -congestion_report_iter_step 5
+# Diodes are legalized in place, and every net of a moved cell is routed
+# again. The margin covers the gap between global routes and final wires.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $reports_dir/5_grt_antennas.txt

@@ -41,9 +41,12 @@ set site                CoreSite
 # Macro places, against the core edges
 set macro_gap              4.8
 set macro_halo            12.0
+# Store: taps 0 and 1 in a row at mid-height that faces south, split by a
+# channel kept free of cells; tap 2 on the south edge and the spare macro 3
+# on the north edge, both flush with the east edge. Every tap's macro then
+# faces the south band, and no macro pins face each other across a row.
+set store_row_fraction     0.50
 set store_east_clearance 145.0
-# Channel between the two store columns, kept free of cells, so that nets
-# and clock trunks cross the store row there and not only round its ends.
 set store_channel        100.0
 
 # Pin edges by interface (die edges: left, right, top)

@@ -121,8 +121,7 @@ foreach inst $macros {
 }
 judge macro_orientation [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad "; "] : "R0 or MX, pins facing rows"}]
 
-# Places: buffer rows flush with the south and north edges from the west
-# edge, store pairs back to back at mid-height, 145 um short of the east edge
+# Places: buffer rows flush with the south and north edges from the west edge
 set tolerance [expr {round(2 * $micron)}]
 set bad {}
 set south {}
@@ -148,27 +147,43 @@ foreach row [list $south $north] label {south north} {
         lappend bad "$label row has [llength $row] macros from [format %.1f [um $west]] to [format %.1f [um $east]] um"
     }
 }
-# Store macros 0 and 1 hold the south face's taps, 2 and 3 the north face's
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set spine_east [$core xMin]
+# Store: macros 0 and 1 in a row facing south at the planned height, split by
+# the channel and ending short of the east edge; macro 2 on the south edge and
+# macro 3 on the north edge, both flush with the east edge
 set store_names {}
 foreach inst $store_macros {
     lappend store_names [$inst getName]
 }
-set index 0
-foreach name [lsort -dictionary $store_names] {
+set store_names [lsort -dictionary $store_names]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($micron)}]
+set row_y [expr {[$core yMin] + round([um [$core dy]] * $store_row_fraction / $row_height) * round($row_height * $micron)}]
+set placed_store {}
+foreach name $store_names {
     set inst [$block findInst $name]
-    set box [$inst getBBox]
-    set spine_east [expr {max($spine_east, [$box xMax])}]
-    set lower [expr {$index < 2}]
-    incr index
-    if {$lower && [$inst getOrient] eq "R0" && abs([$box yMax] - $middle) <= round(4 * $micron)} continue
-    if {!$lower && [$inst getOrient] eq "MX" && abs([$box yMin] - $middle) <= round(4 * $micron)} continue
-    lappend bad "$name off the spine or on the wrong face"
+    lappend placed_store [list [$inst getOrient] [$inst getBBox]]
 }
-set clearance [um [expr {[$core xMax] - $spine_east}]]
-if {abs($clearance - $store_east_clearance) > 5.0} {
-    lappend bad [format "spine ends %.1f um short of the east edge" $clearance]
+if {[llength $placed_store] == 4} {
+    lassign [lindex $placed_store 0] orient0 box0
+    lassign [lindex $placed_store 1] orient1 box1
+    lassign [lindex $placed_store 2] orient2 box2
+    lassign [lindex $placed_store 3] orient3 box3
+    if {$orient0 ne "R0" || $orient1 ne "R0" || abs([$box0 yMin] - $row_y) > $tolerance || abs([$box1 yMin] - $row_y) > $tolerance} {
+        lappend bad "store macros 0 and 1 not in the south-facing row"
+    }
+    set channel [um [expr {[$box1 xMin] - [$box0 xMax]}]]
+    if {abs($channel - $store_channel) > 5.0} {
+        lappend bad [format "store row channel %.1f um" $channel]
+    }
+    set clearance [um [expr {[$core xMax] - [$box1 xMax]}]]
+    if {abs($clearance - $store_east_clearance) > 5.0} {
+        lappend bad [format "store row ends %.1f um short of the east edge" $clearance]
+    }
+    if {$orient2 ne "MX" || abs([$box2 yMin] - [$core yMin]) > $tolerance || abs([$box2 xMax] - [$core xMax]) > $tolerance} {
+        lappend bad "store macro 2 not at the south-east corner"
+    }
+    if {$orient3 ne "R0" || abs([$box3 yMax] - [$core yMax]) > $tolerance || abs([$box3 xMax] - [$core xMax]) > $tolerance} {
+        lappend bad "store macro 3 not at the north-east corner"
+    }
 }
 judge macro_places [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad "; "] : "as planned"}]
 

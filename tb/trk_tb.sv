@@ -1821,6 +1821,8 @@ module trk_tb;
     expect_error(1'b1, ADDR_SET_SELECT);
   endtask
 
+  real bist_busy_ns = 0.0;
+
   // Poll STATUS until the run ends; the duration says whether it ran once
   task automatic wait_bist_end(realtime started, bit pause_early);
     bit [31:0] status;
@@ -1832,6 +1834,7 @@ module trk_tb;
       read_ok(ADDR_STATUS, status);
       if (!status[1])
         break;
+      bist_busy_ns = $realtime;
       if ($realtime - started > (BIST_CYCLES + 2000) * sample_period)
         fail("BIST runs too long");
     end
@@ -1929,6 +1932,8 @@ module trk_tb;
     check_all();
     sum_on = 1'b1;
     wait_bist_end(started, 1'b1);
+    $display("FIGURE bist_start_ns %0.1f", started);
+    $display("FIGURE bist_end_ns %0.1f", bist_busy_ns);
     after_bist_checks();
 
     // Fill after BIST, with the mode count running on through it

@@ -1,0 +1,43 @@
+# ============================================================================
+# trk_bist_power.toml  Power of the trk layout during memory BIST
+# ============================================================================
+
+# Run only the power check from this file. The [power] table of trk.toml
+# names the sustained workload, and an including file cannot set it again, so
+# the design, files, scan holds and BIST mode are repeated here.
+
+include = "signoff/trk.limits.toml"
+design  = "design.json"
+
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb   = "build/flow/results/$stage.odb"
+gds   = "build/flow/results/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "bist"
+sdc  = ["constraints/trk_bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops and the chains are stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+mode     = "bist"
+workload = "test=bist"
+from_ns  = "bist_start_ns"
+to_ns    = "bist_end_ns"
