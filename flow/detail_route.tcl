@@ -38,13 +38,16 @@ detailed_route {*}$route_arguments
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Final wires can break a rule that the global routes met. Each round adds
-# diodes and routes their nets again.
+# Final wires can break a rule that the global routes met. Each round takes
+# the fillers out, adds diodes and routes their nets again.
 set antenna_round 0
 while {[check_antennas] && $antenna_round < 3} {
     incr antenna_round
     puts "antenna round $antenna_round"
+    remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1
+    filler_placement $filler_cells
+    global_connect
     detailed_route {*}$route_arguments
 }
 check_antennas -report_file $reports_dir/5_route_antennas.txt

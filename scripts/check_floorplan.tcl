@@ -365,11 +365,21 @@ proc next_in_chain {net} {
     return ""
 }
 
+# A chain reaches its port through buffers and the AND gate with scan_en
 proc reaches_port {net port} {
     foreach current [buffered_nets $net] {
         foreach bterm [$current getBTerms] {
             if {[$bterm getName] eq $port} {
                 return 1
+            }
+        }
+        foreach iterm [$current getITerms] {
+            set gate [$iterm getInst]
+            if {[string match scan_out_gate_* [$gate getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                set gated [[$gate findITerm X] getNet]
+                if {$gated ne "NULL" && [reaches_port $gated $port]} {
+                    return 1
+                }
             }
         }
     }

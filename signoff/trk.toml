@@ -45,6 +45,10 @@ reason = "scan flops replace plain flops and the chains are stitched by location
 workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
+# Feed points: the five VDD and five VSS taps on TopMetal2, as the power
+# grid stage places them (build/flow/reports/power_taps.txt)
+sources.VDD = [["TopMetal2", 125.99, 78.04], ["TopMetal2", 2328.25, 78.04], ["TopMetal2", 125.99, 1136.44], ["TopMetal2", 2328.25, 1136.44], ["TopMetal2", 1227.12, 607.24]]
+sources.VSS = [["TopMetal2", 125.99, 115.84], ["TopMetal2", 2328.25, 115.84], ["TopMetal2", 125.99, 1174.24], ["TopMetal2", 2328.25, 1174.24], ["TopMetal2", 1227.12, 645.04]]
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
