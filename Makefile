@@ -282,10 +282,10 @@ signoff: final
 	done; \
 	exit $$status
 
-# Layout picture of the placed database for the README
+# Layout picture of the final database for the README
 .PHONY: picture
-picture: place
-	openroad -python scripts/layout_picture.py $(RESULTS)/3_3_place.odb doc/layout_placed.png 800
+picture: final
+	openroad -python scripts/layout_picture.py $(RESULTS)/6_final.odb doc/layout_final.png 800
 
 .PHONY: clean_flow
 clean_flow:

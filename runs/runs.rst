@@ -17,7 +17,16 @@ r03  5d206b3    placement    -0.492     -13.26     -0.265     --         --     
 r04  690730b+   clock tree   +0.018     0.0        +0.037     --         --       3     931,257 (59,091 cells)
 r04  690730b+   global route -1.891     -77.79     -1.232     0          --       3     932,150 (59,255 cells)
 r06  0e4ed58    placement    -0.043     -0.164     -0.266     --         --       3     46,810 synthesized, 58.6%
+r07  42d3391    global route -0.265     -3.330     +0.036     0          --       3     store row with channel
+r08  7f0678e    detailed     --         --         --         --         240-691  3     routes that stalled
+r09  254487b    global route -0.696     -39.46     -0.187     0          --       3     store row facing south
+r09  254487b    final        -1.025     -27.14     +0.025     --         0        3     61.6% of the core
 ==== ========== ============ ========== ========== ========== ========== ======== ===== ==========================
 
-A commit marked + had uncommitted RTL edits in its working tree. RTL freeze
-has not been declared.
+A commit marked + had uncommitted RTL edits in its working tree. From r09 on,
+the final row is timed with extracted parasitics, 12% up at the slow corner,
+and its DRC column counts the router's markers. Sign-off's own figures of
+r09 are in r09_first_signoff.rst and runs/signoff.csv.
+
+RTL freeze is declared at commit 0e4ed58, the last change to rtl/. The runs
+r07 to r09 called for no RTL change.

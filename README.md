@@ -11,49 +11,65 @@ AHB-Lite, test over full scan and an IEEE 1149.1 TAP that also starts memory BIS
 
 The block is one flat level, `trk`, in IHP SG13G2 at 125 MHz.
 
-![Placed layout, coloured by unit](doc/layout_placed.png)
+![Final layout, coloured by unit](doc/layout_final.png)
 
-The picture is the placed database of commit `0e4ed58` (`make picture`): SRAM rows
-of the delay buffer on the west half of the south and north edges, the coefficient
-store on the spine, the delay buffer logic (blue) at the west, the equalizer's tap
-slices (green) on both faces of the spine, the correlator (orange) and the store
-sequencer (purple) along the spine.
+The picture is the final database (`6_final.odb`) of commit `254487b`
+(`scripts/layout_picture.py`). The delay buffer's ten SRAMs stand on the west
+half of the south and north edges. Store macros 0 and 1 form a row at
+mid-height that faces south, split by a 100 um channel, and macros 2 and 3 sit
+on the south and north edges at the east. The delay buffer logic (blue) is at
+the west, the equalizer's tap slices (green) fill the south band, and the
+correlator (orange) lies in the north band, with the AHB-Lite slave and TAP
+(olive) at the north edge and the store sequencer (purple) along the macros.
 
 ## Status
 
-The block is not signed off. The RTL, the testbench, the constraints and the flow
-through detailed placement are in, and placed setup timing meets the milestone
-bar. The clock tree and global routing stages exist and were run once on an
-earlier netlist (`runs/r04_clock_tree_global_route.rst`): timing met after the
-clock tree, and global routing had no overflow but missed setup by 1.9 ns where
-nets and clock trunks detour around the coefficient-store row, so detailed
-routing was not started. Detailed routing, GDS, power, IR drop, current density,
-DRC, LVS and the full sign-off run have not been run, and RTL freeze has not
-been declared. Misses of the checks that CI runs stand in `signoff/pending`.
+The block is not signed off. The whole flow runs from a clean checkout to a
+routed database and GDS (`make signoff`), and the full `signoff run` has been
+made on it. It ended in SIGNOFF FAIL, on slack, electrical and record (the
+figures had not yet been recorded in `runs/signoff.csv`, which a later run
+with `--record` wrote). Routing, antennas, DRC, LVS, equivalence, the RTL
+comparison, gate-level runs, power, IR drop, clocks and constraints pass. Setup at the
+slow corner misses by 1.04 ns on 60 endpoints, 71 pins break the slew limit
+and 31 the capacitance limit at the slow corner, and the mutant score is 25 of
+30 against 26. These items stand in `signoff/pending` with their figures and
+causes. RTL freeze is declared at commit `0e4ed58` (see below).
 
 ## Targets and results
 
 The table gives each target of the specification against the last measured
-figure, with the run that produced it.
+figure, with the run that produced it. Run F is the full `signoff run
+signoff/trk.toml` on the final database built from commit `254487b`
+(`runs/r09_first_signoff.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Adaptive taps (NTAPS) | planned 4, 3 to 6 | 3 (nearest 32,000 cells) | first synthesis, `runs/r01_first_synthesis.rst` |
 | Synthesized cells | about 32,000, at most 64,000 | 46,810 without ABC buffers | `make synth` at `0e4ed58` |
-| Scan flops, chains | eight chains, one clock each | 6,303 flops in 8 chains, all shift | `make scan_shift` at `0e4ed58` |
-| Starting utilization | 52% | 52.8% (58.6% placed) | `make check_floorplan` at `0e4ed58` |
-| Core outline | near 2:1, long side east-west | 2,393.76 x 1,198.26 um | `make place` at `0e4ed58` |
-| Throughput | 125 MS/s | 125.0 MS/s (`FIGURE throughput_msps`) | `signoff --only bench` at `0e4ed58` |
-| Setup, sample_clk, slow corner, placed | WNS within -0.40 ns at placement | -0.043 ns (6 endpoints) | `make place` at `0e4ed58`, `runs/r06_placement_timing.rst` |
-| Setup, hclk and tck, slow corner, placed | met | +1.37 ns and +4.08 ns | `make place` at `0e4ed58` |
-| Hold, fast corner | met after the clock tree | -0.27 ns before the tree (ideal clocks) | `make place` at `0e4ed58` |
-| Bench, coverage | every run passes, 90% lines and branches | 8 of 8 runs pass, coverage passes | `signoff --only bench,coverage` at `0e4ed58` |
-| Mutants | 85% of 30, 70% of 20 control | 83.3% (25 of 30) and 80% (16 of 20) | `signoff --only mutants` at `0e4ed58`, `runs/r05_mutants.rst` |
-| Static IR drop | 1.6% at the workload's power | not run | |
-| Current density | 56% of the LEF limit at the workload's power | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Scan flops, chains | eight chains, one clock each | 6,303 flops in 8 chains, all shift on the final netlist | `make scan_shift_final`, run F |
+| Core outline | near 2:1, long side east-west | 2,393.76 x 1,198.26 um core, die 2,454.24 x 1,258.74 um (3.089 mm2) | run F |
+| Utilization | 52% at the start, at most 70% | 52.8% at synthesis, 61.6% final | `make check_final`, run F |
+| Throughput | 125 MS/s | 125.0 MS/s (`FIGURE throughput_msps`) | run F (bench) |
+| Setup, slow corner | met | -1.039 ns, 60 of 13,438 endpoints (func and bist) | run F (slack) |
+| Hold, all corners | met | met | run F (slack) |
+| Slew and capacitance | Liberty's limits | 71 pins over slew, 31 over capacitance at the slow corner | run F (electrical) |
+| Bench, gate-level runs, coverage | every run passes, 90% lines and branches | 8 of 8 runs on RTL, synthesized and final netlists from four starts; coverage passes | run F |
+| Mutants | 85% of 30, 70% of 20 control | 83.3% (25 of 30) and 80% (16 of 20) | run F |
+| Equivalence, RTL comparison | proved | pass (846 of 21,220 points on random cycles) | run F |
+| Power, sustained workload | sets the grid's load | 105.7 mW (1.8 mW in macros) | run F (power) |
+| Power, BIST run | below the functional peak | 109.2 mW (16.5 mW in macros), 3.4% over the workload, open, because the bench runs BIST in mid-traffic | `make bist_power` on the same database |
+| Static IR drop | 1.6% at the workload's power | 0.42% | run F (ir) |
+| Current density | 70% of the LEF limit at 1.25 times the workload's power | 52.5% worst (VSS, Metal1 cell pins), 36.7% on the grid's Metal1 rails, 14.9% on TopMetal2 | `make current_density` on run F |
+| DRC, LVS, antennas, routing | clean | DRC, LVS, antennas and routing pass | run F |
 
 Timing is flat: the block is one level, so sign-off's timing is the whole design's.
+
+### RTL freeze
+
+RTL freeze is declared at commit `0e4ed58`, the last commit that changed
+`rtl/`. The runs since then (placement, clock tree, routing, the ECO and the
+full sign-off) called for no RTL change. From now on an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Use
 
@@ -71,10 +87,24 @@ through placement with the floorplan check (`scripts/check_floorplan.tcl`) and
 its failing case, `signoff run --early` on the placed database, sign-off's
 crossings and structure checks on the placed netlist, and the scan
 shift simulation through all eight chains (`scripts/scan_shift.sh`) with its
-failing case. A clean-clone run takes about 9 minutes. Other
-targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make global_route`, `make picture`. `FLOW` and `THREADS` on make's command
-line move the build folder (default `build/flow`) and the thread count (default 8).
+failing case. A clean-clone run takes about 15 minutes.
+
+    make signoff
+
+builds the block to GDS (synthesis, floorplan, placement, clock tree, global
+and detailed routing, the routed ECO and the final database with its GDS),
+runs the full `signoff run signoff/trk.toml`, and then the project's own
+checks of the final layout: `check_final` (outline, utilization, macro places
+and orientation, keep-outs, pin sides, scan chains), `scan_shift_final`,
+`current_density` (`scripts/current_density.py`, every grid segment and via of
+the ir check's currents against the technology LEF's DC limits at 1.25 times
+the workload's power, with its failing cases in `make current_density_case`)
+and `bist_power` (the BIST run's power on the final database beside the
+workload's). On eight threads the flow takes about 60 minutes, most of it in
+detailed routing, and the sign-off run about 20. Other targets: `make synth`,
+`make place`, `make cts`, `make global_route`, `make route`, `make eco`,
+`make final`, `make picture`. `FLOW` and `THREADS` on make's command line move
+the build folder (default `build/flow`) and the thread count (default 8).
 `build/` holds every result and can be deleted at any time.
 
 ## Contents
