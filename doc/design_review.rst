@@ -68,7 +68,11 @@ Interface, and the testbench run or flow check that covers it.
 | DR-10  | March C− on all 14 macros at once draws      | Medium   | BIST tests one macro at a time               | bist (length of one run), BIST       |
 |        | about 55 mW of macro power, eight times the  |          | (Specification, section 8).                  | simulation on the final netlist with |
 |        | 6.7 mW functional peak, so a grid sized for  |          |                                              | its power beside the workload's      |
-|        | the workload fails in BIST.                  |          |                                              |                                      |
+|        | the workload fails in BIST.                  |          |                                              | (make bist_power, runs/r09): 16.5 mW |
+|        |                                              |          |                                              | in the macros, 109.2 mW in all with  |
+|        |                                              |          |                                              | traffic, against 105.7 mW for the    |
+|        |                                              |          |                                              | workload. The 25% grid margin covers |
+|        |                                              |          |                                              | it.                                  |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 | DR-11  | At five or six taps a 64-bit record          | Low      | The store word is packed by spine face, with | store (packing of every part),       |
 |        | straddles a lower and an upper store macro,  |          | three 42-bit records a face.                 | setchange. The 42-bit packing is not |

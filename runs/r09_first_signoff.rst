@@ -58,7 +58,7 @@ signoff/pending, ended in ``SIGNOFF PARTIAL``, with mutants, slack and
 electrical open.
 
 Hold is met at every corner in every mode (+0.004 ns worst). The static drop at the workload's
-power is 0.42% of the supply (5.0 mV), against the limit of 1.6%. The BIST
+power is 0.43% of the supply (5.2 mV), against the limit of 1.6%. The BIST
 run on the same database (``make bist_power``) gives 109.2 mW, 16.5 mW of it
 in the macros. It is near the workload's power because the bench runs BIST in
 mid-traffic, so the pass-through bus and the mode input keep switching.
@@ -86,4 +86,4 @@ the limit at worst (VSS, Metal1 cell pins) and 36.7% on the grid's own
 Metal1 rails. The BIST run's power exceeds the workload's by 3.4%, so the
 plan's statement that BIST stays below the functional peak does not hold for
 the bench's BIST run, which keeps the pass-through traffic running. The grid
-meets its drop limit with that margin (0.42% at the workload's power).
+meets its drop limit with that margin (0.43% at the workload's power).

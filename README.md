@@ -58,8 +58,8 @@ signoff/trk.toml` on the final database built from commit `254487b`
 | Equivalence, RTL comparison | proved | pass (846 of 21,220 points on random cycles) | run F |
 | Power, sustained workload | sets the grid's load | 105.7 mW (1.8 mW in macros) | run F (power) |
 | Power, BIST run | below the functional peak | 109.2 mW (16.5 mW in macros), 3.4% over the workload, open, because the bench runs BIST in mid-traffic | `make bist_power` on the same database |
-| Static IR drop | 1.6% at the workload's power | 0.42% | run F (ir) |
-| Current density | 70% of the LEF limit at 1.25 times the workload's power | 52.5% worst (VSS, Metal1 cell pins), 36.7% on the grid's Metal1 rails, 14.9% on TopMetal2 | `make current_density` on run F |
+| Static IR drop | 1.6% at the workload's power | 0.43% | run F (ir) |
+| Current density | 70% of the LEF limit at 1.25 times the workload's power | 52.5% worst (VSS, Metal1 cell pins), 36.7% on the grid's Metal1 rails, 14.9% on TopMetal2, with cut limits read per cut (open: the per-area reading is not applied, see the Specification, section 11.3) | `make current_density` on run F |
 | DRC, LVS, antennas, routing | clean | DRC, LVS, antennas and routing pass | run F |
 
 Timing is flat: the block is one level, so sign-off's timing is the whole design's.
