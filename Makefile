@@ -25,7 +25,7 @@ export FLOW_THREADS = $(THREADS)
 
 RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS  := constraints/trk_flow.sdc constraints/trk_mission.sdc
-STAGE_COMMON := flow/settings.tcl flow/stage.tcl flow/report_timing.tcl $(CONSTRAINTS)
+STAGE_COMMON := flow/settings.tcl flow/stage.tcl flow/layer_rc.tcl flow/report_timing.tcl $(CONSTRAINTS)
 
 .PHONY: FORCE
 FORCE:
@@ -276,7 +276,7 @@ scan_shift_final: final
 # Every step runs, and the target fails if any of them failed.
 signoff: final
 	status=0; \
-	signoff run signoff/trk.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/trk.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	for check in check_final scan_shift_final current_density bist_power; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -286,6 +286,16 @@ signoff: final
 .PHONY: picture
 picture: final
 	openroad -python scripts/layout_picture.py $(RESULTS)/6_final.odb doc/layout_final.png 800
+
+# Per-layer RC of the flow's estimates, fitted to the final layout's slow
+# extraction. Run it after a final layout whose wiring changed much, review
+# the figures and commit flow/layer_rc.tcl: every stage from the floorplan on
+# then runs again.
+.PHONY: layer_rc
+layer_rc:
+	$(if $(LAYER_RC_SOURCE),,$(error give LAYER_RC_SOURCE, the run that made the final layout))
+	$(PYTHON_EXE) scripts/fit_layer_rc.py $(RESULTS)/6_final.def $(RESULTS)/6_final_slow.spef \
+	    --spef-factor 1.12 --slow 1.12 --fast 0.88 --source "$(LAYER_RC_SOURCE)" -o flow/layer_rc.tcl
 
 .PHONY: clean_flow
 clean_flow:

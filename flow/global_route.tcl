@@ -73,16 +73,26 @@ report_stage_timing 5_grt_before_repair
 
 # Routed estimates lengthen the nets that cross or pass the macro rows.
 # Incremental routing during repair stopped with edge usage of 65535
-# (GRT-0228), so the repaired and legalized netlist is routed afresh.
-set grt_hold_margin 0.05
-repair_design
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $grt_hold_margin
-detailed_placement
-global_route -congestion_iterations 50 -critical_nets_percentage 10 \
-    -congestion_report_file $reports_dir/5_grt_congestion_repair.rpt -congestion_report_iter_step 5
-
-estimate_parasitics -global_routing
+# (GRT-0228), so the repaired and legalized netlist is routed afresh. A
+# fresh route moves some critical nets again, round the store row through
+# its channel, so the repair runs three times, each on the routes of the
+# last (runs/r10: -1.01, -0.70 and -0.22 ns after the three routes, with 3,
+# 3 and 1 failing endpoints). The margins cover the step from global routes
+# to extracted wires.
+set grt_hold_margin  0.05
+set grt_setup_margin 0.10
+set grt_slew_margin  10
+set grt_cap_margin   10
+foreach round {1 2 3} {
+    repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+    repair_timing -setup -skip_last_gasp -setup_margin $grt_setup_margin
+    repair_timing -hold -hold_margin $grt_hold_margin
+    detailed_placement
+    global_route -congestion_iterations 50 -critical_nets_percentage 10 \
+        -congestion_report_file $reports_dir/5_grt_congestion_repair$round.rpt -congestion_report_iter_step 5
+    estimate_parasitics -global_routing
+    report_stage_timing 5_grt_repair$round
+}
 report_stage_timing 5_grt_before_antennas
 
 # ----------------------------------------------------------------------------

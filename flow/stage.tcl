@@ -2,7 +2,8 @@
 # stage.tcl  Opening and saving the database of a flow stage
 # ============================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
+set flow_script_dir [file dirname [info script]]
+source [file join $flow_script_dir settings.tcl]
 
 # The Makefile passes its build folder and thread count
 set flow_dir build/flow
@@ -30,7 +31,10 @@ proc open_stage {database} {
     read_db $results_dir/$database
     set_dont_use $dont_use_cells
     read_sdc $flow_sdc
+    # The platform's figures stand for Metal1 only: flow/layer_rc.tcl, fitted
+    # to this block's extraction, sets every routing layer and cut by corner.
     source $platform_dir/setRC.tcl
+    source [file join $::flow_script_dir layer_rc.tcl]
 }
 
 proc save_stage {database} {
