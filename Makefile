@@ -113,10 +113,17 @@ $(STAMPS)/5_2_route.sum: $(STAMPS)/5_1_grt.sum FORCE | $(STAMPS) $(LOGS)
 	$(call when_changed,5_2_route,$< flow/detail_route.tcl flow/macro_blockages.tcl $(STAGE_COMMON),$(RESULTS)/5_2_route.odb,\
 	    $(OPENROAD) flow/detail_route.tcl)
 
-# The ECO reads parasitics extracted in a session of their own
+# Each ECO round reads parasitics extracted in a session of their own. The
+# second round starts from the wires of the first.
 $(STAMPS)/5_3_eco.sum: $(STAMPS)/5_2_route.sum FORCE | $(STAMPS) $(LOGS)
 	$(call when_changed,5_3_eco,$< flow/extract.tcl flow/eco.tcl flow/macro_blockages.tcl $(STAGE_COMMON),$(RESULTS)/5_3_eco.odb,\
-	    EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
+	    EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl && \
+	    ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(OPENROAD) flow/eco.tcl)
+
+$(STAMPS)/5_4_eco.sum: $(STAMPS)/5_3_eco.sum FORCE | $(STAMPS) $(LOGS)
+	$(call when_changed,5_4_eco,$< flow/extract.tcl flow/eco.tcl flow/macro_blockages.tcl $(STAGE_COMMON),$(RESULTS)/5_4_eco.odb,\
+	    EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl && \
+	    ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -130,7 +137,7 @@ STREAM_GDS   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACRO_N
 # placeholder cells of the bit-cell kit.
 EMPTY_CELLS  := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(STAMPS)/6_final.sum: $(STAMPS)/5_3_eco.sum FORCE | $(STAMPS) $(LOGS)
+$(STAMPS)/6_final.sum: $(STAMPS)/5_4_eco.sum FORCE | $(STAMPS) $(LOGS)
 	$(call when_changed,6_final,$< flow/final.tcl flow/extract.tcl flow/final_timing.tcl $(STAGE_COMMON),$(RESULTS)/6_final.gds,\
 	    $(OPENROAD) flow/final.tcl && \
 	    $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
@@ -144,7 +151,7 @@ $(STAMPS)/6_final.sum: $(STAMPS)/5_3_eco.sum FORCE | $(STAMPS) $(LOGS)
 
 .PHONY: route eco final
 route:        $(STAMPS)/5_2_route.sum
-eco:          $(STAMPS)/5_3_eco.sum
+eco:          $(STAMPS)/5_4_eco.sum
 final:        $(STAMPS)/6_final.sum
 
 # ----------------------------------------------------------------------------

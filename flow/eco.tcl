@@ -5,17 +5,21 @@
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] macro_blockages.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
-open_stage 5_2_route.odb
+# Two rounds run, each on parasitics extracted from the database before it:
+# 5_2_route to 5_3_eco, then 5_3_eco to 5_4_eco.
+set eco_input  $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+open_stage $eco_input.odb
 set block [ord::get_db_block]
 
 foreach corner {slow fast} {
-    read_spef -corner $corner $results_dir/5_2_route_$corner.spef
+    read_spef -corner $corner $results_dir/${eco_input}_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 
-report_stage_timing 5_eco_before
+report_stage_timing ${eco_output}_before
 
 # ----------------------------------------------------------------------------
 # Connections before the ECO
@@ -46,7 +50,7 @@ foreach net [$block getNets] {
 
 # Only cells that the repair adds or resizes may move. Fillers come out for
 # the new cells and go back once they are legal.
-set eco_hold_margin 0.02
+set eco_hold_margin 0.06
 remove_fillers
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
                    -clock  $signal_bottom_layer-$signal_top_layer
@@ -98,6 +102,50 @@ foreach net [$block getNets] {
     puts "clock net $net_name: [llength $loads] loads split"
 }
 
+# Slew and capacitance misses on the extracted wires. repair_design times new
+# nets with wire-load models here (EST-0027) and left them in run r11: a
+# cell that drives a long net across the store row, a hold delay cell on the
+# far side of a macro from its pin, a passthrough register that drives its
+# port across the die. Each such net gets a sg13g2_buf_4 beside its driver,
+# which then drives only the buffer; the buffer, with four times the
+# capacitance limit of a size-1 cell, drives the extracted wire.
+set drv_buffer sg13g2_buf_4
+set drv_report [sta::redirect_string_begin]
+report_check_types -max_slew -max_capacitance -violators -digits 3
+set drv_report [sta::redirect_string_end]
+set drv_nets [dict create]
+foreach line [split $drv_report "\n"] {
+    if {[string first "(VIOLATED)" $line] < 0} continue
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        error "ECO: unparsed line of the slew and capacitance report: $line"
+    }
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "ECO: pin $pin_name of the slew and capacitance report not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    dict set drv_nets [get_full_name $net] $net
+}
+set drv_count 0
+dict for {net_name net} $drv_nets {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] -> x y
+    insert_buffer -buffer_cell $drv_buffer -net $net \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco_drv_$drv_count -net_name eco_drv_$drv_count
+    incr drv_count
+}
+puts "ECO driver buffers: $drv_count"
+
 # repair_design keeps to a fanout limit only where one is set, and the flow
 # SDC sets none. Setup repair can leave buffers above the limit, so the
 # design rules are repaired again before hold.
@@ -139,7 +187,7 @@ global_route -end_incremental
 set macro_blockages [block_macro_metal4]
 
 set route_arguments [list \
-    -output_drc           $reports_dir/5_eco_drc.rpt \
+    -output_drc           $reports_dir/${eco_output}_drc.rpt \
     -verbose 1]
 detailed_route {*}$route_arguments
 
@@ -150,7 +198,7 @@ while {[check_antennas] && $antenna_round < 3} {
     repair_antennas sg13g2_antennanp -iterations 1
     detailed_route {*}$route_arguments
 }
-check_antennas -report_file $reports_dir/5_eco_antennas.txt
+check_antennas -report_file $reports_dir/${eco_output}_antennas.txt
 remove_blockages $macro_blockages
 
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -160,4 +208,4 @@ global_connect
 if {![design_is_routed]} {
     error "design has unrouted nets"
 }
-save_stage 5_3_eco.odb
+save_stage $eco_output.odb
