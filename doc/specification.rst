@@ -832,7 +832,8 @@ taken early by useful skew to help the read path. Clock gates are instances of
 ``trk_clock_gate`` with ``scan_en`` as test enable. ``tdo`` is launched on the
 falling edge of ``tck``. In the first full sign-off the mean register latency
 of ``sample_clk`` was 1.88 ns at the slow corner, 0.83 ns at the fast one, and
-the clock skew 0.35 ns.
+the clock skew 0.35 ns; in run H (runs/r12_routed_eco.rst) 1.84 ns at the
+slow corner and 0.30 ns of skew.
 
 11 Power grid
 =============
@@ -854,7 +855,8 @@ The limit is 2% per rail at 1.25 times the peak workload's power. Drop scales
 with current, so at the workload's own power the limit is 2% / 1.25 = 1.6%,
 which is 19.2 mV of 1.2 V. Sign-off measures the drop at the workload's power
 on the typical corner, so 1.6% is the figure held. A resistor-sheet estimate
-gave about 7 mV (estimate). The first full sign-off measured 5.2 mV (0.43%). The drop
+gave about 7 mV (estimate). The first full sign-off measured 5.2 mV (0.43%), and
+run H (runs/r12_routed_eco.rst) 5.2 mV (0.43%) again. The drop
 counts from the taps. The chip's drop to the taps comes on top and belongs to
 the chip's share of the budget.
 
@@ -907,7 +909,7 @@ rules are read on it.
 The density on each segment and via is measured from the sign-off drop
 analysis at the workload's power by ``scripts/current_density.py``. The first
 full sign-off gave 52.5% of the limit at worst at 1.25 times the workload's
-power (runs/r09_first_signoff.rst).
+power (runs/r09_first_signoff.rst), run H 51.4% (runs/r12_routed_eco.rst).
 
 11.4 Electromigration
 ---------------------

@@ -21,12 +21,19 @@ r07  42d3391    global route -0.265     -3.330     +0.036     0          --     
 r08  7f0678e    detailed     --         --         --         --         240-691  3     routes that stalled
 r09  254487b    global route -0.696     -39.46     -0.187     0          --       3     store row facing south
 r09  254487b    final        -1.025     -27.14     +0.025     --         0        3     61.6% of the core
+r10  de74115    global route -0.222     -0.222     +0.049     0          --       3     fitted wire RC, 3 rounds
+r11  de74115    final        +0.019     0.0        -0.051     --         0        3     clean-checkout make signoff
+r12  f446eab    final        +0.037     0.0        +0.060     --         0        3     ECO in two rounds
 ==== ========== ============ ========== ========== ========== ========== ======== ===== ==========================
 
 A commit marked + had uncommitted RTL edits in its working tree. From r09 on,
 the final row is timed with extracted parasitics, 12% up at the slow corner,
 and its DRC column counts the router's markers. Sign-off's own figures of
-r09 are in r09_first_signoff.rst and runs/signoff.csv.
+r09 are in r09_first_signoff.rst, those of r11 (run G) in
+r11_clean_signoff.rst, and those of r12 (run H) in r12_routed_eco.rst and
+runs/signoff.csv. The r10 to r12 rows give sample_clk only; the flow's
+asynchronous group, which times test_mode into the resets and which no
+sign-off mode has, reads -0.29 ns in r12.
 
 RTL freeze is declared at commit 0e4ed58, the last change to rtl/. The runs
-r07 to r09 called for no RTL change.
+r07 to r12 called for no RTL change.

@@ -13,54 +13,66 @@ The block is one flat level, `trk`, in IHP SG13G2 at 125 MHz.
 
 ![Final layout, coloured by unit](doc/layout_final.png)
 
-The picture is the final database (`6_final.odb`) of commit `254487b`
-(`scripts/layout_picture.py`). The delay buffer's ten SRAMs stand on the west
-half of the south and north edges. Store macros 0 and 1 form a row at
-mid-height that faces south, split by a 100 um channel, and macros 2 and 3 sit
-on the south and north edges at the east. The delay buffer logic (blue) is at
-the west, the equalizer's tap slices (green) fill the south band, and the
-correlator (orange) lies in the north band, with the AHB-Lite slave and TAP
-(olive) at the north edge and the store sequencer (purple) along the macros.
+The picture is the final database (`6_final.odb`) of run H (commits
+`e939dc2` and `f446eab`, `scripts/layout_picture.py`). The delay buffer's ten
+SRAMs stand on the west half of the south and north edges. Store macros 0 and
+1 form a row at mid-height that faces south, split by a 100 um channel, and
+macros 2 and 3 sit on the south and north edges at the east. The delay buffer
+logic (blue) is at the west, the equalizer (green) fills the south band and
+the north-east corner, the correlator (orange) lies in the north band, with
+the AHB-Lite slave and TAP (olive) at the north edge and the store sequencer
+(purple) along the macros.
 
 ## Status
 
-The block is not signed off. The whole flow runs from a clean checkout to a
-routed database and GDS (`make signoff`), and the full `signoff run` has been
-made on it. It ended in SIGNOFF FAIL, on slack, electrical and record (the
-figures had not yet been recorded in `runs/signoff.csv`, which a later run
-with `--record` wrote). Routing, antennas, DRC, LVS, equivalence, the RTL
-comparison, gate-level runs, power, IR drop, clocks and constraints pass. Setup at the
-slow corner misses by 1.04 ns on 60 endpoints, 71 pins break the slew limit
-and 31 the capacitance limit at the slow corner, and the mutant score is 25 of
-30 against 26. These items stand in `signoff/pending` with their figures and
-causes. RTL freeze is declared at commit `0e4ed58` (see below).
+The block is not signed off. `make signoff` has run from a clean checkout
+(run G, commit `de74115`, `runs/r11_clean_signoff.rst`): every stage from
+synthesis to GDS, the full `signoff run signoff/trk.toml --record` and the
+project's own checks of the final layout. The routed ECO was then made to
+buffer the nets that extracted timing shows over a limit and to run twice
+(commit `f446eab`), and run H (`runs/r12_routed_eco.rst`) ran it and the full
+sign-off on run G's routed database.
+
+Run H ended in SIGNOFF FAIL on drc alone, with electrical and mutants open:
+setup and hold are met in every mode and corner (+0.032 ns and +0.059 ns), and
+lock, design, bench, coverage, gatesim, equivalence, the RTL comparison,
+structure, crossings, placement, macros, grid, routing, antennas, power, IR
+drop, LVS, clocks and constraints pass. Three items remain, each in
+`signoff/pending` with its figure and cause: one Metal2 spacing marker (M2.b,
+a via stack of one net that the router passed), one fanout buffer's output
+over the 300 fF capacitance limit (377.7 fF at the slow corner), and the
+mutant score of 25 of 30 against 26. The drc row was added after run H, so
+the run's own verdict line is FAIL. RTL freeze is declared at commit
+`0e4ed58` (see below).
 
 ## Targets and results
 
 The table gives each target of the specification against the last measured
-figure, with the run that produced it. Run F is the full `signoff run
-signoff/trk.toml` on the final database built from commit `254487b`
-(`runs/r09_first_signoff.rst`).
+figure, with the run that produced it. Run H is the full `signoff run
+signoff/trk.toml --record` on the final database of run H
+(`runs/r12_routed_eco.rst`); run G is `make signoff` from a clean checkout
+at commit `de74115` (`runs/r11_clean_signoff.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Adaptive taps (NTAPS) | planned 4, 3 to 6 | 3 (nearest 32,000 cells) | first synthesis, `runs/r01_first_synthesis.rst` |
-| Synthesized cells | about 32,000, at most 64,000 | 46,810 without ABC buffers | `make synth` at `0e4ed58` |
-| Scan flops, chains | eight chains, one clock each | 6,303 flops in 8 chains, all shift on the final netlist | `make scan_shift_final`, run F |
-| Core outline | near 2:1, long side east-west | 2,393.76 x 1,198.26 um core, die 2,454.24 x 1,258.74 um (3.089 mm2) | run F |
-| Utilization | 52% at the start, at most 70% | 52.8% at synthesis, 61.6% final | `make check_final`, run F |
-| Throughput | 125 MS/s | 125.0 MS/s (`FIGURE throughput_msps`) | run F (bench) |
-| Setup, slow corner | met | -1.039 ns, 60 of 13,438 endpoints (func and bist) | run F (slack) |
-| Hold, all corners | met | met | run F (slack) |
-| Slew and capacitance | Liberty's limits | 71 pins over slew, 31 over capacitance at the slow corner | run F (electrical) |
-| Bench, gate-level runs, coverage | every run passes, 90% lines and branches | 8 of 8 runs on RTL, synthesized and final netlists from four starts; coverage passes | run F |
-| Mutants | 85% of 30, 70% of 20 control | 83.3% (25 of 30) and 80% (16 of 20) | run F |
-| Equivalence, RTL comparison | proved | pass (846 of 21,220 points on random cycles) | run F |
-| Power, sustained workload | sets the grid's load | 105.7 mW (1.8 mW in macros) | run F (power) |
-| Power, BIST run | below the functional peak | 109.2 mW (16.5 mW in macros), 3.4% over the workload, open, because the bench runs BIST in mid-traffic | `make bist_power` on the same database |
-| Static IR drop | 1.6% at the workload's power | 0.43% | run F (ir) |
-| Current density | 70% of the LEF limit at 1.25 times the workload's power | 52.5% worst (VSS, Metal1 cell pins), 36.7% on the grid's Metal1 rails, 14.9% on TopMetal2, with cut limits read per cut (open: the per-area reading is not applied, see the Specification, section 11.3) | `make current_density` on run F |
-| DRC, LVS, antennas, routing | clean | DRC, LVS, antennas and routing pass | run F |
+| Synthesized cells | about 32,000, at most 64,000 | 46,810 without ABC buffers (49,788 with them, 46,784 logic cells by sign-off's count) | `make synth` at `0e4ed58`; run H (size) |
+| Scan flops, chains | eight chains, one clock each | 6,303 flops in 8 chains, all shift on the final netlist | `make scan_shift_final`, run H |
+| Core outline | near 2:1, long side east-west | 2,393.76 x 1,198.26 um core, die 2,454.24 x 1,258.74 um (3.089 mm2) | run H |
+| Utilization | 52% at the start, at most 70% | 52.8% at synthesis, 61.6% final | `make check_final`, run H |
+| Throughput | 125 MS/s | 125.0 MS/s (`FIGURE throughput_msps`) | run H (bench) |
+| Setup, every mode and corner | met | met: +0.032 ns at the slow corner (func, bist) | run H (slack) |
+| Hold, every mode and corner | met | met: +0.059 ns at the fast corner (func, shift) | run H (slack) |
+| Slew and capacitance | Liberty's limits | slew met; 1 pin over the capacitance limit in every mode (fanout10560/X, 377.7 fF against 300 fF at the slow corner), open | run H (electrical) |
+| Bench, gate-level runs, coverage | every run passes, 90% lines and branches | 8 of 8 runs on RTL, synthesized and final netlists from four starts; 99.0% lines, 97.4% branches | run H |
+| Mutants | 85% of 30, 70% of 20 control | 83.3% (25 of 30) and 80% (16 of 20), open | run H |
+| Equivalence, RTL comparison | proved | pass (846 of 21,220 points on random cycles) | run H |
+| Power, sustained workload | sets the grid's load | 105.4 mW (1.8 mW in macros) | run H (power) |
+| Power, BIST run | below the functional peak | 109.1 mW (16.5 mW in macros), 3.5% over the workload, open, because the bench runs BIST in mid-traffic | `make bist_power` on run H's database |
+| Static IR drop | 1.6% at the workload's power | 0.43% (5.2 mV) | run H (ir) |
+| Current density | 70% of the LEF limit at 1.25 times the workload's power | 51.4% worst (VDD, Metal1 cell pins), 35.7% on the grid's Metal1 rails, 14.8% on TopMetal2, with cut limits read per cut (open: the per-area reading is not applied, see the Specification, section 11.3) | `make current_density` on run H |
+| DRC | clean | 1 marker (M2.b, Metal2 space 0.205 um against 0.21 um), open | run H (drc) |
+| LVS, antennas, routing | clean | pass (0 router violations, 3.61 m of wire) | run H |
 
 Timing is flat: the block is one level, so sign-off's timing is the whole design's.
 
@@ -92,7 +104,8 @@ failing case. A clean-clone run takes about 15 minutes.
     make signoff
 
 builds the block to GDS (synthesis, floorplan, placement, clock tree, global
-and detailed routing, the routed ECO and the final database with its GDS),
+and detailed routing, the routed ECO in two rounds and the final database
+with its GDS),
 runs the full `signoff run signoff/trk.toml`, and then the project's own
 checks of the final layout: `check_final` (outline, utilization, macro places
 and orientation, keep-outs, pin sides, scan chains), `scan_shift_final`,
@@ -100,8 +113,13 @@ and orientation, keep-outs, pin sides, scan chains), `scan_shift_final`,
 the ir check's currents against the technology LEF's DC limits at 1.25 times
 the workload's power, with its failing cases in `make current_density_case`)
 and `bist_power` (the BIST run's power on the final database beside the
-workload's). On eight threads the flow takes about 60 minutes, most of it in
-detailed routing, and the sign-off run about 20. Other targets: `make synth`,
+workload's). `make signoff` records the run's figures in `runs/signoff.csv`
+with `--record`. From a clean checkout on eight threads, run G took 99
+minutes: 60 for the flow (31 of them in detailed routing) and 33 for the
+sign-off run, of which drc took 32; the second ECO round adds about 30.
+`make layer_rc LAYER_RC_SOURCE=...` fits the flow's wire RC by layer to the
+final layout's extraction (`scripts/fit_layer_rc.py`, which writes
+`flow/layer_rc.tcl`). Other targets: `make synth`,
 `make place`, `make cts`, `make global_route`, `make route`, `make eco`,
 `make final`, `make picture`. `FLOW` and `THREADS` on make's command line move
 the build folder (default `build/flow`) and the thread count (default 8).
