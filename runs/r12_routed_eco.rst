@@ -79,7 +79,11 @@ The DRC marker is the one of run G, on a net that neither ECO round touched:
 (2220.48, 545.0) with Metal2 pads 0.20 and 0.21 um wide and a Metal2 segment
 5 nm off their centre, which leaves a corner gap of 0.205 um against 0.21.
 The router reported no violation. It was added to signoff/pending after the
-run, with the capacitance pin's figures at all three corners.
+run, with the capacitance pin's figures at all three corners. A run of
+``--only drc,electrical,slack,mutants`` on the same database with the new rows
+ended ``SIGNOFF PARTIAL trk (not signed off): 1 passed; open: mutants, drc,
+electrical``, so with them every failing check of run H is on the pending
+list.
 
 The project's checks on the final database: check_final passed all 16 items
 (61.6% of the core placed, 552 ports on their edges, 8 chains), the scan shift

@@ -42,7 +42,8 @@ drop, LVS, clocks and constraints pass. Three items remain, each in
 a via stack of one net that the router passed), one fanout buffer's output
 over the 300 fF capacitance limit (377.7 fF at the slow corner), and the
 mutant score of 25 of 30 against 26. The drc row was added after run H, so
-the run's own verdict line is FAIL. RTL freeze is declared at commit
+the run's own verdict line is FAIL; a run of drc, electrical, slack and mutants
+on the same database with the row ended with all three open and slack passed. RTL freeze is declared at commit
 `0e4ed58` (see below).
 
 ## Targets and results
