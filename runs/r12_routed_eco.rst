@@ -91,3 +91,25 @@ returned every chain's stream, current density passed (51.4% of the limit at
 worst, VDD Metal1 cell pins; 35.7% on the Metal1 rails, 14.8% on TopMetal2),
 and the BIST run drew 109.1 mW (16.5 mW in macros) against the workload's
 105.4 mW.
+
+4. The same from a clean checkout (run I)
+-----------------------------------------
+
+Commit e939dc2 (the flow of f446eab and the pending rows before the drc row)
+was cloned afresh with an empty build folder, and ``make signoff THREADS=8``
+ran in 6,395 s: detailed routing 1,803 s, the ECO rounds 1,247 s and 569 s,
+the full sign-off with ``--record`` and the project's checks. The flow's
+final timing, the sign-off figures and runs/signoff.csv came out the same as
+run H's: setup +0.032 ns, hold +0.059 ns, power 105.4 mW, the one
+capacitance pin (fanout10560/X, 377.7 fF) and the same M2.b marker. Its
+verdict line, written before the drc row was on the pending list:
+
+::
+
+    SIGNOFF FAIL trk (not signed off): 26 passed; failed: drc; open: mutants,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+check_final passed all 16 items, the scan shift every chain, current density
+51.4% at worst, and the BIST run drew 109.1 mW (16.5 mW in macros). The
+commits after e939dc2 change documents, the pending list and runs/signoff.csv
+only.

@@ -24,6 +24,7 @@ r09  254487b    final        -1.025     -27.14     +0.025     --         0      
 r10  de74115    global route -0.222     -0.222     +0.049     0          --       3     fitted wire RC, 3 rounds
 r11  de74115    final        +0.019     0.0        -0.051     --         0        3     clean-checkout make signoff
 r12  f446eab    final        +0.037     0.0        +0.060     --         0        3     ECO in two rounds
+r12  e939dc2    final        +0.037     0.0        +0.060     --         0        3     the same, clean checkout
 ==== ========== ============ ========== ========== ========== ========== ======== ===== ==========================
 
 A commit marked + had uncommitted RTL edits in its working tree. From r09 on,

@@ -31,7 +31,9 @@ synthesis to GDS, the full `signoff run signoff/trk.toml --record` and the
 project's own checks of the final layout. The routed ECO was then made to
 buffer the nets that extracted timing shows over a limit and to run twice
 (commit `f446eab`), and run H (`runs/r12_routed_eco.rst`) ran it and the full
-sign-off on run G's routed database.
+sign-off on run G's routed database. Run I, `make signoff` from a clean
+checkout of commit `e939dc2` with that flow, rebuilt the block and gave the
+same figures as run H in every check (`runs/r12_routed_eco.rst`, section 4).
 
 Run H ended in SIGNOFF FAIL on drc alone, with electrical and mutants open:
 setup and hold are met in every mode and corner (+0.032 ns and +0.059 ns), and
@@ -51,8 +53,10 @@ on the same database with the row ended with all three open and slack passed. RT
 The table gives each target of the specification against the last measured
 figure, with the run that produced it. Run H is the full `signoff run
 signoff/trk.toml --record` on the final database of run H
-(`runs/r12_routed_eco.rst`); run G is `make signoff` from a clean checkout
-at commit `de74115` (`runs/r11_clean_signoff.rst`).
+(`runs/r12_routed_eco.rst`); run I, `make signoff` from a clean checkout
+of commit `e939dc2`, reproduced every one of its figures. Run G is `make
+signoff` from a clean checkout at commit `de74115`
+(`runs/r11_clean_signoff.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -117,7 +121,8 @@ and `bist_power` (the BIST run's power on the final database beside the
 workload's). `make signoff` records the run's figures in `runs/signoff.csv`
 with `--record`. From a clean checkout on eight threads, run G took 99
 minutes: 60 for the flow (31 of them in detailed routing) and 33 for the
-sign-off run, of which drc took 32; the second ECO round adds about 30.
+sign-off run, of which drc took 32. Run I, with the two ECO rounds, took 107
+minutes.
 `make layer_rc LAYER_RC_SOURCE=...` fits the flow's wire RC by layer to the
 final layout's extraction (`scripts/fit_layer_rc.py`, which writes
 `flow/layer_rc.tcl`). Other targets: `make synth`,
