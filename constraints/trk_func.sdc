@@ -28,8 +28,7 @@ source [file join [file dirname [info script]] trk_mission.sdc]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports sample_rst_n]
 set_false_path -hold -from [get_ports sample_rst_n]
 
-# trst_n resets the TAP directly. It is released at least 20 ns before a
-# rising tck, so a release bounded to 8 ns inside the block meets recovery,
-# and removal holds by the same requirement.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports trst_n]
-set_false_path -hold -from [get_ports trst_n]
+# trst_n resets the TAP directly and has the TAP port budget, like hresetn
+# in the hclk domain, so recovery and removal at the TAP registers are timed.
+set_input_delay {*}$tap_clock -max 20.0 [get_ports trst_n]
+set_input_delay {*}$tap_clock -min  0.0 [get_ports trst_n]

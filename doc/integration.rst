@@ -96,8 +96,10 @@ chip must supply them and the resets as the following table requires.
 | ``hresetn``      | Asserted asynchronously and released synchronously to ``hclk`` within the      |
 |                  | AHB-Lite input budget. Low for at least its minimum length.                    |
 +------------------+--------------------------------------------------------------------------------+
-| ``trst_n``       | Low for at least its minimum length and released within the TAP input budget.  |
-|                  | Held low whenever ``tck`` is not running.                                      |
+| ``trst_n``       | Low for at least its minimum length. Released synchronously to ``tck`` within  |
+|                  | the TAP input budget (0 to 20 ns after the edge), where the block times its    |
+|                  | recovery and removal at the TAP registers. Held low whenever ``tck`` is not    |
+|                  | running.                                                                       |
 +------------------+--------------------------------------------------------------------------------+
 | ``test_mode``    | 0 in functional use. Static in test.                                           |
 +------------------+--------------------------------------------------------------------------------+

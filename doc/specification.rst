@@ -86,7 +86,8 @@ timed as an AHB-Lite input.
 
 ``trst_n`` is used directly in the tck domain, so the TAP acts on the first
 rising ``tck`` edge after the release. The release is held to the same input
-budget as ``tms`` and ``tdi``.
+budget as ``tms`` and ``tdi`` (0 to 20 ns against ``tck``), and its recovery
+and removal at the TAP registers are timed in the ``func`` and ``bist`` modes.
 
 A reset of one domain alone clears that domain and leaves the others running.
 The following table gives what each reset clears and what the other domains

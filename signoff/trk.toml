@@ -85,11 +85,6 @@ from   = ["u_sample_regs.reg_rdata", "u_sample_regs.reg_error"]
 to     = ["u_ahb_regs.sample_rdata", "u_ahb_regs.hreadyout", "u_ahb_regs.hresp", "u_ahb_regs.state"]
 reason = "held while the acknowledge level is high; used only in the cycle in which the acknowledge synchronizer shows it"
 
-[[crossing]]
-scheme = "other"
-from   = ["trst_n"]
-reason = "IEEE 1149.1 resets the TAP asynchronously; trst_n must be released at least 20 ns before a rising tck edge, so its release meets recovery"
-
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
