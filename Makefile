@@ -125,6 +125,11 @@ $(STAMPS)/5_4_eco.sum: $(STAMPS)/5_3_eco.sum FORCE | $(STAMPS) $(LOGS)
 	    EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl && \
 	    ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl)
 
+$(STAMPS)/5_5_eco.sum: $(STAMPS)/5_4_eco.sum FORCE | $(STAMPS) $(LOGS)
+	$(call when_changed,5_5_eco,$< flow/extract.tcl flow/eco.tcl flow/macro_blockages.tcl $(STAGE_COMMON),$(RESULTS)/5_5_eco.odb,\
+	    EXTRACT_STAGE=5_4_eco $(OPENROAD) flow/extract.tcl && \
+	    ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_REPAIR=drivers $(OPENROAD) flow/eco.tcl)
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACRO_NAMES  := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -137,7 +142,16 @@ STREAM_GDS   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACRO_N
 # placeholder cells of the bit-cell kit.
 EMPTY_CELLS  := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(STAMPS)/6_final.sum: $(STAMPS)/5_4_eco.sum FORCE | $(STAMPS) $(LOGS)
+# The kit's deck checks the routing layers of the last ECO's layout; the nets
+# under its markers are patched or routed again, and checked again.
+export OPENROAD STREAM_LEFS STREAM_GDS EMPTY_CELLS PLATFORM_DIR
+DRC_REPAIR_INPUTS := flow/drc_repair.sh flow/drc_repair.tcl scripts/drc_nets.py flow/macro_blockages.tcl
+
+$(STAMPS)/5_6_drc.sum: $(STAMPS)/5_5_eco.sum FORCE | $(STAMPS) $(LOGS)
+	$(call when_changed,5_6_drc,$< $(DRC_REPAIR_INPUTS) $(STAGE_COMMON),$(RESULTS)/5_6_drc.odb,\
+	    flow/drc_repair.sh 5_5_eco 5_6_drc)
+
+$(STAMPS)/6_final.sum: $(STAMPS)/5_6_drc.sum FORCE | $(STAMPS) $(LOGS)
 	$(call when_changed,6_final,$< flow/final.tcl flow/extract.tcl flow/final_timing.tcl $(STAGE_COMMON),$(RESULTS)/6_final.gds,\
 	    $(OPENROAD) flow/final.tcl && \
 	    $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
@@ -149,9 +163,10 @@ $(STAMPS)/6_final.sum: $(STAMPS)/5_4_eco.sum FORCE | $(STAMPS) $(LOGS)
 	        -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && \
 	    EXTRACT_STAGE=6_final $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/final_timing.tcl)
 
-.PHONY: route eco final
+.PHONY: route eco drc_repair final
 route:        $(STAMPS)/5_2_route.sum
-eco:          $(STAMPS)/5_4_eco.sum
+eco:          $(STAMPS)/5_5_eco.sum
+drc_repair:   $(STAMPS)/5_6_drc.sum
 final:        $(STAMPS)/6_final.sum
 
 # ----------------------------------------------------------------------------

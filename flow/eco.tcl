@@ -5,10 +5,20 @@
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] macro_blockages.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
-# Two rounds run, each on parasitics extracted from the database before it:
-# 5_2_route to 5_3_eco, then 5_3_eco to 5_4_eco.
+# Three rounds run, each on parasitics extracted from the database before it:
+# 5_2_route to 5_3_eco and 5_3_eco to 5_4_eco repair, and the last,
+# 5_4_eco to 5_5_eco, only buffers the drivers of nets that the extracted
+# wires put over the slew or capacitance limit (ECO_REPAIR=drivers), so that
+# no net that a repair built is left timed on wire-load models alone.
 set eco_input  $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
+set eco_repair full
+if {[info exists ::env(ECO_REPAIR)]} {
+    set eco_repair $::env(ECO_REPAIR)
+}
+if {$eco_repair ni {full drivers}} {
+    error "ECO_REPAIR must be full or drivers, not $eco_repair"
+}
 open_stage $eco_input.odb
 set block [ord::get_db_block]
 
@@ -141,7 +151,7 @@ dict for {net_name net} $drv_nets {
     lassign [$driver getAvgXY] -> x y
     insert_buffer -buffer_cell $drv_buffer -net $net \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name eco_drv_$drv_count -net_name eco_drv_$drv_count
+        -buffer_name ${eco_output}_drv_$drv_count -net_name ${eco_output}_drv_$drv_count
     incr drv_count
 }
 puts "ECO driver buffers: $drv_count"
@@ -149,11 +159,51 @@ puts "ECO driver buffers: $drv_count"
 # repair_design keeps to a fanout limit only where one is set, and the flow
 # SDC sets none. Setup repair can leave buffers above the limit, so the
 # design rules are repaired again before hold.
-set_max_fanout $clock_fanout_limit [current_design]
-repair_design
-repair_timing -setup -skip_last_gasp
-repair_design
-repair_timing -hold -hold_margin $eco_hold_margin
+#
+# The fanout count of the resizer includes antenna diodes, which sign-off
+# does not count. A net over the limit only through its diodes got a fanout
+# buffer in run r12 whose new net, timed on wire-load models, was routed
+# round the store row. Such diodes are disconnected during the repair and
+# joined to their nets again after it.
+set diode_cell sg13g2_antennanp
+set parked {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set loads [llength [$net getBTerms]]
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getName] eq $diode_cell} {
+            lappend diodes $iterm
+        } else {
+            incr loads
+        }
+    }
+    if {[llength $diodes] && $loads <= $clock_fanout_limit && $loads + [llength $diodes] > $clock_fanout_limit} {
+        foreach iterm $diodes {
+            lappend parked [list $iterm [$net getName]]
+            $iterm disconnect
+        }
+    }
+}
+puts "ECO diodes kept out of the fanout repair: [llength $parked]"
+
+if {$eco_repair eq "full"} {
+    set_max_fanout $clock_fanout_limit [current_design]
+    repair_design
+    repair_timing -setup -skip_last_gasp
+    repair_design
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
+
+foreach entry $parked {
+    lassign $entry iterm net_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "ECO: net $net_name of a disconnected antenna diode no longer exists"
+    }
+    $iterm connect $net
+}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
@@ -179,6 +229,14 @@ foreach net [$block getNets] {
 }
 puts "ECO nets to route: $touched"
 
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+if {$touched == 0} {
+    filler_placement $filler_cells
+    global_connect
+    save_stage $eco_output.odb
+    exit
+}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -201,7 +259,6 @@ while {[check_antennas] && $antenna_round < 3} {
 check_antennas -report_file $reports_dir/${eco_output}_antennas.txt
 remove_blockages $macro_blockages
 
-set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $filler_cells
 global_connect
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] stage.tcl]
-open_stage 5_4_eco.odb
+open_stage 5_6_drc.odb
 
 global_connect
 check_placement -verbose

@@ -1,5 +1,5 @@
-r06 Placed timing closed to the milestone bar
-=============================================
+r06 Placed setup timing of sample_clk
+=====================================
 
 Run r03 left sample_clk setup at -0.492 ns on 81 endpoints. The paths were read
 one class at a time and each was fixed at its cause.
@@ -20,11 +20,11 @@ setup repair runs on the legal placement, because legalization moved cells a
 few microns from where the first repair timed them.
 
 ======================== =========== ============ =========== ============
-Figure                   r03         RTL fixes    + repair     Bar
+Figure                   r03         RTL fixes    + repair     Target
 ======================== =========== ============ =========== ============
-sample_clk WNS (ns)      -0.492      -0.084       -0.043      -0.40
-sample_clk TNS (ns)      -13.26      -0.860       -0.164
-Failing endpoints        81          24           6
+sample_clk WNS (ns)      -0.492      -0.084       -0.043      0.000
+sample_clk TNS (ns)      -13.26      -0.860       -0.164      0.000
+Failing endpoints        81          24           6           0
 Reset recovery WNS (ns)  +0.013      +0.250       +0.240
 Synthesized cells        46,411      46,810       46,810
 Placed utilization       57.6%       58.6%        58.6%
