@@ -75,7 +75,7 @@ modes = ["func", "bist"]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = ["tms", "tdi", "tdo"]
+name = ["tms", "tdi", "tdo", "trst_n"]
 modes = ["func", "bist"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
@@ -110,3 +110,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[goal]]
 figure = "bench_throughput_msps"
 min = 125.0
+
+# Outline at RTL freeze: 52% starting utilization, near 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 3090000
