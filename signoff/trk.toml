@@ -15,6 +15,17 @@ odb   = "build/flow/results/$stage.odb"
 gds   = "build/flow/results/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+# The read data faults and the checks at the macro pins reach inside the
+# design, which the bench of design.json may not do, so they stand in a bench
+# of their own around it.
+[[extra_bench]]
+top      = "trk_fault_tb"
+files    = ["model/trk_model.sv", "tb/trk_tb.sv", "tb/trk_fault_tb.sv"]
+plusargs = ["+test=bist"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

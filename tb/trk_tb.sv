@@ -16,6 +16,7 @@ module trk_tb;
   localparam logic [31:0] ID_VALUE     = 32'h5452_4B01;
   localparam logic [31:0] IDCODE_VALUE = 32'h1254_B001;
   localparam int          BIST_CYCLES  = 61440;
+  localparam int          BIST_RUN     = 61477;
 
   localparam int ADDR_ID         = 'h000;
   localparam int ADDR_STATUS     = 'h004;
@@ -409,6 +410,13 @@ module trk_tb;
   bit [191:0] bus_history [2] = '{192'd0, 192'd0};
   bit       bist_done_expected = 1'b0;
 
+  // A bench around this one sets fault_macro to the macro whose read data it
+  // corrupts during the current run. bist_failure holds the fail fields that
+  // the last completed run must report, {BIST_FAIL_MACRO, BIST_FAIL}.
+  int       fault_macro        = -1;
+  bit [4:0] bist_failure       = 5'd0;
+  int       failures_checked   = 0;
+
   // Every edge at which the block takes samples steps the models. The
   // synchronized reset is high before the third rising edge after release.
   always @(posedge sample_clk) begin : monitor
@@ -430,6 +438,8 @@ module trk_tb;
         models_reset       = 1'b1;
         recording          = 1'b0;
         bist_done_expected = 1'b0;
+        bist_failure       = 5'd0;
+        fault_macro        = -1;
       end
       sample_phase = 0;
     end else begin
@@ -702,10 +712,13 @@ module trk_tb;
   task automatic check_status(bit ready, bit busy, bit done);
     bit [31:0] status;
     bit [31:0] bist_view;
+    bit [4:0]  failure;
+    failure = done ? bist_failure : 5'd0;
     read_ok(ADDR_STATUS, status);
     read_ok(ADDR_BIST_CTRL, bist_view);
-    if (status[7:0] !== {4'd0, 1'b0, done, busy, ready})
-      fail($sformatf("STATUS 0x%02h, expected ready %0b busy %0b done %0b and no failure", status[7:0], ready, busy, done));
+    if (status[7:0] !== {failure, done, busy, ready})
+      fail($sformatf("STATUS 0x%02h, expected ready %0b busy %0b done %0b fail %0b macro %0d",
+                     status[7:0], ready, busy, done, failure[0], failure[4:1]));
     if (bist_view[7:0] !== status[7:0])
       fail("BIST_CTRL does not read as STATUS");
   endtask
@@ -1842,8 +1855,11 @@ module trk_tb;
     note($sformatf("BIST ran about %0.0f cycles", cycles));
     if (cycles < BIST_CYCLES - 200 || cycles > BIST_CYCLES + 400)
       fail($sformatf("BIST ran %0.0f cycles, expected one run of %0d", cycles, BIST_CYCLES));
-    if (status[7:1] !== 7'b0000010)
-      fail($sformatf("STATUS 0x%02h after BIST, expected done without failure", status[7:0]));
+    bist_failure = (fault_macro >= 0) ? {4'(fault_macro), 1'b1} : 5'd0;
+    fault_macro  = -1;
+    if (status[7:1] !== {bist_failure, 2'b10})
+      fail($sformatf("STATUS 0x%02h after BIST, expected done with fail %0b and failing macro %0d",
+                     status[7:0], bist_failure[0], bist_failure[4:1]));
     bist_done_expected = 1'b1;
   endtask
 
@@ -1852,11 +1868,56 @@ module trk_tb;
     for (int n = 0; n < 500; n++) begin
       read_ok(ADDR_STATUS, status);
       if (status[1]) begin
-        started = $realtime;
+        started      = $realtime;
+        bist_failure = 5'd0;
         return;
       end
     end
     fail("BIST does not start");
+  endtask
+
+  task automatic wait_cycle(longint cycle);
+    while (model().cycle < cycle)
+      @(posedge sample_clk);
+  endtask
+
+  // Starts from the TAP and from AHB-Lite that reach the sample domain in the
+  // last cycles of a run are acknowledged and ignored. STATUS is read back to
+  // back across the end, where BIST_DONE must rise and stay set.
+  task automatic late_starts();
+    longint    done_cycle;
+    longint    done_seen;
+    bit [3:0]  unused;
+    bit [63:0] captured;
+    bit [31:0] status;
+    bit        done_read;
+
+    done_cycle = models[0].bist_at + BIST_RUN;
+    wait_cycle(done_cycle - 800);
+    pause(1);
+    tap_ir(IR_BIST, unused);
+    tap_dr_shift(8, 64'h1, captured);
+    wait_cycle(done_cycle - 28);
+    tap_dr_update();
+    wait_cycle(done_cycle - 14);
+    write_ok(ADDR_BIST_CTRL, 1);
+
+    done_read = 1'b0;
+    done_seen = 0;
+    for (int n = 0; n < 100; n++) begin
+      read_ok(ADDR_STATUS, status);
+      if (status[2] && !done_read) begin
+        done_read = 1'b1;
+        done_seen = model().cycle;
+      end
+      if (done_read && !status[2])
+        fail("BIST_DONE falls after the run: a late start began a second run");
+      if (!done_read && !status[1])
+        fail("BIST_BUSY reads 0 before BIST_DONE at the end of the run");
+    end
+    if (!done_read)
+      fail("BIST_DONE not seen at the end of the run");
+    note($sformatf("late starts: BIST_DONE seen %0d cycles after the resolved start", done_seen - models[0].bist_at));
   endtask
 
   task automatic after_bist_checks();
@@ -1868,8 +1929,10 @@ module trk_tb;
       models[n].bist_end();
     check_status(1'b1, 1'b0, 1'b1);
     tap_bist_status(status);
-    if (status !== 8'b0000_0010)
-      fail($sformatf("TAP BIST register 0x%02h after BIST", status));
+    if (status !== {bist_failure[4:1], 1'b0, bist_failure[0], 2'b10})
+      fail($sformatf("TAP BIST register 0x%02h after BIST, expected fail %0b and failing macro %0d",
+                     status, bist_failure[0], bist_failure[4:1]));
+    failures_checked += bist_failure[0];
     tap_go_idle();
     check_all();
     check_events();
@@ -2029,6 +2092,7 @@ module trk_tb;
     wait_sample(150);
     resolve_bist(first, last);
     sum_on = 1'b1;
+    late_starts();
     wait_bist_end(started, 1'b1);
     after_bist_checks();
 
