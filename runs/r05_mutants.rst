@@ -19,28 +19,118 @@ changes next to a window close, which shows a window counted as fresh one
 window early. [[inserted]] now holds scan_en at 0, so a mutant on a clock
 gate's test enable is set aside.
 
-=============== ========== ========== ================
-Draw            a0c1bfa    8c964f5    0e4ed58
-=============== ========== ========== ================
-All modules     23 of 30   26 of 30   25 of 30
-Control logic   14 of 20   16 of 20   16 of 20
-=============== ========== ========== ================
+=============== ========== ========== ========== ==========
+Draw            a0c1bfa    8c964f5    0e4ed58    9985048
+=============== ========== ========== ========== ==========
+All modules     23 of 30   26 of 30   25 of 30   28 of 30
+Control logic   14 of 20   16 of 20   16 of 20   16 of 20
+=============== ========== ========== ========== ==========
 
 The timing fixes of run r06 changed the RTL's text, so the draw at 0e4ed58
-holds other mutants. It catches 25 of 30, one under the bar, and the item
-stands in signoff/pending. The new survivor holds the buffer macros' BIST read
-enable at 1, which only makes each BIST write also read the written word back;
-the compare takes read data only from read operations.
+holds other mutants. It caught 25 of 30, one under the bar. Its five
+survivors were the BIST fail-macro field (fail_macro[2] stuck at 0), the
+buffer macros' BIST read enable stuck at 1, a store macro's BIST select stuck
+at 1, an inverted clock on a store macro, and the closing state of the AHB-Lite
+BIST request handshake stuck at 0.
 
-The survivors left change nothing at the ports under legal stimulus, so no run
-can catch them. The BIST fail-macro field stays 0 because the kit's macro
-models never miscompare and no port can corrupt a macro during a run. A store
-macro's BIST enable stuck at 1 while a buffer macro is tested leaves that macro
-on an idle BIST port while every functional store access is refused. An
-inverted clock on a store macro is invisible in zero-delay simulation, because
-its inputs come from rising-edge flops and its data is taken two edges later.
-The closing state of the BIST request handshakes only differs for a start
-ignored in the last cycles of a run. access_write reloaded in every cycle is the
-same at its only use, the slot-ready term of the window check is redundant
-under the range and refill rules, and settle[0] inverted only makes the
-responder ready one cycle early after a reset of at least 200 ns.
+Faults and macro pins
+---------------------
+
+Three of those survivors act only inside the block, on the macro pins, so a
+test at the ports cannot see them. The testbench of design.json may not reach
+inside the design (the design check's bench/inside item fails on any such
+reference, a bind included), so the new checks stand in a second bench,
+trk_fault_tb, which wraps trk_tb and runs its bist run. signoff/trk.toml lists
+it as an extra bench, which counts for coverage and mutants. Its probes are
+bound to the two macro cells, whose names are the same in the RTL and in the
+flat netlist of the mutant runs, where the instance paths differ. Each probe
+takes its macro number from its instance path, and a path without one fails
+the run.
+
+In the first complete BIST run, bit 5 of A_DOUT of buffer macro 7 is forced
+to 1 for that macro's pass, and in the second, bit 41 of store macro 3
+(number 13). The testbench then expects BIST_FAIL and the failing macro in
+STATUS, in BIST_CTRL and in the TAP's BIST register, with the encoding of the
+Interface, sections 4 and 7 (STATUS reads 0x7D after the first run). At every
+falling sample_clk edge the fault bench checks these rules at the pins:
+
+* at most one A_BIST_EN is high (Specification, section 8, and design review
+  DR-10),
+* A_MEN and A_BIST_MEN are low in the cycle before and the cycle after every
+  change of A_BIST_EN,
+* no functional read or write is made while any A_BIST_EN is high, nor in
+  the three cycles after the last one falls,
+* each pass is March C− with 10 operations per word, each operation decoded
+  by the macro datasheet's operation table as a read, or as a write of all-0
+  or all-1 data, at the element's address.
+
+A_BIST_REN high on a write makes it a write-through in that table, not the
+write of the element. The testbench's own bist run also sends a TAP start
+about 28 cycles and a BIST_CTRL start about 14 cycles before the predicted end
+of its second complete run, and reads STATUS back to back across the end. Both
+starts are acknowledged and ignored, BIST_DONE rises and stays set, and no
+second run follows.
+
+The sign-off run on 9985048 (--only lock,design,bench,coverage,mutants) gave:
+
+::
+
+    PASS  bench        13 of 13 items passed, 175 s
+    PASS  coverage     3 of 3 items passed, 174 s
+            lines: 99.242 % (at least 90), 1178 of 1187 covered
+            branches: 97.586 % (at least 90), 485 of 497 covered
+    PASS  mutants      2 of 2 items passed, 394 s
+            all: 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent, 2 set aside)
+            control: 80 % (at least 70), 16 of 20 caught (2 others proved equivalent)
+            note: all: 80.0% by the design's own bench alone, which is what binds at a release
+            note: control: 70.0% by the design's own bench alone, which is what binds at a release
+
+The eight runs of the testbench take 3.0 s of simulation together, and the
+fault bench's run 1.0 s. Most of the bench time is the build.
+
+The fault bench caught the fail-macro field, the BIST read enable (a
+write-through where the element writes), the store macro's BIST select (two
+A_BIST_EN high in the passes of store macros 1 to 3) and, new in this draw,
+buffer_bist_men stuck at 1 at one macro's pin. In control logic it caught
+buffer_bist_men and mem_enable stuck at 1, which earlier draws had set aside
+as idle RAM pins. Both bars are met, and the pending row is removed.
+
+Two survivors stay in all modules. An inverted clock on a store macro is
+invisible in zero-delay simulation, because its inputs come from rising-edge
+flops and its data is taken two edges later. The closing state of the AHB-Lite
+BIST request, and in control logic that of the TAP's, only keeps BIST_BUSY at 1
+while the acknowledge of a start returns low. That differs at the ports only
+when a start ignored in the last cycles of a run is still closing after the run
+has ended. The specification has BIST_BUSY read 1 while a start is crossing to
+the sample domain, which ends with the acknowledge, so no specified behaviour
+tells the two apart. The late starts exercise that state but cannot catch it.
+The other control survivors are unchanged: access_write reloaded in every
+cycle is the same at its only use, the slot-ready term of the window check is
+redundant under the range and refill rules, and settle[0] inverted only makes
+the responder ready one cycle early after a reset of at least 200 ns.
+
+Each new check was seen to fail on a bad input. make bist_cases builds the
+fault bench with tests/cases/trk_bist_cases_tb.sv, which passes with no case
+selected and fails on every case:
+
+::
+
+    select       A_BIST_EN 0x0404: more than one macro under BIST
+    read_enable  buffer macro 0: BIST operation 0 is a write-through, expected a write
+    guard        buffer macro 0: A_BIST_EN changes with A_MEN 00 and A_BIST_MEN 01 over the cycle before and after
+    access       functional macro access 0x03ff during BIST
+    no_failure   STATUS 0x7d after BIST, expected done with fail 0 and failing macro 0
+    tap_macro    TAP BIST register 0x66 after BIST, expected fail 1 and failing macro 7
+    second_run   BIST_DONE falls after the run: a late start began a second run
+
+Some things remain open. At a release only the design's own bench counts, and
+by it alone all modules reach 80.0%, under the bar, because the survivors that
+the fault bench catches act only inside the block. The fault bench does not
+run in gatesim. The testbench passed gatesim on the synthesized netlist of
+the flow build (files.synth pointed at it in a copy of the configuration),
+all eight runs from three random starts and from all ones, while the final
+netlist, which has no routed database here, was not
+simulated. The delay buffer's last functional access can be taken at the edge
+one cycle before the first A_BIST_EN rises, while section 8 of the
+specification holds the macros from two cycles before that rise, so the check
+covers only the cycle before, which the macro datasheet requires.
