@@ -207,9 +207,10 @@ scan_shift_case: place
 	fi
 	grep "^SCAN FAIL chain 3" build/scan_case/check.log
 
-# BIST power beside the workload's, which comes from the last full sign-off
-# run of signoff/trk.toml. Without that run there is nothing to compare, so
-# the target stops before the simulation.
+# BIST power and static drop beside the workload's, which come from the last
+# full sign-off run of signoff/trk.toml. Without that run there is nothing to
+# compare, so the target stops before the simulation. The grid is judged at
+# both powers, since sign-off's BIST figure lies above the workload's.
 POWER_STAGE ?= 6_final
 FULL_REPORT := build/signoff/trk/report.json
 BIST_REPORT := build/signoff/bist_power/report.json
@@ -239,13 +240,15 @@ export POWER_TABLE
 .PHONY: bist_power
 bist_power:
 	test -f $(FULL_REPORT) || { echo "$(FULL_REPORT) is missing: run signoff on signoff/trk.toml first"; exit 1; }
-	signoff run signoff/trk_bist_power.toml --only power -D stage=$(POWER_STAGE) -j $(THREADS) --out build/signoff/bist_power
+	signoff run signoff/trk_bist_power.toml --only power,ir -D stage=$(POWER_STAGE) -j $(THREADS) --out build/signoff/bist_power
 	python3 -c "$$POWER_TABLE" $(FULL_REPORT) $(BIST_REPORT)
 
 # Current density of every grid segment and via, from the currents that the
-# ir check of a sign-off run wrote, and the inputs that the check must fail on
+# ir checks of the workload's and the BIST run's sign-off wrote, and the
+# inputs that the check must fail on
 .PHONY: current_density current_density_case
-SIGNOFF_OUT ?= build/signoff/trk
+SIGNOFF_OUT  ?= build/signoff/trk
+DENSITY_RUNS ?= build/signoff/trk build/signoff/bist_power
 SRAM_LEFS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 GRID_LEFS   := --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -253,7 +256,11 @@ GRID_LEFS   := --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef 
                --lef $(SRAM_LEFS)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
 current_density:
-	python3 scripts/current_density.py $(SIGNOFF_OUT) $(GRID_LEFS) --report $(SIGNOFF_OUT)/current_density.txt
+	status=0; \
+	for folder in $(DENSITY_RUNS); do \
+	    python3 scripts/current_density.py $$folder $(GRID_LEFS) --report $$folder/current_density.txt || status=1; \
+	done; \
+	exit $$status
 
 current_density_case:
 	tests/cases/current_density_overload.sh $(SIGNOFF_OUT) build/current_density_case $(GRID_LEFS)
@@ -284,7 +291,7 @@ scan_shift_final: final
 signoff: final
 	status=0; \
 	signoff run signoff/trk.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	for check in check_final scan_shift_final current_density bist_power; do \
+	for check in check_final scan_shift_final bist_power current_density; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

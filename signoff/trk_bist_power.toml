@@ -2,9 +2,9 @@
 # trk_bist_power.toml  Power of the trk layout during memory BIST
 # ============================================================================
 
-# Run only the power check from this file. The [power] table of trk.toml
-# names the sustained workload, and an including file cannot set it again, so
-# the design, files, scan holds and BIST mode are repeated here.
+# Run only the power and ir checks from this file. The [power] table of
+# trk.toml names the sustained workload, and an including file cannot set it
+# again, so the design, files, scan holds and BIST mode are repeated here.
 
 include = "signoff/trk.limits.toml"
 design  = "design.json"
