@@ -49,6 +49,13 @@ to_ns    = "steady_end_ns"
 # grid stage places them (build/flow/reports/power_taps.txt)
 sources.VDD = [["TopMetal2", 125.99, 78.04], ["TopMetal2", 2328.25, 78.04], ["TopMetal2", 125.99, 1136.44], ["TopMetal2", 2328.25, 1136.44], ["TopMetal2", 1227.12, 607.24]]
 sources.VSS = [["TopMetal2", 125.99, 115.84], ["TopMetal2", 2328.25, 115.84], ["TopMetal2", 125.99, 1174.24], ["TopMetal2", 2328.25, 1174.24], ["TopMetal2", 1227.12, 645.04]]
+# Access energy of the buffer macros that the analysis misses. The Liberty
+# gives it on A_CLK under when conditions of A_MEN, A_WEN and A_REN, which
+# the analysis weighs as if the pins were independent, although A_MEN is
+# exactly A_WEN or A_REN. The workload window holds 895 writes (23.47 pJ) and
+# 896 reads (19.57 pJ) of each macro in 57,330 ns, 0.672 mW, where the
+# analysis gives 0.169 mW.
+macro_mw.RM_IHPSG13_1P_512x16_c2_bm_bist = 0.503
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
