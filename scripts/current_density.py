@@ -147,9 +147,12 @@ def numbers_to_semicolon(tokens, start, where):
 
 # DCCURRENTDENSITY AVERAGE is one value or a table over wire width (routing
 # layers) or cut area (cut layers), read in mA per um of width and in mA per
-# cut as the kit states them. It bounds the mean current because void growth
-# follows the mean current density, and the lifetime falls steeply with
-# temperature (Modeling of electromigration phenomena, 1.1, Black's law).
+# cut. LEF defines a cut layer's value per square micrometre, but the kit
+# states its via limits per via (SG13G2 Process Specification, section 2.15),
+# and the LEF repeats those figures, so they are read per cut. It bounds the
+# mean current because void growth follows the mean current density, and the
+# lifetime falls steeply with temperature (Modeling of electromigration
+# phenomena, 1.1, Black's law).
 def read_limit(name, tokens, path):
     spots = [index for index, token in enumerate(tokens) if token.upper() == "DCCURRENTDENSITY"]
     if not spots:
@@ -816,12 +819,12 @@ def main():
     parser.add_argument("--tech-lef", default=platform_lef, help="technology LEF with DCCURRENTDENSITY")
     parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF (repeatable)")
     parser.add_argument("--def", dest="def_file", help="layout DEF (default: FOLDER/layout/final.def)")
-    parser.add_argument("--factor", type=float, default=1.25, help="scale of the workload's currents")
+    parser.add_argument("--factor", type=float, default=1.25, help="scale of the run's currents")
     parser.add_argument("--bar", type=float, default=0.70, help="largest share of the limit allowed")
     parser.add_argument("--report", help="file for a copy of the table")
     arguments = parser.parse_args()
 
-    lines = [f"Current density at {arguments.factor:g} times the workload's power, "
+    lines = [f"Current density at {arguments.factor:g} times the run's power, "
              f"bar {100 * arguments.bar:g}% of the DC limit",
              f"Folder         {arguments.folder}",
              f"Technology LEF {arguments.tech_lef}"]
