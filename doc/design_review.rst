@@ -65,14 +65,10 @@ Interface, and the testbench run or flow check that covers it.
 |        | 600,000 µm² that the scan flops and          |          | Specification, section 10.1), with macro     | (outline, utilization at synthesis   |
 |        | multipliers need.                            |          | places given against the core edges.         | and after placement, macro places)   |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| DR-10  | March C− on all 14 macros at once draws      | Medium   | BIST tests one macro at a time               | bist (length of one run), BIST       |
-|        | about 55 mW of macro power, eight times the  |          | (Specification, section 8).                  | simulation on the final netlist with |
-|        | 6.7 mW functional peak, so a grid sized for  |          |                                              | its power beside the workload's      |
-|        | the workload fails in BIST.                  |          |                                              | (make bist_power, runs/r09): 16.5 mW |
-|        |                                              |          |                                              | in the macros, 109.2 mW in all with  |
-|        |                                              |          |                                              | traffic, against 105.7 mW for the    |
-|        |                                              |          |                                              | workload. The 25% grid margin covers |
-|        |                                              |          |                                              | it.                                  |
+| DR-10  | March C− on all 14 macros at once draws      | Medium   | BIST tests one macro at a time               | bist (length of one run), make       |
+|        | about 55 mW of macro power, eight times the  |          | (Specification, section 8).                  | bist_power with the drop and current |
+|        | 6.7 mW functional peak, so a grid sized for  |          |                                              | density at the BIST run's power      |
+|        | the workload fails in BIST.                  |          |                                              | (DR-20)                              |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 | DR-11  | At five or six taps a 64-bit record          | Low      | The store word is packed by spine face, with | store (packing of every part),       |
 |        | straddles a lower and an upper store macro,  |          | three 42-bit records a face.                 | setchange. The 42-bit packing is not |
@@ -121,6 +117,34 @@ Interface, and the testbench run or flow check that covers it.
 |        | STORE_LOST, which reset to 0, does not       |          |                                              | clear), resets (reset during BIST)   |
 |        | report it.                                   |          |                                              |                                      |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-19  | The sustained workload writes all ten buffer | Medium   | power.macro_mw in signoff/trk.toml adds      | Run B of the Specification, section  |
+|        | macros once every eight samples and reads    |          | 0.503 mW to each 512x16 macro, derived from  | 11.6 (power, ir and make             |
+|        | them as often, 8,951 writes and 8,960 reads  |          | the counted accesses (Specification, section | current_density on the final         |
+|        | in the power window, 6.72 mW at the typical  |          | 11.2).                                       | database), runs/r13_grid_peak.rst    |
+|        | Liberty's 23.47 pJ a write and 19.57 pJ a    |          |                                              |                                      |
+|        | read. Sign-off's analysis weighs the         |          |                                              |                                      |
+|        | Liberty's conditions on A_MEN, A_WEN and     |          |                                              |                                      |
+|        | A_REN as independent (25%, 12.5%, 12.5%) and |          |                                              |                                      |
+|        | gives 1.69 mW, so the grid is judged 5.0 mW  |          |                                              |                                      |
+|        | light.                                       |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-20  | The testbench's BIST run keeps the mode      | Medium   | make bist_power runs the ir check at the     | Runs C and D of the Specification,   |
+|        | input and the pass-through bus switching,    |          | BIST run's power, and make current_density   | section 11.6 (make bist_power, make  |
+|        | and sign-off gave it 109.1 mW against the    |          | judges the currents of both runs. With the   | current_density),                    |
+|        | workload's 105.4 mW in run H, so a grid      |          | macros counted, BIST draws 96.1 mW (99.7 mW  | runs/r13_grid_peak.rst               |
+|        | judged only at the workload's power is not   |          | while a store macro is under test), below    |                                      |
+|        | judged at the highest figure. That figure    |          | the workload's 110.4 mW, which is the peak.  |                                      |
+|        | charges all ten buffer macros with the       |          | The excess of 13.0 mW stands in              |                                      |
+|        | accesses of the one under test, through      |          | signoff/pending, since macro_mw takes only a |                                      |
+|        | shared BIST enables that the Liberty's       |          | power above zero.                            |                                      |
+|        | conditions read without A_BIST_EN.           |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-21  | LEF defines a cut layer's DCCURRENTDENSITY   | Medium   | The SG13G2 Process Specification, section    | make current_density                 |
+|        | per square micrometre. Read so, Via1's 0.4   |          | 2.15, gives the via limits in mA per via,    | (scripts/current_density.py reads    |
+|        | allows a 0.19 µm cut 0.014 mA, and the worst |          | equal to the LEF's values, so they are read  | per cut), runs/r13_grid_peak.rst     |
+|        | 10-cut stack of Via1 to Via4, at 3.9% per    |          | per cut (Specification, section 11.4). The   |                                      |
+|        | cut, reaches 108%, over the 70% bar.         |          | grid needs no change.                        |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 
 2 Checks
 ========
@@ -163,5 +187,5 @@ other checks named above are listed in the following table.
 | Flow sign-off               | Setup and hold in every mode at both corners on the routed database   |
 +-----------------------------+-----------------------------------------------------------------------+
 
-The sign-off timing and the BIST simulation on the final netlist need the
-routed database and have not been run yet.
+The sign-off timing and the BIST simulation on the final netlist run on the
+routed database (runs/r12_routed_eco.rst and runs/r13_grid_peak.rst).

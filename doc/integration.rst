@@ -68,7 +68,7 @@ The block is fed at five VDD and five VSS taps on TopMetal2, one pair near
 each corner and one at the centre. Their places are the VDD and VSS pins of
 the LEF, and the chip's TopMetal2 straps must reach all ten. The macros'
 ``VDD!`` and ``VDDARRAY!`` are joined to VDD inside the block. The block's
-static drop limit (Specification, section 11.2) counts from the taps, so the
+static drop limit (Specification, section 11.3) counts from the taps, so the
 chip's drop up to the taps comes on top and must fit the chip's own share of
 the supply budget.
 

@@ -703,11 +703,12 @@ A sample reset ends a run at once, without the idle cycles, so the macro under
 test holds undefined data. STORE_LOST reads 1 after any sample reset, which
 covers that case.
 
-Testing one macro at a time keeps the macro power in BIST near 8 mW
-(estimate), where all 14 at once would draw about 55 mW (estimate) against
-6.7 mW of macro power at the functional peak (estimate). The block's BIST power
-then stays below its functional peak (estimate). The BIST simulation on the final netlist
-will measure it.
+Testing one macro at a time keeps the macro power in BIST low. At one access
+a cycle, half of them writes, the typical access energies of section 11.2 give
+2.69 mW while a buffer macro is under test and 7.07 mW while a store macro is,
+or 3.42 mW over a whole run. All 14 macros at once would draw 55.2 mW, against
+6.72 mW of macro power in the sustained workload. Section 11.2 also gives the
+block's power in BIST, as measured and with the macros counted.
 
 9 Memories
 ==========
@@ -848,33 +849,127 @@ stop at TopMetal1. Straps run on TopMetal2 (horizontal) and TopMetal1
 Metal4 supply pins. They are sized for BIST, which accesses the macro under
 test in every cycle, four times the functional rate.
 
-11.2 Static drop
+11.2 Load
+---------
+
+The grid carries the block's power in its heaviest run. Sign-off measures the
+power of the final netlist with extracted parasitics at the typical corner,
+from the activity of a testbench run in a window. For the sustained workload
+the window runs from ``steady_start_ns`` to ``steady_end_ns`` (57,330 ns,
+7,166 cycles). For the BIST run in mid-traffic it runs from ``bist_start_ns``
+to ``bist_end_ns`` (491,600 ns, 61,450 cycles), in which the mode input and
+the pass-through bus keep switching.
+
+The macros' typical Liberty gives their access energy on the clock pins, under
+``when`` conditions of the enables, as the following table shows.
+``A_BIST_CLK`` has the same energies under the BIST enables.
+
++----------+----------------------+--------------------------+-------------+
+| Macro    | Access on ``A_CLK``  | Condition                | Energy (pJ) |
++==========+======================+==========================+=============+
+| 512x16   | Write                | A_MEN & A_WEN & !A_REN   | 23.47       |
++----------+----------------------+--------------------------+-------------+
+| 512x16   | Read                 | A_MEN & !A_WEN & A_REN   | 19.57       |
++----------+----------------------+--------------------------+-------------+
+| 256x64   | Write                | A_MEN & A_WEN & !A_REN   | 63.44       |
++----------+----------------------+--------------------------+-------------+
+| 256x64   | Read                 | A_MEN & !A_WEN & A_REN   | 49.63       |
++----------+----------------------+--------------------------+-------------+
+
+The power analysis of sign-off (OpenSTA) weighs each condition by the product
+of the probabilities of its pins, as if they were independent. The enables are
+far from independent, so the analysis misses most of the access energy in the
+workload and over-states it in BIST:
+
+- In the delay buffer ``A_MEN`` is high exactly when ``A_WEN`` or ``A_REN``
+  is. In the workload ``A_MEN`` is high in 25.0% of the cycles and ``A_WEN``
+  and ``A_REN`` in 12.5% each, so a write is weighed by 0.250 × 0.125 × 0.875
+  = 0.027, where it takes place in 0.125 of the cycles.
+- BIST drives one set of ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` to
+  all ten buffer macros and another to all four store macros, and selects the
+  macro under test by ``A_BIST_EN``, which no condition names. Every buffer
+  macro is then charged with the accesses of the one under test.
+
+The following table compares the power that the analysis gives at the macros'
+clock pins with the power of the accesses counted in the same window, from
+sign-off's activity of the final netlist. Sign-off's macro figure adds the
+other pins, about 0.01 mW a macro.
+
++--------------------+-------------+----------------------------+---------------+--------------+
+| Run                | Macros      | Accesses in the window     | Analysis (mW) | Counted (mW) |
++====================+=============+============================+===============+==============+
+| Sustained workload | Ten 512x16  | 8,951 writes, 8,960 reads  | 1.69          | 6.72         |
++--------------------+-------------+----------------------------+---------------+--------------+
+| Sustained workload | Four 256x64 | None                       | 0.00          | 0.00         |
++--------------------+-------------+----------------------------+---------------+--------------+
+| BIST               | Ten 512x16  | 25,610 writes, 25,610      | 15.61         | 2.24         |
+|                    |             | reads                      |               |              |
++--------------------+-------------+----------------------------+---------------+--------------+
+| BIST               | Four 256x64 | 5,120 writes, 5,097 reads  | 0.79          | 1.18         |
++--------------------+-------------+----------------------------+---------------+--------------+
+
+The workload's figure is corrected in sign-off. ``power.macro_mw`` in
+signoff/trk.toml adds 0.503 mW to each 512x16 macro, the counted 0.672 mW less
+the 0.169 mW of the analysis, and the power and ir checks then take the
+counted macro power. The key accepts only a power above zero, so it cannot
+take the excess out of the BIST figure. Sign-off over-states the BIST run's
+macro power by 13.0 mW, which signoff/pending lists. The block's power in each
+case is given in the following table, with the runs of section 11.6.
+
++--------------------------------------+------------+----------------+--------------------------------------+
+| Case                                 | Power (mW) | In macros (mW) | Source                               |
++======================================+============+================+======================================+
+| Sustained workload, analysis alone   | 105.3      | 1.79           | Run A                                |
++--------------------------------------+------------+----------------+--------------------------------------+
+| Sustained workload, macros counted   | 110.4      | 6.82           | Run B                                |
++--------------------------------------+------------+----------------+--------------------------------------+
+| BIST in mid-traffic, analysis alone  | 109.1      | 16.48          | Run C                                |
++--------------------------------------+------------+----------------+--------------------------------------+
+| BIST in mid-traffic, macros counted  | 96.1       | 3.49           | Run C less the 13.0 mW excess        |
++--------------------------------------+------------+----------------+--------------------------------------+
+| BIST, store macro under test         | 99.7       | 7.14           | Run C with the macros at one store   |
+|                                      |            |                | macro's full rate, the rest of the   |
+|                                      |            |                | block at its run average             |
++--------------------------------------+------------+----------------+--------------------------------------+
+
+The sustained workload, at 110.4 mW with its macros counted, is the block's
+peak, and the grid is judged at 1.25 times it. BIST stays below it, even while
+a store macro is under test. Sign-off's BIST figure is judged as well.
+
+11.3 Static drop
 ----------------
 
 The limit is 2% per rail at 1.25 times the peak workload's power. Drop scales
 with current, so at the workload's own power the limit is 2% / 1.25 = 1.6%,
-which is 19.2 mV of 1.2 V. Sign-off measures the drop at the workload's power
-on the typical corner, so 1.6% is the figure held. A resistor-sheet estimate
-gave about 7 mV (estimate). The first full sign-off measured 5.2 mV (0.43%), and
-run H (runs/r12_routed_eco.rst) 5.2 mV (0.43%) again. The drop
-counts from the taps. The chip's drop to the taps comes on top and belongs to
-the chip's share of the budget.
+which is 19.2 mV of 1.2 V. Sign-off measures the drop at a run's own power on
+the typical corner, so 1.6% is the figure held, in BIST too. A resistor-sheet
+estimate gave about 7 mV (estimate). The drop counts from the taps. The chip's
+drop to the taps comes on top and belongs to the chip's share of the budget.
+Section 11.6 gives the measured drop.
 
-11.3 Current density
+11.4 Current density
 --------------------
 
 At 1.25 times the peak workload's power, the DC current density on every grid
 segment and via stays within 70% of the technology LEF's limit
 (DCCURRENTDENSITY AVERAGE). At the workload's own power that is
-70% / 1.25 = 56%. The kit's technology LEF gives the limits in the following
-table. Routing layers are limited per micrometre of drawn width. For each cut
-layer the LEF gives one value, which is read as the current of one cut, as the
-sign-off tool reads it. A via array is held to its number of cuts. Read per
-square micrometre of cut area instead, the same value would allow a Via1 cut
-about 0.014 mA, far below the 0.4 mA that Metal2 carries at its minimum
-width, and the via arrays of the grid would not meet the margin below. That
-reading is not applied, and it stays an open point until the kit's layout
-rules are read on it.
+70% / 1.25 = 56%.
+
+LEF defines the value of a cut layer per square micrometre of cut, but the kit
+states its via limits per via. The SG13G2 Process Specification (Rev. 1.2),
+section 2.15 Maximum Current Densities, gives 0.4 mA per via for Via1 to Via4,
+1.4 mA for TopVia1 and 10 mA for TopVia2, the values of the LEF, for less than
+0.01% failures in 11 years at 105 °C. The SG13G2 Layout Rules (Rev. 0.4) give
+no current limit and name the process specification as their first reference
+document (section 1.3). Each cut layer's value is therefore the current of one
+cut, and a via array is held to its number of cuts. Read per square
+micrometre, the Via1 value would allow a cut of 0.19 × 0.19 µm only 0.014 mA.
+For narrow lines the process specification allows a fixed current (0.36 mA on
+Metal1 up to 0.36 µm, 0.6 mA on Metal2 to Metal5 up to 0.3 µm), never less
+than the LEF's value per width, so the LEF's reading is kept.
+
+The kit's technology LEF gives the limits in the following table. Routing
+layers are limited per micrometre of drawn width, cut layers per cut.
 
 +------------+----------+--------------------+--------------------+
 | Layer      | Kind     | LEF limit          | 56% of it          |
@@ -906,12 +1001,11 @@ rules are read on it.
 | TopMetal2  | Routing  | 16 mA/µm           | 8.96 mA/µm         |
 +------------+----------+--------------------+--------------------+
 
-The density on each segment and via is measured from the sign-off drop
-analysis at the workload's power by ``scripts/current_density.py``. The first
-full sign-off gave 52.5% of the limit at worst at 1.25 times the workload's
-power (runs/r09_first_signoff.rst), run H 51.4% (runs/r12_routed_eco.rst).
+The density on each segment and via is measured by
+``scripts/current_density.py`` from the currents of sign-off's drop analysis,
+for the workload's run and the BIST run. Section 11.6 gives the results.
 
-11.4 Electromigration
+11.5 Electromigration
 ---------------------
 
 The DC limits guard against electromigration, the transport of metal atoms by
@@ -928,6 +1022,101 @@ Model Description and Simulation Results) relates the slow rise of an aluminium
 line's resistance to the build-up of vacancies and stress before a void forms.
 Such a rise adds to the static drop over the life of the part, which the
 margin at 1.25 times the workload's power leaves room for.
+
+11.6 Measured drop and current density
+--------------------------------------
+
+The drop and the current density were measured on the routed database before
+the ECO (stage 5_2_route) of a build of commit 89f7aa4 in four sign-off runs
+of the power and ir checks:
+
+- Run A: signoff/trk.toml without ``power.macro_mw``, the sustained workload
+  as the analysis alone gives it.
+- Run B: signoff/trk.toml, the sustained workload with its macros counted.
+- Run C: signoff/trk_bist_power.toml as ``make bist_power`` runs it, the BIST
+  run in mid-traffic as the analysis alone gives it.
+- Run D: signoff/trk_bist_power.toml with ``power.macro_mw`` adding 6.9 mW to
+  each 256x64 macro, so that every store macro draws at least its power under
+  test at once. It bounds a store macro under test and its stripes, and
+  over-states the total by about 21 mW.
+
+The current density is that of scripts/current_density.py on each run's
+currents at 1.25 times the run's power. The power and drop of the runs are
+given in the following table.
+
++----------------+-----------------+-----------------+-----------------+-----------------+
+| Figure         | Run A           | Run B           | Run C           | Run D           |
++================+=================+=================+=================+=================+
+| Power (mW)     | 105.3           | 110.4           | 109.1           | 136.7           |
++----------------+-----------------+-----------------+-----------------+-----------------+
+| In macros (mW) | 1.79            | 6.82            | 16.48           | 44.08           |
++----------------+-----------------+-----------------+-----------------+-----------------+
+| Drop, VDD      | 0.42% (5.03 mV) | 0.43% (5.21 mV) | 0.45% (5.34 mV) | 0.48% (5.76 mV) |
++----------------+-----------------+-----------------+-----------------+-----------------+
+| Drop, VSS      | 0.42% (5.05 mV) | 0.44% (5.23 mV) | 0.42% (5.01 mV) | 0.48% (5.76 mV) |
++----------------+-----------------+-----------------+-----------------+-----------------+
+
+The limit of the drop is 1.6% of the supply at the run's power (section 11.3).
+The worst current density on each net and layer, as a share of the LEF's limit
+at 1.25 times the run's power, is given in the following table. The bar is
+70%.
+
++------+------------+------------+--------+--------+--------+--------+
+| Net  | Layer      | Shapes     | Run A  | Run B  | Run C  | Run D  |
++======+============+============+========+========+========+========+
+| VDD  | Metal1     | Cell pin   | 51.3%  | 51.7%  | 48.3%  | 58.1%  |
++------+------------+------------+--------+--------+--------+--------+
+| VDD  | Metal1     | Grid       | 35.7%  | 35.9%  | 33.1%  | 39.3%  |
++------+------------+------------+--------+--------+--------+--------+
+| VDD  | Via1       | Grid       | 3.9%   | 3.9%   | 3.9%   | 4.0%   |
++------+------------+------------+--------+--------+--------+--------+
+| VDD  | Via2       | Grid       | 3.9%   | 3.9%   | 3.9%   | 4.0%   |
++------+------------+------------+--------+--------+--------+--------+
+| VDD  | Via3       | Grid       | 3.9%   | 3.9%   | 3.9%   | 4.0%   |
++------+------------+------------+--------+--------+--------+--------+
+| VDD  | Metal4     | Macro pin  | 12.1%  | 13.0%  | 13.8%  | 15.9%  |
++------+------------+------------+--------+--------+--------+--------+
+| VDD  | Via4       | Grid       | 3.9%   | 3.9%   | 3.9%   | 5.5%   |
++------+------------+------------+--------+--------+--------+--------+
+| VDD  | Metal5     | Grid       | 12.1%  | 12.4%  | 11.6%  | 17.6%  |
++------+------------+------------+--------+--------+--------+--------+
+| VDD  | TopVia1    | Grid       | 6.9%   | 7.1%   | 6.7%   | 9.8%   |
++------+------------+------------+--------+--------+--------+--------+
+| VDD  | TopMetal1  | Grid       | 6.5%   | 6.8%   | 7.0%   | 9.1%   |
++------+------------+------------+--------+--------+--------+--------+
+| VDD  | TopVia2    | Grid       | 9.5%   | 9.9%   | 9.5%   | 11.7%  |
++------+------------+------------+--------+--------+--------+--------+
+| VDD  | TopMetal2  | Grid       | 14.8%  | 15.4%  | 14.9%  | 18.3%  |
++------+------------+------------+--------+--------+--------+--------+
+| VSS  | Metal1     | Cell pin   | 41.8%  | 41.7%  | 42.2%  | 44.0%  |
++------+------------+------------+--------+--------+--------+--------+
+| VSS  | Metal1     | Grid       | 50.3%  | 50.0%  | 39.5%  | 61.3%  |
++------+------------+------------+--------+--------+--------+--------+
+| VSS  | Via1       | Grid       | 3.4%   | 3.4%   | 3.4%   | 3.5%   |
++------+------------+------------+--------+--------+--------+--------+
+| VSS  | Via2       | Grid       | 3.4%   | 3.4%   | 3.4%   | 3.5%   |
++------+------------+------------+--------+--------+--------+--------+
+| VSS  | Via3       | Grid       | 3.4%   | 3.4%   | 3.4%   | 3.5%   |
++------+------------+------------+--------+--------+--------+--------+
+| VSS  | Metal4     | Macro pin  | 9.1%   | 9.6%   | 10.1%  | 13.6%  |
++------+------------+------------+--------+--------+--------+--------+
+| VSS  | Via4       | Grid       | 3.4%   | 3.4%   | 3.4%   | 3.5%   |
++------+------------+------------+--------+--------+--------+--------+
+| VSS  | Metal5     | Grid       | 8.6%   | 8.8%   | 8.8%   | 13.0%  |
++------+------------+------------+--------+--------+--------+--------+
+| VSS  | TopVia1    | Grid       | 5.7%   | 5.9%   | 5.8%   | 8.6%   |
++------+------------+------------+--------+--------+--------+--------+
+| VSS  | TopMetal1  | Grid       | 6.5%   | 6.7%   | 6.6%   | 8.4%   |
++------+------------+------------+--------+--------+--------+--------+
+| VSS  | TopVia2    | Grid       | 9.5%   | 9.8%   | 9.5%   | 11.8%  |
++------+------------+------------+--------+--------+--------+--------+
+| VSS  | TopMetal2  | Grid       | 14.7%  | 15.2%  | 14.5%  | 18.2%  |
++------+------------+------------+--------+--------+--------+--------+
+
+Every figure is within its limit. The largest drop is 0.48% (VSS, run D) and
+the largest density 61.3% (VSS, Metal1 grid, run D). Read per square
+micrometre of cut instead of per cut, the worst Via1 to Via4 array of run B
+would reach 108% of its limit (section 11.4).
 
 12 Test
 =======

@@ -25,6 +25,7 @@ r10  de74115    global route -0.222     -0.222     +0.049     0          --     
 r11  de74115    final        +0.019     0.0        -0.051     --         0        3     clean-checkout make signoff
 r12  f446eab    final        +0.037     0.0        +0.060     --         0        3     ECO in two rounds
 r12  e939dc2    final        +0.037     0.0        +0.060     --         0        3     the same, clean checkout
+r13  89f7aa4+   routed       --         --         --         --         --       3     grid at the peak power
 ==== ========== ============ ========== ========== ========== ========== ======== ===== ==========================
 
 A commit marked + had uncommitted RTL edits in its working tree. From r09 on,
@@ -32,7 +33,8 @@ the final row is timed with extracted parasitics, 12% up at the slow corner,
 and its DRC column counts the router's markers. Sign-off's own figures of
 r09 are in r09_first_signoff.rst, those of r11 (run G) in
 r11_clean_signoff.rst, and those of r12 (run H) in r12_routed_eco.rst and
-runs/signoff.csv. The r10 to r12 rows give sample_clk only; the flow's
+runs/signoff.csv. r13 ran only sign-off's power and ir checks, with the
+current density, and its figures are in r13_grid_peak.rst. The r10 to r12 rows give sample_clk only; the flow's
 asynchronous group, which times test_mode into the resets and which no
 sign-off mode has, reads -0.29 ns in r12.
 

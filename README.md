@@ -72,10 +72,10 @@ signoff` from a clean checkout at commit `de74115`
 | Bench, gate-level runs, coverage | every run passes, 90% lines and branches | 8 of 8 runs on RTL, synthesized and final netlists from four starts; 99.0% lines, 97.4% branches | run H |
 | Mutants | 85% of 30, 70% of 20 control | 83.3% (25 of 30) and 80% (16 of 20), open | run H |
 | Equivalence, RTL comparison | proved | pass (846 of 21,220 points on random cycles) | run H |
-| Power, sustained workload | sets the grid's load | 105.4 mW (1.8 mW in macros) | run H (power) |
-| Power, BIST run | below the functional peak | 109.1 mW (16.5 mW in macros), 3.5% over the workload, open, because the bench runs BIST in mid-traffic | `make bist_power` on run H's database |
-| Static IR drop | 1.6% at the workload's power | 0.43% (5.2 mV) | run H (ir) |
-| Current density | 70% of the LEF limit at 1.25 times the workload's power | 51.4% worst (VDD, Metal1 cell pins), 35.7% on the grid's Metal1 rails, 14.8% on TopMetal2, with cut limits read per cut (open: the per-area reading is not applied, see the Specification, section 11.3) | `make current_density` on run H |
+| Power, sustained workload | sets the grid's load | 110.4 mW (6.82 mW in macros, counted from their accesses; 105.3 mW with the analysis alone) | routed database before the ECO, runs/r13_grid_peak.rst, run B (power, with `power.macro_mw`) |
+| Power, BIST run | below the functional peak | 109.1 mW in sign-off (16.48 mW in macros, which charges every buffer macro with the one under test); 96.1 mW with the macros counted, 99.7 mW while a store macro is under test; the excess stands in `signoff/pending` | `make bist_power`, routed database before the ECO, runs/r13_grid_peak.rst, run C |
+| Static IR drop | 1.6% at the run's power | 0.44% workload, 0.45% BIST, 0.48% with every store macro at its BIST power | routed database before the ECO, runs/r13_grid_peak.rst, runs B, C and D (ir) |
+| Current density | 70% of the LEF limit at 1.25 times the run's power | 51.7% (VDD, Metal1 cell pin) workload, 48.3% (VDD, Metal1 cell pin) BIST, 61.3% (VSS, Metal1 grid) with every store macro at its BIST power; cut limits per via, as the SG13G2 Process Specification, section 2.15, gives them | `make current_density`, routed database before the ECO, runs/r13_grid_peak.rst, runs B, C and D |
 | DRC | clean | 1 marker (M2.b, Metal2 space 0.205 um against 0.21 um), open | run H (drc) |
 | LVS, antennas, routing | clean | pass (0 router violations, 3.61 m of wire) | run H |
 
@@ -114,11 +114,11 @@ with its GDS),
 runs the full `signoff run signoff/trk.toml`, and then the project's own
 checks of the final layout: `check_final` (outline, utilization, macro places
 and orientation, keep-outs, pin sides, scan chains), `scan_shift_final`,
-`current_density` (`scripts/current_density.py`, every grid segment and via of
-the ir check's currents against the technology LEF's DC limits at 1.25 times
-the workload's power, with its failing cases in `make current_density_case`)
-and `bist_power` (the BIST run's power on the final database beside the
-workload's). `make signoff` records the run's figures in `runs/signoff.csv`
+`bist_power` (the BIST run's power and static drop on the final database
+beside the workload's) and `current_density` (`scripts/current_density.py`,
+every grid segment and via of the ir checks' currents in the workload's and
+the BIST run's sign-off against the technology LEF's DC limits at 1.25 times
+the run's power, with its failing cases in `make current_density_case`). `make signoff` records the run's figures in `runs/signoff.csv`
 with `--record`. From a clean checkout on eight threads, run G took 99
 minutes: 60 for the flow (31 of them in detailed routing) and 33 for the
 sign-off run, of which drc took 32. Run I, with the two ECO rounds, took 107
