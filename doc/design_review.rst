@@ -131,7 +131,7 @@ Interface, and the testbench run or flow check that covers it.
 | DR-20  | The testbench's BIST run keeps the mode      | Medium   | make bist_power runs the ir check at the     | Runs C and D of the Specification,   |
 |        | input and the pass-through bus switching,    |          | BIST run's power, and make current_density   | section 11.6 (make bist_power, make  |
 |        | and sign-off gave it 109.1 mW against the    |          | judges the currents of both runs. With the   | current_density),                    |
-|        | workload's 105.4 mW in run H, so a grid      |          | macros counted, BIST draws 96.1 mW (99.7 mW  | runs/r13_grid_peak.rst               |
+|        | workload's 105.4 mW in run H, so a grid      |          | macros counted, BIST draws 96.1 mW (99.8 mW  | runs/r13_grid_peak.rst               |
 |        | judged only at the workload's power is not   |          | while a store macro is under test), below    |                                      |
 |        | judged at the highest figure. That figure    |          | the workload's 110.4 mW, which is the peak.  |                                      |
 |        | charges all ten buffer macros with the       |          | The excess of 13.0 mW stands in              |                                      |
@@ -142,8 +142,8 @@ Interface, and the testbench run or flow check that covers it.
 | DR-21  | LEF defines a cut layer's DCCURRENTDENSITY   | Medium   | The SG13G2 Process Specification, section    | make current_density                 |
 |        | per square micrometre. Read so, Via1's 0.4   |          | 2.15, gives the via limits in mA per via,    | (scripts/current_density.py reads    |
 |        | allows a 0.19 µm cut 0.014 mA, and the worst |          | equal to the LEF's values, so they are read  | per cut), runs/r13_grid_peak.rst     |
-|        | 10-cut stack of Via1 to Via4, at 3.9% per    |          | per cut (Specification, section 11.4). The   |                                      |
-|        | cut, reaches 108%, over the 70% bar.         |          | grid needs no change.                        |                                      |
+|        | Via1 to Via4 array of the grid, at 3.8% per  |          | per cut (Specification, section 11.4). The   |                                      |
+|        | cut, reaches 105%, over the 70% bar.         |          | grid needs no change.                        |                                      |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 
 2 Checks

@@ -70,7 +70,8 @@ the LEF, and the chip's TopMetal2 straps must reach all ten. The macros'
 ``VDD!`` and ``VDDARRAY!`` are joined to VDD inside the block. The block's
 static drop limit (Specification, section 11.3) counts from the taps, so the
 chip's drop up to the taps comes on top and must fit the chip's own share of
-the supply budget.
+the supply budget. The block draws 110.4 mW at its peak, the sustained
+workload at the typical corner (Specification, section 11.2).
 
 3 Clocks and resets
 ===================

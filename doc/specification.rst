@@ -919,7 +919,7 @@ case is given in the following table, with the runs of section 11.6.
 +--------------------------------------+------------+----------------+--------------------------------------+
 | Case                                 | Power (mW) | In macros (mW) | Source                               |
 +======================================+============+================+======================================+
-| Sustained workload, analysis alone   | 105.3      | 1.79           | Run A                                |
+| Sustained workload, analysis alone   | 105.4      | 1.79           | Run A                                |
 +--------------------------------------+------------+----------------+--------------------------------------+
 | Sustained workload, macros counted   | 110.4      | 6.82           | Run B                                |
 +--------------------------------------+------------+----------------+--------------------------------------+
@@ -927,7 +927,7 @@ case is given in the following table, with the runs of section 11.6.
 +--------------------------------------+------------+----------------+--------------------------------------+
 | BIST in mid-traffic, macros counted  | 96.1       | 3.49           | Run C less the 13.0 mW excess        |
 +--------------------------------------+------------+----------------+--------------------------------------+
-| BIST, store macro under test         | 99.7       | 7.14           | Run C with the macros at one store   |
+| BIST, store macro under test         | 99.8       | 7.14           | Run C with the macros at one store   |
 |                                      |            |                | macro's full rate, the rest of the   |
 |                                      |            |                | block at its run average             |
 +--------------------------------------+------------+----------------+--------------------------------------+
@@ -1026,9 +1026,9 @@ margin at 1.25 times the workload's power leaves room for.
 11.6 Measured drop and current density
 --------------------------------------
 
-The drop and the current density were measured on the routed database before
-the ECO (stage 5_2_route) of a build of commit 89f7aa4 in four sign-off runs
-of the power and ir checks:
+The drop and the current density were measured on the final database of commit
+7d9a669, in a copy whose 14 names that begin with a digit were renamed
+(runs/r13_grid_peak.rst), in four sign-off runs of the power and ir checks:
 
 - Run A: signoff/trk.toml without ``power.macro_mw``, the sustained workload
   as the analysis alone gives it.
@@ -1038,22 +1038,23 @@ of the power and ir checks:
 - Run D: signoff/trk_bist_power.toml with ``power.macro_mw`` adding 6.9 mW to
   each 256x64 macro, so that every store macro draws at least its power under
   test at once. It bounds a store macro under test and its stripes, and
-  over-states the total by about 21 mW.
+  over-states the block's total, since all four store macros and the ten
+  buffer macros draw at once.
 
 The current density is that of scripts/current_density.py on each run's
-currents at 1.25 times the run's power. The power and drop of the runs are
-given in the following table.
+currents at 1.25 times the run's power. The runs are recorded in
+runs/r13_grid_peak.rst. Their power and drop are given in the following table.
 
 +----------------+-----------------+-----------------+-----------------+-----------------+
 | Figure         | Run A           | Run B           | Run C           | Run D           |
 +================+=================+=================+=================+=================+
-| Power (mW)     | 105.3           | 110.4           | 109.1           | 136.7           |
+| Power (mW)     | 105.4           | 110.4           | 109.1           | 136.7           |
 +----------------+-----------------+-----------------+-----------------+-----------------+
 | In macros (mW) | 1.79            | 6.82            | 16.48           | 44.08           |
 +----------------+-----------------+-----------------+-----------------+-----------------+
-| Drop, VDD      | 0.42% (5.03 mV) | 0.43% (5.21 mV) | 0.45% (5.34 mV) | 0.48% (5.76 mV) |
+| Drop, VDD      | 0.43% (5.19 mV) | 0.45% (5.37 mV) | 0.46% (5.50 mV) | 0.49% (5.93 mV) |
 +----------------+-----------------+-----------------+-----------------+-----------------+
-| Drop, VSS      | 0.42% (5.05 mV) | 0.44% (5.23 mV) | 0.42% (5.01 mV) | 0.48% (5.76 mV) |
+| Drop, VSS      | 0.42% (5.05 mV) | 0.44% (5.23 mV) | 0.42% (5.02 mV) | 0.48% (5.77 mV) |
 +----------------+-----------------+-----------------+-----------------+-----------------+
 
 The limit of the drop is 1.6% of the supply at the run's power (section 11.3).
@@ -1064,19 +1065,19 @@ at 1.25 times the run's power, is given in the following table. The bar is
 +------+------------+------------+--------+--------+--------+--------+
 | Net  | Layer      | Shapes     | Run A  | Run B  | Run C  | Run D  |
 +======+============+============+========+========+========+========+
-| VDD  | Metal1     | Cell pin   | 51.3%  | 51.7%  | 48.3%  | 58.1%  |
+| VDD  | Metal1     | Cell pin   | 51.3%  | 51.7%  | 46.9%  | 58.1%  |
 +------+------------+------------+--------+--------+--------+--------+
-| VDD  | Metal1     | Grid       | 35.7%  | 35.9%  | 33.1%  | 39.3%  |
+| VDD  | Metal1     | Grid       | 35.7%  | 36.0%  | 33.1%  | 39.3%  |
 +------+------------+------------+--------+--------+--------+--------+
-| VDD  | Via1       | Grid       | 3.9%   | 3.9%   | 3.9%   | 4.0%   |
+| VDD  | Via1       | Grid       | 3.4%   | 3.4%   | 3.4%   | 3.4%   |
 +------+------------+------------+--------+--------+--------+--------+
-| VDD  | Via2       | Grid       | 3.9%   | 3.9%   | 3.9%   | 4.0%   |
+| VDD  | Via2       | Grid       | 3.4%   | 3.4%   | 3.4%   | 3.4%   |
 +------+------------+------------+--------+--------+--------+--------+
-| VDD  | Via3       | Grid       | 3.9%   | 3.9%   | 3.9%   | 4.0%   |
+| VDD  | Via3       | Grid       | 3.4%   | 3.4%   | 3.4%   | 3.4%   |
 +------+------------+------------+--------+--------+--------+--------+
 | VDD  | Metal4     | Macro pin  | 12.1%  | 13.0%  | 13.8%  | 15.9%  |
 +------+------------+------------+--------+--------+--------+--------+
-| VDD  | Via4       | Grid       | 3.9%   | 3.9%   | 3.9%   | 5.5%   |
+| VDD  | Via4       | Grid       | 3.6%   | 3.8%   | 3.8%   | 5.5%   |
 +------+------------+------------+--------+--------+--------+--------+
 | VDD  | Metal5     | Grid       | 12.1%  | 12.4%  | 11.6%  | 17.6%  |
 +------+------------+------------+--------+--------+--------+--------+
@@ -1084,39 +1085,39 @@ at 1.25 times the run's power, is given in the following table. The bar is
 +------+------------+------------+--------+--------+--------+--------+
 | VDD  | TopMetal1  | Grid       | 6.5%   | 6.8%   | 7.0%   | 9.1%   |
 +------+------------+------------+--------+--------+--------+--------+
-| VDD  | TopVia2    | Grid       | 9.5%   | 9.9%   | 9.5%   | 11.7%  |
+| VDD  | TopVia2    | Grid       | 9.5%   | 9.9%   | 9.5%   | 11.8%  |
 +------+------------+------------+--------+--------+--------+--------+
 | VDD  | TopMetal2  | Grid       | 14.8%  | 15.4%  | 14.9%  | 18.3%  |
 +------+------------+------------+--------+--------+--------+--------+
-| VSS  | Metal1     | Cell pin   | 41.8%  | 41.7%  | 42.2%  | 44.0%  |
+| VSS  | Metal1     | Cell pin   | 41.4%  | 42.0%  | 42.5%  | 44.4%  |
 +------+------------+------------+--------+--------+--------+--------+
-| VSS  | Metal1     | Grid       | 50.3%  | 50.0%  | 39.5%  | 61.3%  |
+| VSS  | Metal1     | Grid       | 50.4%  | 50.0%  | 39.6%  | 61.4%  |
 +------+------------+------------+--------+--------+--------+--------+
-| VSS  | Via1       | Grid       | 3.4%   | 3.4%   | 3.4%   | 3.5%   |
+| VSS  | Via1       | Grid       | 3.5%   | 3.5%   | 3.5%   | 3.5%   |
 +------+------------+------------+--------+--------+--------+--------+
-| VSS  | Via2       | Grid       | 3.4%   | 3.4%   | 3.4%   | 3.5%   |
+| VSS  | Via2       | Grid       | 3.5%   | 3.5%   | 3.5%   | 3.5%   |
 +------+------------+------------+--------+--------+--------+--------+
-| VSS  | Via3       | Grid       | 3.4%   | 3.4%   | 3.4%   | 3.5%   |
+| VSS  | Via3       | Grid       | 3.5%   | 3.5%   | 3.5%   | 3.5%   |
 +------+------------+------------+--------+--------+--------+--------+
 | VSS  | Metal4     | Macro pin  | 9.1%   | 9.6%   | 10.1%  | 13.6%  |
 +------+------------+------------+--------+--------+--------+--------+
-| VSS  | Via4       | Grid       | 3.4%   | 3.4%   | 3.4%   | 3.5%   |
+| VSS  | Via4       | Grid       | 3.5%   | 3.5%   | 3.5%   | 3.5%   |
 +------+------------+------------+--------+--------+--------+--------+
-| VSS  | Metal5     | Grid       | 8.6%   | 8.8%   | 8.8%   | 13.0%  |
+| VSS  | Metal5     | Grid       | 8.6%   | 8.9%   | 8.8%   | 13.0%  |
 +------+------------+------------+--------+--------+--------+--------+
 | VSS  | TopVia1    | Grid       | 5.7%   | 5.9%   | 5.8%   | 8.6%   |
 +------+------------+------------+--------+--------+--------+--------+
-| VSS  | TopMetal1  | Grid       | 6.5%   | 6.7%   | 6.6%   | 8.4%   |
+| VSS  | TopMetal1  | Grid       | 6.5%   | 6.7%   | 6.6%   | 8.5%   |
 +------+------------+------------+--------+--------+--------+--------+
 | VSS  | TopVia2    | Grid       | 9.5%   | 9.8%   | 9.5%   | 11.8%  |
 +------+------------+------------+--------+--------+--------+--------+
-| VSS  | TopMetal2  | Grid       | 14.7%  | 15.2%  | 14.5%  | 18.2%  |
+| VSS  | TopMetal2  | Grid       | 14.7%  | 15.2%  | 14.6%  | 18.2%  |
 +------+------------+------------+--------+--------+--------+--------+
 
-Every figure is within its limit. The largest drop is 0.48% (VSS, run D) and
-the largest density 61.3% (VSS, Metal1 grid, run D). Read per square
+Every figure is within its limit. The largest drop is 0.49% (VDD, run D) and
+the largest density 61.4% (VSS, Metal1 grid, run D). Read per square
 micrometre of cut instead of per cut, the worst Via1 to Via4 array of run B
-would reach 108% of its limit (section 11.4).
+would reach 105% of its limit (section 11.4).
 
 12 Test
 =======

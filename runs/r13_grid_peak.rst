@@ -6,9 +6,8 @@ mW, 1.8 mW of it in the macros), while the testbench's BIST run in mid-traffic
 drew 109.1 mW on the same database. This record covers three changes: the ir
 check and the current density at the BIST run's power, the macros' power in
 both runs, and the reading of the cut layers' current limits. Every run below
-is a ``signoff run --only power,ir -j 4`` on the routed database before the
-ECO (stage 5_2_route) of a build of commit 89f7aa4, the last stage finished
-when these runs were made.
+is a ``signoff run --only power,ir -j 4`` on the final database of commit
+7d9a669 (in a copy with 14 names renamed, section 1).
 
 1. Runs
 -------
@@ -19,18 +18,33 @@ when these runs were made.
 | A   | signoff/trk.toml of commit 20a634a (no       | Sustained workload, analysis alone   |
 |     | power.macro_mw)                              |                                      |
 +-----+----------------------------------------------+--------------------------------------+
-| B   | signoff/trk.toml with power.macro_mw         | Sustained workload, macros counted   |
+| B   | signoff/trk.toml                             | Sustained workload, macros counted   |
 +-----+----------------------------------------------+--------------------------------------+
-| C   | signoff/trk_bist_power.toml (make            | BIST in mid-traffic, analysis alone  |
-|     | bist_power)                                  |                                      |
+| C   | signoff/trk_bist_power.toml, as make         | BIST in mid-traffic, analysis alone  |
+|     | bist_power runs it                           |                                      |
 +-----+----------------------------------------------+--------------------------------------+
-| D   | signoff/trk_bist_power.toml with macro_mw of | Bound of a store macro under test    |
-|     | 6.9 mW on each 256x64 macro, a copy outside  |                                      |
-|     | the repository                               |                                      |
+| D   | signoff/trk_bist_power.toml with one line    | Bound of a store macro under test    |
+|     | added, power.macro_mw of 6.9 mW on each      |                                      |
+|     | 256x64 macro                                 |                                      |
 +-----+----------------------------------------------+--------------------------------------+
 
 ``make current_density`` judged the currents of runs B and C, and
 scripts/current_density.py was run alone on those of A and D.
+
+The final database of commit 7d9a669 cannot be read by sign-off as it stands.
+The driver buffers of the ECO and their nets carry names that begin with a
+digit (``5_3_eco_drv_1010440``), which the netlist written from the database
+leaves unescaped, and every check that reads the netlist stops:
+
+::
+
+    ERROR power        0 of 1 items passed, 52 s
+            error run: yosys exited with 1: .../layout/final.v:58732: ERROR: syntax error, unexpected TOK_CONSTVAL
+
+The runs therefore read a copy of the database in which OpenROAD gave those 7
+nets and 7 instances the prefix ``eco_`` (``dbNet rename``, ``dbInst
+rename``), with copies of the configurations whose ``files.odb`` names it.
+Nothing else in the copy differs.
 
 2. Macro power
 --------------
@@ -93,31 +107,31 @@ The following table gives each run's figures and the worst current density at
 +---------------+------------------+------------------+------------------+------------------+
 | Figure        | Run A            | Run B            | Run C            | Run D            |
 +===============+==================+==================+==================+==================+
-| Power (mW)    | 105.3            | 110.4            | 109.1            | 136.7            |
+| Power (mW)    | 105.4            | 110.4            | 109.1            | 136.7            |
 +---------------+------------------+------------------+------------------+------------------+
 | Macros (mW)   | 1.79             | 6.82             | 16.48            | 44.08            |
 +---------------+------------------+------------------+------------------+------------------+
-| Drop VDD      | 0.42%            | 0.43%            | 0.45%            | 0.48%            |
+| Drop VDD      | 0.43%            | 0.45%            | 0.46%            | 0.49%            |
 +---------------+------------------+------------------+------------------+------------------+
 | Drop VSS      | 0.42%            | 0.44%            | 0.42%            | 0.48%            |
 +---------------+------------------+------------------+------------------+------------------+
-| Worst density | 51.3% (VDD       | 51.7% (VDD       | 48.3% (VDD       | 61.3% (VSS       |
+| Worst density | 51.3% (VDD       | 51.7% (VDD       | 46.9% (VDD       | 61.4% (VSS       |
 |               | Metal1 cell pin) | Metal1 cell pin) | Metal1 cell pin) | Metal1 grid)     |
 +---------------+------------------+------------------+------------------+------------------+
-| Via1 to Via4  | 3.9%             | 3.9%             | 3.9%             | 5.5%             |
+| Via1 to Via4  | 3.6%             | 3.8%             | 3.8%             | 5.5%             |
 +---------------+------------------+------------------+------------------+------------------+
 
 Lines of run C, the BIST run, from the tool:
 
 ::
 
-    PASS  power        5 of 5 items passed, 214 s
-    PASS  ir           2 of 2 items passed, 332 s
+    PASS  power        5 of 5 items passed, 253 s
+    PASS  ir           2 of 2 items passed, 376 s
             pass total: 109.1 mW on the run test=bist, mode bist, corner typ_1p20V_25C
-            pass drop/VDD: 0.44517 % (at most 1.6), 5.34 mV at hold9973 (32.356, 276.255)
-            pass drop/VSS: 0.41783 % (at most 1.6), 5.01 mV at clkbuf_leaf_792_sample_clk_regs (1204.08, 256.65)
-    VDD    Metal1     cell pin     39288    0.1256    0.2600   48.3%  0.26 um   (63.360, 275.737)
-    VSS    Metal1     grid        247343    0.1740    0.4400   39.5%  0.44 um   (1483.820, 612.360)
+            pass drop/VDD: 0.458 % (at most 1.6), 5.5 mV at hold10374 (32.356, 290.744)
+            pass drop/VSS: 0.41792 % (at most 1.6), 5.02 mV at clkbuf_leaf_792_sample_clk_regs (1204.08, 256.65)
+    VDD    Metal1     cell pin     39393    0.1219    0.2600   46.9%  0.26 um   (67.593, 283.332)
+    VSS    Metal1     grid        247749    0.1744    0.4400   39.6%  0.44 um   (1483.820, 612.360)
     CURRENT DENSITY PASS
 
 ``make current_density_case`` on the folder of run B, with the changed script,
@@ -133,8 +147,8 @@ Process Specification (Rev. 1.2) as their first reference document (section
 per via: 0.4 for Via1 to Via4, 1.4 for TopVia1 and 10 for TopVia2, the LEF's
 values. The check reads them per cut, as before, and its comment now cites the
 document. Read per square micrometre, as LEF defines the keyword, a Via1 cut
-of 0.19 × 0.19 µm would carry 0.014 mA, and the worst 10-cut stack of Via1 to
-Via4 (3.9% in run B) would reach 108% of it. No grid change is needed.
+of 0.19 × 0.19 µm would carry 0.014 mA, and the worst array of Via1 to Via4
+(3.8% in run B) would reach 105% of it. No grid change is needed.
 
 5. Not run or open
 ------------------
@@ -146,5 +160,10 @@ Via4 (3.9% in run B) would reach 108% of it. No grid change is needed.
   signoff/trk_bist_power.toml with one line added.
 - The case of a store macro under test takes the rest of the block at its
   average over the BIST run.
+- The final database of commit 7d9a669 as built fails every sign-off check
+  that reads its netlist. The driver buffers that flow/eco.tcl inserts come
+  out named ``5_3_eco_drv_...`` and ``5_4_eco_drv_...``, so their names must
+  begin with a letter; the script's own test ``string match eco_drv_*`` misses
+  them as well.
 - Only the power and ir checks ran on this database. The full sign-off and the
   other checks of ``make signoff`` were not run.

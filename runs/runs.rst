@@ -25,7 +25,7 @@ r10  de74115    global route -0.222     -0.222     +0.049     0          --     
 r11  de74115    final        +0.019     0.0        -0.051     --         0        3     clean-checkout make signoff
 r12  f446eab    final        +0.037     0.0        +0.060     --         0        3     ECO in two rounds
 r12  e939dc2    final        +0.037     0.0        +0.060     --         0        3     the same, clean checkout
-r13  89f7aa4+   routed       --         --         --         --         --       3     grid at the peak power
+r13  7d9a669    final        --         --         --         --         --       3     power and ir only, grid at the peak
 ==== ========== ============ ========== ========== ========== ========== ======== ===== ==========================
 
 A commit marked + had uncommitted RTL edits in its working tree. From r09 on,

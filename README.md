@@ -72,10 +72,10 @@ signoff` from a clean checkout at commit `de74115`
 | Bench, gate-level runs, coverage | every run passes, 90% lines and branches | 8 of 8 runs on RTL, synthesized and final netlists from four starts; 99.0% lines, 97.4% branches | run H |
 | Mutants | 85% of 30, 70% of 20 control | 83.3% (25 of 30) and 80% (16 of 20), open | run H |
 | Equivalence, RTL comparison | proved | pass (846 of 21,220 points on random cycles) | run H |
-| Power, sustained workload | sets the grid's load | 110.4 mW (6.82 mW in macros, counted from their accesses; 105.3 mW with the analysis alone) | routed database before the ECO, runs/r13_grid_peak.rst, run B (power, with `power.macro_mw`) |
-| Power, BIST run | below the functional peak | 109.1 mW in sign-off (16.48 mW in macros, which charges every buffer macro with the one under test); 96.1 mW with the macros counted, 99.7 mW while a store macro is under test; the excess stands in `signoff/pending` | `make bist_power`, routed database before the ECO, runs/r13_grid_peak.rst, run C |
-| Static IR drop | 1.6% at the run's power | 0.44% workload, 0.45% BIST, 0.48% with every store macro at its BIST power | routed database before the ECO, runs/r13_grid_peak.rst, runs B, C and D (ir) |
-| Current density | 70% of the LEF limit at 1.25 times the run's power | 51.7% (VDD, Metal1 cell pin) workload, 48.3% (VDD, Metal1 cell pin) BIST, 61.3% (VSS, Metal1 grid) with every store macro at its BIST power; cut limits per via, as the SG13G2 Process Specification, section 2.15, gives them | `make current_density`, routed database before the ECO, runs/r13_grid_peak.rst, runs B, C and D |
+| Power, sustained workload | sets the grid's load | 110.4 mW (6.82 mW in macros, counted from their accesses; 105.4 mW with the analysis alone) | final database of 7d9a669, runs/r13_grid_peak.rst, run B (power, with `power.macro_mw`) |
+| Power, BIST run | below the functional peak | 109.1 mW in sign-off (16.48 mW in macros, which charges every buffer macro with the one under test); 96.1 mW with the macros counted, 99.8 mW while a store macro is under test; the excess stands in `signoff/pending` | `make bist_power`, final database of 7d9a669, runs/r13_grid_peak.rst, run C |
+| Static IR drop | 1.6% at the run's power | 0.45% workload, 0.46% BIST, 0.49% with every store macro at its BIST power | final database of 7d9a669, runs/r13_grid_peak.rst, runs B, C and D (ir) |
+| Current density | 70% of the LEF limit at 1.25 times the run's power | 51.7% (VDD, Metal1 cell pin) workload, 46.9% (VDD, Metal1 cell pin) BIST, 61.4% (VSS, Metal1 grid) with every store macro at its BIST power; cut limits per via, as the SG13G2 Process Specification, section 2.15, gives them | `make current_density`, final database of 7d9a669, runs/r13_grid_peak.rst, runs B, C and D |
 | DRC | clean | 1 marker (M2.b, Metal2 space 0.205 um against 0.21 um), open | run H (drc) |
 | LVS, antennas, routing | clean | pass (0 router violations, 3.61 m of wire) | run H |
 
