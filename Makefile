@@ -209,8 +209,9 @@ scan_shift_case: place
 
 # BIST power and static drop beside the workload's, which come from the last
 # full sign-off run of signoff/trk.toml. Without that run there is nothing to
-# compare, so the target stops before the simulation. The grid is judged at
-# both powers, since sign-off's BIST figure lies above the workload's.
+# compare, so the target stops before the simulation. The BIST run keeps the
+# pass-through traffic running and draws nearly as much as the workload, so
+# the grid is judged at its power too.
 POWER_STAGE ?= 6_final
 FULL_REPORT := build/signoff/trk/report.json
 BIST_REPORT := build/signoff/bist_power/report.json
