@@ -8,7 +8,8 @@ Mangosteen-TRK Design Review
 The architecture was checked before design work by working concrete cases
 through it. Each fault found is listed in the following table with its failing
 case, its severity, the fix now in the Mangosteen-TRK Specification and
-Interface, and the testbench run or flow check that covers it.
+Interface, and the testbench run or flow check that covers it. DR-19 to DR-25
+were found on the routed block, at sign-off.
 
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 | ID     | Failing case                                 | Severity | Fix, or reason for none                      | Covered by                           |
@@ -144,6 +145,29 @@ Interface, and the testbench run or flow check that covers it.
 |        | allows a 0.19 µm cut 0.014 mA, and the worst |          | equal to the LEF's values, so they are read  | per cut), runs/r13_grid_peak.rst     |
 |        | Via1 to Via4 array of the grid, at 3.8% per  |          | per cut (Specification, section 11.4). The   |                                      |
 |        | cut, reaches 105%, over the 70% bar.         |          | grid needs no change.                        |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-22  | ``trst_n`` was bounded by an 8 ns maximum    | Medium   | ``trst_n`` carries the TAP input budget (0   | Sign-off slack (recovery and removal |
+|        | delay with no removal check, so a release    |          | to 20 ns against ``tck``) in ``func`` and    | at the TAP registers in ``func`` and |
+|        | close to a rising ``tck`` edge could break   |          | ``bist``, as ``hresetn`` does on ``hclk``,   | ``bist``, both corners)              |
+|        | removal at the TAP registers without a       |          | so its recovery and removal are timed.       |                                      |
+|        | timing miss.                                 |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-23  | The kit's macro models never miscompare, so  | Medium   | The fault bench (``tb/trk_fault_tb.sv``)     | Fault bench (bist run with read data |
+|        | no test reached the BIST fail flag or the    |          | forces one read data bit of buffer macro 7   | bit 5 of macro 7 and bit 41 of macro |
+|        | failing macro's number at the top level. A   |          | and of store macro 13 during their passes    | 13 stuck), make bist_cases (fail     |
+|        | fail field stuck at 0 passed every run.      |          | and expects the flag and the number in       | flag expected off, wrong macro       |
+|        |                                              |          | STATUS, BIST_CTRL and the TAP BIST register. | number)                              |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-24  | The grid is sized for one macro under BIST   | Medium   | The fault bench asserts at most one          | Fault bench, make bist_cases (two    |
+|        | (DR-10), but nothing checked the rule. A     |          | ``A_BIST_EN`` high over all 14 macros, the   | BIST selects high, a write-through,  |
+|        | store macro's BIST select stuck at 1 during  |          | enable guard around each change, no          | a broken guard, an access during     |
+|        | a buffer macro's pass passed every run.      |          | functional access during BIST and the March  | BIST)                                |
+|        |                                              |          | C- order of every pass.                      |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-25  | A BIST start in the last cycles of a run was | Low      | The bist run issues a TAP start about 28     | bist run, make bist_cases (a second  |
+|        | never issued, so the closing state of the    |          | cycles and an AHB start about 14 cycles      | run after the late starts)           |
+|        | request handshakes was not exercised.        |          | before the predicted end and checks that     |                                      |
+|        |                                              |          | both are acknowledged and ignored.           |                                      |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 
 2 Checks
