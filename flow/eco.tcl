@@ -119,16 +119,25 @@ foreach net [$block getNets] {
 # port across the die. Each such net gets a sg13g2_buf_4 beside its driver,
 # which then drives only the buffer; the buffer, with four times the
 # capacitance limit of a size-1 cell, drives the extracted wire.
+#
+# Sign-off's extraction read 300.9 fF on a pin that this one put under the
+# 300 fF limit, so a net gets the buffer from 90% of its slew or capacitance
+# limit on, the margin of the global route's repair.
 set drv_buffer sg13g2_buf_4
+set drv_margin 0.9
+set drv_report_count 2000
 set drv_report [sta::redirect_string_begin]
-report_check_types -max_slew -max_capacitance -violators -digits 3
+report_check_types -max_slew -max_capacitance -max_count $drv_report_count -digits 4
 set drv_report [sta::redirect_string_end]
 set drv_nets [dict create]
+set drv_listed 0
 foreach line [split $drv_report "\n"] {
-    if {[string first "(VIOLATED)" $line] < 0} continue
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    if {![regexp {\((VIOLATED|MET)\)\s*$} $line]} continue
+    if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\((VIOLATED|MET)\)} $line -> pin_name limit value]} {
         error "ECO: unparsed line of the slew and capacitance report: $line"
     }
+    incr drv_listed
+    if {$value <= $drv_margin * $limit} continue
     set pin [sta::find_pin $pin_name]
     if {$pin eq "NULL" || $pin eq ""} {
         error "ECO: pin $pin_name of the slew and capacitance report not found"
@@ -136,6 +145,12 @@ foreach line [split $drv_report "\n"] {
     set net [get_nets -quiet -of_objects $pin]
     if {![llength $net]} continue
     dict set drv_nets [get_full_name $net] $net
+}
+if {$drv_listed == 0} {
+    error "ECO: the slew and capacitance report lists no pin"
+}
+if {[dict size $drv_nets] >= $drv_report_count} {
+    error "ECO: more than $drv_report_count nets near their limits; the report is too short"
 }
 set drv_count 0
 dict for {net_name net} $drv_nets {
@@ -147,11 +162,12 @@ dict for {net_name net} $drv_nets {
             set driver $iterm
         }
     }
-    if {$driver eq ""} continue
+    # A net that an earlier round's buffer drives would only gain another
+    if {$driver eq "" || [string match eco_drv_* [[$driver getInst] getName]]} continue
     lassign [$driver getAvgXY] -> x y
     insert_buffer -buffer_cell $drv_buffer -net $net \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name ${eco_output}_drv_$drv_count -net_name ${eco_output}_drv_$drv_count
+        -buffer_name eco_drv_${eco_output}_$drv_count -net_name eco_drv_${eco_output}_$drv_count
     incr drv_count
 }
 puts "ECO driver buffers: $drv_count"
