@@ -155,6 +155,36 @@ eco:          $(STAMPS)/5_4_eco.sum
 final:        $(STAMPS)/6_final.sum
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS        := $(FLOW)/views
+VIEW_INPUTS  := flow/views_layout.tcl flow/views_sdc.tcl flow/views_timing.tcl flow/settings.tcl flow/stage.tcl \
+                constraints/trk_func.sdc constraints/trk_shift.sdc constraints/trk_bist.sdc constraints/trk_mission.sdc
+
+# Layout, netlists and parasitics are copies of the final stage's files.
+# Each timing model is written in a session with only its own corner.
+$(STAMPS)/7_views.sum: $(STAMPS)/6_final.sum FORCE | $(STAMPS) $(LOGS)
+	$(call when_changed,7_views,$< $(VIEW_INPUTS),$(VIEWS)/trk.lef,\
+	    rm -rf $(VIEWS) && mkdir -p $(VIEWS) && \
+	    cp $(RESULTS)/6_final.gds $(VIEWS)/trk.gds && \
+	    cp $(RESULTS)/6_final.v $(VIEWS)/trk.v && \
+	    cp $(RESULTS)/6_final_pg.v $(VIEWS)/trk_pg.v && \
+	    for spef in $(RESULTS)/6_final_*.spef; do cp $$spef $(VIEWS)/trk_$${spef##*/6_final_}; done && \
+	    $(OPENROAD) flow/views_layout.tcl && \
+	    for mode in func shift bist; do VIEWS_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl; done && \
+	    for corner in slow fast; do VIEWS_CORNER=$$corner $(OPENROAD) flow/views_timing.tcl; done)
+
+# The abstract and the timing models are kept in views/ as well. After a
+# final database changes, make views_commit and commit what it copied.
+.PHONY: views views_commit
+views:        $(STAMPS)/7_views.sum
+
+views_commit: views
+	mkdir -p views
+	cp $(VIEWS)/trk.lef $(VIEWS)/trk_slow.lib $(VIEWS)/trk_fast.lib views/
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -279,12 +309,33 @@ check_final: final
 scan_shift_final: final
 	scripts/scan_shift.sh $(RESULTS)/6_final.odb $(FLOW)/reports/scan_chains.txt build/scan_final
 
+# Hand-off views against the final layout: pins, taps and port timing at
+# both corners
+.PHONY: check_views check_views_case
+check_views: views
+	for corner in slow fast; do \
+	    CHECK_CORNER=$$corner $(OPENROAD) scripts/check_views_timing.tcl > $(LOGS)/check_views_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/check_views_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/check_views.py --views $(VIEWS) --reports $(FLOW)/reports
+
+# The check must fail on an abstract with an output moved to the west edge
+# and on a slow model with one setup figure raised.
+check_views_case: check_views
+	python3 tests/cases/views_altered.py $(VIEWS) $(FLOW)/cases/views
+	if python3 scripts/check_views.py --views $(FLOW)/cases/views --reports $(FLOW)/reports \
+	        > $(FLOW)/cases/check_views_altered.log 2>&1; then \
+	    echo "check_views passed altered views"; exit 1; \
+	fi
+	grep "^FAIL  pin_edges" $(FLOW)/cases/check_views_altered.log
+	grep "^FAIL  timing_slow" $(FLOW)/cases/check_views_altered.log
+
 # The whole sign-off, then the project's own checks of the final layout.
 # Every step runs, and the target fails if any of them failed.
-signoff: final
+signoff: views
 	status=0; \
 	signoff run signoff/trk.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	for check in check_final scan_shift_final current_density bist_power; do \
+	for check in check_final check_views scan_shift_final current_density bist_power; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
