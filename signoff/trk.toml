@@ -30,6 +30,19 @@ name = "bist"
 sdc  = ["constraints/trk_bist.sdc"]
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The committed abstract and timing models are generated: make views builds
+# them from the final database and make views_commit copies them to views/.
+[[rebuilt]]
+committed = "views/trk.lef"
+built     = "build/flow/views/trk.lef"
+
+[[rebuilt]]
+committed = "views/trk_*.lib"
+built     = "build/flow/views/trk_*.lib"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
