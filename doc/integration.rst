@@ -201,3 +201,74 @@ table shows.
 leaves 25 − 20 − 0.30 = 4.70 ns at 20 MHz and 20 − 10 − 0.30 = 9.70 ns in the
 ``shift`` mode. The views assume an ``sg13g2_buf_4`` driving every input and
 20 fF on every output. A larger load must be buffered by the chip.
+
+7 View files
+============
+
+``make views`` writes the views from the final database into
+``build/flow/views``. The stage carries a content stamp like the flow stages,
+so it runs again only when the final database or one of its own scripts or
+constraints changed. The files are listed in the following table.
+
++---------------------------------------+---------------------------------------------------------------+
+| File                                  | Content                                                       |
++=======================================+===============================================================+
+| ``trk.gds``                           | Copy of the final layout                                      |
++---------------------------------------+---------------------------------------------------------------+
+| ``trk.lef``                           | Abstract (``flow/views_layout.tcl``)                          |
++---------------------------------------+---------------------------------------------------------------+
+| ``trk_slow.lib``, ``trk_fast.lib``    | Timing models (``flow/views_timing.tcl``)                     |
++---------------------------------------+---------------------------------------------------------------+
+| ``trk.v``, ``trk_pg.v``               | Final netlist without and with supply pins                    |
++---------------------------------------+---------------------------------------------------------------+
+| ``trk_slow.spef``, ``trk_fast.spef``  | Copies of the final extraction                                |
++---------------------------------------+---------------------------------------------------------------+
+| ``trk_func.sdc``, ``trk_shift.sdc``,  | Constraints of each mode, written out flat by OpenROAD with   |
+| ``trk_bist.sdc``                      | both corners loaded (``flow/views_sdc.tcl``)                  |
++---------------------------------------+---------------------------------------------------------------+
+| ``trk_model.sdc``                     | ``trk_func.sdc`` without ``set_driving_cell``, from which the |
+|                                       | timing models are written                                     |
++---------------------------------------+---------------------------------------------------------------+
+
+The mode SDC files need no script of the project. Their port budgets name
+the register whose clock arrival is nearest the mean at both corners as the
+reference pin, as sign-off chooses it.
+
+The abstract is OpenROAD's ``write_abstract_lef`` with obstructions on every
+layer from Metal1 to TopMetal2. Each pin's shape is then cut out of its own
+layer's obstruction, because the tool's obstruction covers the pins, the
+supply taps included.
+
+Each timing model is written in a session that has only its own corner
+loaded, because with both corners loaded the fast model gets the slow
+corner's clock-to-output delays. The models are written from
+``trk_model.sdc``, because ``write_timing_model`` counts the clock port's
+driving cell into every arc. They hold the corner's delays without the OCV
+derates and without clock uncertainty, so the chip applies its own
+(``set_timing_derate -cell_delay`` for clock-to-output and ``-cell_check``
+for setup and hold). The clock insertion delay is given as clock tree path
+arcs, so the block is timed with propagated clocks. The output tables are
+indexed by the whole load of the net, which includes the output pin's
+capacitance (the block's own wire to the pin).
+
+The abstract and both models are also kept in ``views/`` of the repository.
+They are generated files and name their generator in a header comment.
+After the final database changes, ``make views_commit`` copies the new ones
+there to be committed. Sign-off's ``rebuilt`` check requires the committed
+abstract to equal the built one and the committed models to agree with the
+built ones within 1%.
+
+``make check_views``, which ``make signoff`` runs, holds the views to the
+final database. The abstract must have the die's size, every signal pin on
+its interface's edge (section 2) on the pin layer of the floorplan (Metal3
+on the west and east, Metal4 on the north), the ten supply pins on TopMetal2
+at the feed points that sign-off uses, and no pin under an obstruction. The
+models must have the same pins as the abstract and the corner's voltage.
+Setup and hold of selected inputs and clock-to-output of selected outputs of
+each interface are timed on the database with its extraction, one corner a
+session, from the functional constraints without driver, port budgets,
+derates and uncertainty. Outputs are timed at 1 fF and at 20 fF. Every model
+figure must lie within 10 ps or 2% of the layout's, whichever is larger.
+``make check_views_case`` moves ``bus_out[0]`` to the west edge of a copy of
+the abstract and raises one setup figure of the slow model by 50 ps, and the
+check must fail on both.
