@@ -162,14 +162,12 @@ VIEWS        := $(FLOW)/views
 VIEW_INPUTS  := flow/views_layout.tcl flow/views_sdc.tcl flow/views_timing.tcl flow/settings.tcl flow/stage.tcl \
                 constraints/trk_func.sdc constraints/trk_shift.sdc constraints/trk_bist.sdc constraints/trk_mission.sdc
 
-# Layout, netlists and parasitics are copies of the final stage's files.
-# Each timing model is written in a session with only its own corner.
+# Layout and parasitics are copies of the final stage's files. Each timing
+# model is written in a session with only its own corner.
 $(STAMPS)/7_views.sum: $(STAMPS)/6_final.sum FORCE | $(STAMPS) $(LOGS)
 	$(call when_changed,7_views,$< $(VIEW_INPUTS),$(VIEWS)/trk.lef,\
 	    rm -rf $(VIEWS) && mkdir -p $(VIEWS) && \
 	    cp $(RESULTS)/6_final.gds $(VIEWS)/trk.gds && \
-	    cp $(RESULTS)/6_final.v $(VIEWS)/trk.v && \
-	    cp $(RESULTS)/6_final_pg.v $(VIEWS)/trk_pg.v && \
 	    for spef in $(RESULTS)/6_final_*.spef; do cp $$spef $(VIEWS)/trk_$${spef##*/6_final_}; done && \
 	    $(OPENROAD) flow/views_layout.tcl && \
 	    for mode in func shift bist; do VIEWS_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl; done && \

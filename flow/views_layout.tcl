@@ -1,5 +1,5 @@
 # ============================================================================
-# views_layout.tcl  LEF abstract of the final database
+# views_layout.tcl  LEF abstract and netlists of the final database
 # ============================================================================
 
 source [file join [file dirname [info script]] stage.tcl]
@@ -107,3 +107,20 @@ foreach line $lines {
     error "unexpected line in the abstract's obstructions: $line"
 }
 close $output
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+
+# write_verilog leaves top-level names that begin with a digit (the ECO's
+# driver buffers) unescaped, which Verilog readers reject, so they are
+# escaped here. The names themselves are unchanged.
+foreach {netlist view} {6_final.v trk.v 6_final_pg.v trk_pg.v} {
+    set input [open $results_dir/$netlist]
+    set text [read $input]
+    close $input
+    regsub -all -line {(^|[ (.,])([0-9]+[A-Za-z_][A-Za-z0-9_$]*)} $text {\1\\\2 } text
+    set output [open $views_dir/$view w]
+    puts -nonewline $output $text
+    close $output
+}
