@@ -208,7 +208,8 @@ leaves 25 − 20 − 0.30 = 4.70 ns at 20 MHz and 20 − 10 − 0.30 = 9.70 ns i
 ``make views`` writes the views from the final database into
 ``build/flow/views``. The stage carries a content stamp like the flow stages,
 so it runs again only when the final database or one of its own scripts or
-constraints changed. The files are listed in the following table.
+constraints changed, and it takes about two minutes. The files are listed in
+the following table.
 
 +---------------------------------------+---------------------------------------------------------------+
 | File                                  | Content                                                       |
@@ -230,9 +231,12 @@ constraints changed. The files are listed in the following table.
 |                                       | timing models are written                                     |
 +---------------------------------------+---------------------------------------------------------------+
 
-The mode SDC files need no script of the project. Their port budgets name
-the register whose clock arrival is nearest the mean at both corners as the
-reference pin, as sign-off chooses it.
+The netlists are the final stage's, with top-level names that begin with a
+digit (buffers added by the ECO) written as escaped identifiers, because
+OpenROAD writes them bare and Verilog readers reject them. The mode SDC files
+need no script of the project. Their port budgets name the register whose
+clock arrival is nearest the mean at both corners as the reference pin, as
+sign-off chooses it.
 
 The abstract is OpenROAD's ``write_abstract_lef`` with obstructions on every
 layer from Metal1 to TopMetal2. Each pin's shape is then cut out of its own
@@ -247,7 +251,7 @@ driving cell into every arc. They hold the corner's delays without the OCV
 derates and without clock uncertainty, so the chip applies its own
 (``set_timing_derate -cell_delay`` for clock-to-output and ``-cell_check``
 for setup and hold). The clock insertion delay is given as clock tree path
-arcs, so the block is timed with propagated clocks. The output tables are
+arcs, which count when the chip's clocks are propagated. The output tables are
 indexed by the whole load of the net, which includes the output pin's
 capacitance (the block's own wire to the pin).
 
