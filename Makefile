@@ -272,6 +272,25 @@ scan_shift_case: place
 	fi
 	grep "^SCAN FAIL chain 3" build/scan_case/check.log
 
+# BIST run of the fault bench on the final netlist with the kit's cell and
+# macro models, and on a bench that drops its first fault, which must fail.
+# The netlist is read as it stands, so make final first: neither target may
+# start a flow stage.
+BIST_NETLIST ?= $(RESULTS)/6_final.v
+BIST_BUILD   ?= build/bist_final
+
+.PHONY: bist_final bist_final_case
+bist_final:
+	scripts/bist_final.sh $(BIST_NETLIST) $(BIST_BUILD)/design
+
+bist_final_case:
+	mkdir -p $(BIST_BUILD)/no_failure
+	if scripts/bist_final.sh $(BIST_NETLIST) $(BIST_BUILD)/no_failure trk_bist_final_case_tb \
+	        tests/cases/trk_bist_final_case_tb.sv > $(BIST_BUILD)/no_failure/check.log 2>&1; then \
+	    echo "bist_final passed a bench that ignores a fault"; exit 1; \
+	fi
+	grep "^BENCH FAIL: bist: STATUS" $(BIST_BUILD)/no_failure/check.log
+
 # BIST power and static drop beside the workload's, which come from the last
 # full sign-off run of signoff/trk.toml. Without that run there is nothing to
 # compare, so the target stops before the simulation. The BIST run keeps the
