@@ -17,8 +17,8 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 awk '/^module sg13g2_sdfrbpq_[12] /{skip=1} !skip{print} /^endmodule/{skip=0}' \
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$build/cells.v"
 
-# Verilate, then compile without optimization. The flat netlist gives C++
-# functions that take gcc over 6 GB a process at -Os.
+# Verilate, then compile without optimization and two files at a time. Each
+# of the four grouped C++ files of the flat netlist takes gcc about 9 GB.
 start=$(date +%s)
 verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-TIMESCALEMOD -DFUNCTIONAL -j 4 --top-module "$top" --Mdir "$build/obj" -o bench \
@@ -28,7 +28,7 @@ verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
     "$netlist" model/trk_model.sv tb/trk_tb.sv tb/trk_fault_tb.sv $case_file \
     > "$build/build.log" 2>&1 &&
-make -C "$build/obj" -f "V$top.mk" -j 4 OPT_FAST=-O0 OPT_SLOW=-O0 >> "$build/build.log" 2>&1 || {
+make -C "$build/obj" -f "V$top.mk" -j 2 OPT_FAST=-O0 OPT_SLOW=-O0 >> "$build/build.log" 2>&1 || {
     grep -i "error" "$build/build.log" | head -20
     echo "BIST FINAL FAIL: does not compile"
     exit 1
