@@ -18,7 +18,7 @@ awk '/^module sg13g2_sdfrbpq_[12] /{skip=1} !skip{print} /^endmodule/{skip=0}' \
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$build/cells.v"
 
 # Verilate, then compile without optimization and two files at a time. Each
-# of the four grouped C++ files of the flat netlist takes gcc about 9 GB.
+# of the four grouped C++ files of the flat netlist takes gcc 9 to 15 GB.
 start=$(date +%s)
 verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-TIMESCALEMOD -DFUNCTIONAL -j 4 --top-module "$top" --Mdir "$build/obj" -o bench \
