@@ -55,11 +55,31 @@ time in two parts, because the first part ran four gcc processes at once and
 two of them were stopped by the memory limit of the machine. Verilation
 alone takes about 4 minutes and 15 GB.
 
-The bist run on the netlist had not ended when this record was written, 22
-minutes after it started (as against 1.0 s for the same run on the RTL), and
-had printed nothing, since Verilator buffers its output when it is written to
-a file. Neither the pass line nor the failure of the case was therefore seen,
-and make bist_final is not yet a check that has passed or failed.
+The simulation runs at about 460 ns of simulated time per second, against
+1.0 s for the whole bist run on the RTL. make bist_final_case ended as
+expected (18 min 27 s, 1,106 s of it the run). Its log:
+
+::
+
+    [511236.3 ns] BIST ran about 61576 cycles
+    BENCH FAIL: bist: STATUS 0x7d after BIST, expected done with fail 0 and failing macro 0 (at 511236.3 ns)
+    FIGURE bist_start_ns 18626.3
+    FIGURE bist_end_ns 510226.3
+    BENCH FAIL: 1 faults injected, 0 reported and 14 BIST passes checked, expected 2, 2 and 28
+    - Verilator: $finish at 511us; walltime 1106.792 s; speed 461.970 ns/s
+
+STATUS 0x7d is BIST_DONE with BIST_FAIL and failing macro 7, so the netlist
+found the fault of buffer macro 7 in its first run, and the pin checks of all
+14 passes of that run held. The case fails only on the bench's cleared
+expectation, as intended.
+
+The bist run of make bist_final started at 15:38:55 UTC and had not ended
+when this record was written at 16:23 UTC. It needs about twice the
+simulated time of the case, two complete BIST runs and the checks after
+them, so its pass line, the fault of store macro 13 in the second run and
+the 28 pass checks were not seen. make bist_final is therefore not yet a
+check that has passed. Its log is written at the end of the run, because
+Verilator buffers output to a file.
 
 3. Not checked
 --------------
