@@ -74,7 +74,7 @@ found the fault of buffer macro 7 in its first run, and the pin checks of all
 expectation, as intended.
 
 The bist run of make bist_final started at 15:38:55 UTC and had not ended
-when this record was written at 16:23 UTC. It needs about twice the
+when this record was written at 16:21 UTC. It needs about twice the
 simulated time of the case, two complete BIST runs and the checks after
 them, so its pass line, the fault of store macro 13 in the second run and
 the 28 pass checks were not seen. make bist_final is therefore not yet a
