@@ -73,13 +73,26 @@ found the fault of buffer macro 7 in its first run, and the pin checks of all
 14 passes of that run held. The case fails only on the bench's cleared
 expectation, as intended.
 
-The bist run of make bist_final started at 15:38:55 UTC and had not ended
-when this record was written at 16:21 UTC. It needs about twice the
-simulated time of the case, two complete BIST runs and the checks after
-them, so its pass line, the fault of store macro 13 in the second run and
-the 28 pass checks were not seen. make bist_final is therefore not yet a
-check that has passed. Its log is written at the end of the run, because
-Verilator buffers output to a file.
+make bist_final passed. The run took 2,612 s (43.5 min) for 1.30 ms of
+simulated time, and the whole target 53 min 34 s with the second part of the
+build. Its summary lines:
+
+::
+
+    [511236.3 ns] BIST ran about 61576 cycles
+    FIGURE bist_start_ns 18626.3
+    FIGURE bist_end_ns 510226.3
+    [1234946.3 ns] late starts: BIST_DONE seen 61478 cycles after the resolved start
+    [1235956.3 ns] BIST ran about 61711 cycles
+    [1302048.4 ns] 1072 register reads and 0 windows checked against the model
+    BENCH PASS
+    - Verilator: $finish at 1ms; walltime 2612.035 s; speed 498.628 ns/s
+
+The fault bench prints a line only when its count of faults, reports or
+passes is short, and it printed none, so both faults (buffer macro 7 in the
+first run, store macro 13 in the second) were reported through AHB-Lite and
+the TAP, and all 28 passes held the pin checks. The STATUS checks after each
+run are part of the pass line.
 
 3. Not checked
 --------------
