@@ -42,8 +42,9 @@ rounds and a DRC repair stage (section 7). The flow's final timing of that
 commit (``build/flow/reports/6_final_timing.txt``, the flow's constraints with
 extracted parasitics) has a worst setup slack of +0.221 ns at the slow corner
 and a worst hold slack of +0.060 ns at the fast corner, both on
-``sample_clk``. Sign-off's own figures for this database are not yet recorded
-(section 8).
+``sample_clk``. Sign-off rebuilt the same database from a clean checkout of
+that commit (run K, runs/r14_drc_electrical_closure.rst) and measured +0.216
+ns of setup and +0.060 ns of hold with 5% OCV, with SIGNOFF PASS.
 
 2 Outline, pins and supplies
 ============================
@@ -575,19 +576,16 @@ check must fail on both.
 8 Open items
 ============
 
-The block is not signed off. The items that remain open at the hand-off are
-listed in the following table.
+The block passed sign-off at its targets in run K. The items that remain open
+at the hand-off are listed in the following table.
 
 +------------------------+--------------------------------------------------------+-------------------------+
 | Item                   | State                                                  | Record                  |
 +========================+========================================================+=========================+
-| Sign-off of the        | The full sign-off run on the final database of the     | runs/r12_routed_eco.rst |
-| released database      | current flow is not yet recorded. Timing figures in    |                         |
-|                        | this document are the flow's own (section 1). The      |                         |
-|                        | Metal2 spacing marker and the capacitance pin of run H |                         |
-|                        | left the pending list with the DRC repair stage and    |                         |
-|                        | the third ECO round, and that run must show them       |                         |
-|                        | closed.                                                |                         |
+| Release bars           | ``make signoff`` from a clean checkout (run K) passed  | runs/r14_drc_electrical |
+|                        | sign-off at the block's targets. The release run on    | _closure.rst            |
+|                        | the same database failed only the mutant bar, which a  |                         |
+|                        | release judges by the design's own testbench.          |                         |
 +------------------------+--------------------------------------------------------+-------------------------+
 | BIST power in sign-off | Sign-off gives the BIST run 109.1 mW, of which 16.48   | runs/r13_grid_peak.rst  |
 | (``bist_macro_power``  | mW in the macros, because the Liberty's access         |                         |
@@ -597,12 +595,6 @@ listed in the following table.
 |                        | test). ``power.macro_mw`` accepts only a power above   |                         |
 |                        | zero, so the excess of 13.0 mW cannot be taken out in  |                         |
 |                        | sign-off.                                              |                         |
-+------------------------+--------------------------------------------------------+-------------------------+
-| Power and drop on the  | Runs A to D were made on the final database of commit  | runs/r13_grid_peak.rst  |
-| released database      | 7d9a669. The ECO change of commit 7c62cff (driver      |                         |
-|                        | buffers from 90% of the slew or capacitance limit)     |                         |
-|                        | came after them, and power, drop and current density   |                         |
-|                        | have not been measured since.                          |                         |
 +------------------------+--------------------------------------------------------+-------------------------+
 | Mutants at a release   | At a release only the design's own testbench counts.   | runs/r05_mutants.rst    |
 |                        | By it alone 24 of 30 mutants are caught (80%) against  |                         |

@@ -125,8 +125,11 @@ selected and fails on every case:
 
 Some things remain open. At a release only the design's own bench counts, and
 by it alone all modules reach 80.0%, under the bar, because the survivors that
-the fault bench catches act only inside the block. The fault bench does not
-run in gatesim. The testbench passed gatesim on the synthesized netlist of
+the fault bench catches act only inside the block. The release run on the
+final database of run K (``signoff run --release``) draws without the fault
+bench and caught 25 of 30 (83.3%), also under the bar. The fault bench does
+not run in gatesim; its bist run on the final netlist is ``make bist_final``
+(r15_bist_final_netlist.rst). The testbench passed gatesim on the synthesized netlist of
 the flow build (files.synth pointed at it in a copy of the configuration),
 all eight runs from three random starts and from all ones, while the final
 netlist, which has no routed database here, was not

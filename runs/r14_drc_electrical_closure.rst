@@ -108,3 +108,35 @@ K are in section 4.
 
 Run K is ``make signoff THREADS=8`` from a fresh clone of 0a9b63a with an
 empty build folder.
+Its flow rebuilt the final database of the flow build above exactly (the
+same router statistics, and abstract and timing models byte-identical to the
+committed views), in 7,716 s with the project's own checks. The kit's deck
+found the same M2.b marker on the last ECO's layout, and the DRC repair stage
+patched it in one round:
+
+::
+
+    round 0: 1 markers
+    patch u_equalizer/g_tap\[1\].u_slice/_04425_ Metal2 2220.580 544.725 2220.585 545.305
+    round 1: 0 markers
+    SIGNOFF PASS trk: 30 passed; not applicable: frozen, levels, faults, record
+
+========================== =========================================
+Figure                     Run K
+========================== =========================================
+Setup, slow (ns)           +0.216 (func and bist)
+Hold, fast (ns)            +0.060 (shift)
+DRC markers                0 (full deck, 1,780 s)
+Slew, capacitance, fanout  28 of 28 items pass
+Power, workload            110.4 mW (6.82 mW in macros)
+IR drop                    0.44% (5.27 mV) workload, 0.45% BIST
+Current density            54.1% workload, 54.0% BIST (bar 70%)
+Mutants                    28 of 30, 16 of 20
+Coverage                   99.2% lines, 97.6% branches
+========================== =========================================
+
+check_final, check_views (84 figures a corner within 10 ps or 2%),
+scan_shift_final (8 chains), bist_power and current_density passed. The
+release run (``signoff run --release``) on the same build is given in the
+README's release section; it judges mutants by the design's own testbench
+alone, 25 of 30.

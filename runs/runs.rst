@@ -27,6 +27,7 @@ r12  f446eab    final        +0.037     0.0        +0.060     --         0      
 r12  e939dc2    final        +0.037     0.0        +0.060     --         0        3     the same, clean checkout
 r13  7d9a669    final        --         --         --         --         --       3     power and ir only, grid at the peak
 r14  7d9a669    final        +0.211     0.0        +0.058     --         0        3     run J: DRC repair stage, diodes
+r14  0a9b63a    final        +0.221     0.0        +0.060     --         0        3     run K: clean checkout, PASS
 ==== ========== ============ ========== ========== ========== ========== ======== ===== ==========================
 
 A commit marked + had uncommitted RTL edits in its working tree. From r09 on,

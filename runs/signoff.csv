@@ -4,16 +4,16 @@ trk,bench_bist_start_ns,18295.5
 trk,bench_steady_end_ns,124446
 trk,bench_steady_start_ns,67115.5
 trk,bench_throughput_msps,125
-trk,cell_area_um2,940734
+trk,cell_area_um2,941291
 trk,core_area_um2,2.86835e+06
 trk,die_area_um2,3.08925e+06
-trk,excepted_endpoints,970
-trk,exceptions,28
-trk,hold_slack_ns,0.059325
+trk,excepted_endpoints,654
+trk,exceptions,24
+trk,hold_slack_ns,0.059571
 trk,max_delays_ns,8
 trk,period_ns,8
-trk,power_mw,105.43
-trk,setup_slack_ns,0.031944
+trk,power_mw,110.402
+trk,setup_slack_ns,0.215612
 trk,synth_cells,49788
 trk,timed_endpoints,52168
-trk,wire_length_um,3.60594e+06
+trk,wire_length_um,3.59239e+06

@@ -9,127 +9,176 @@ and 256 tap sets live in a coefficient store of four SRAM macros. The channelize
 192-bit bus crosses the block through two registers. Software reaches it over
 AHB-Lite, test over full scan and an IEEE 1149.1 TAP that also starts memory BIST.
 
-The block is one flat level, `trk`, in IHP SG13G2 at 125 MHz.
+The block is one flat level, `trk`, in IHP SG13G2 at 125 MHz. It is built with
+NTAPS = 3 adaptive taps, so store macro 3 holds no coefficient: a save writes
+zeros to it and a load never passes its contents to the taps. It is still
+placed, wired and tested by BIST, because the specification defines the store
+as four macros and keeps NTAPS a parameter up to 6, whose packing uses all four
+(Specification, section 8).
 
-![Final layout, coloured by unit](doc/layout_final.png)
+![Released layout, coloured by unit](doc/layout_final.png)
 
-The picture is the final database (`6_final.odb`) of run H (commits
-`e939dc2` and `f446eab`, `scripts/layout_picture.py`). The delay buffer's ten
-SRAMs stand on the west half of the south and north edges. Store macros 0 and
-1 form a row at mid-height that faces south, split by a 100 um channel, and
-macros 2 and 3 sit on the south and north edges at the east. The delay buffer
-logic (blue) is at the west, the equalizer (green) fills the south band and
-the north-east corner, the correlator (orange) lies in the north band, with
+The picture is the final database of run K, `make signoff` from a clean
+checkout of commit `0a9b63a` (`scripts/layout_picture.py`). The delay buffer's
+ten SRAMs stand on the west half of the south and north edges. Store macros 0
+and 1 form a row at mid-height that faces south, split by a 100 um channel,
+and macros 2 and 3 sit on the south and north edges at the east. The delay
+buffer logic (blue) is at the west, the equalizer (green) fills the south band
+and the north-east corner, the correlator (orange) lies in the north band, with
 the AHB-Lite slave and TAP (olive) at the north edge and the store sequencer
 (purple) along the macros.
 
 ## Status
 
-The block is not signed off. `make signoff` has run from a clean checkout
-(run G, commit `de74115`, `runs/r11_clean_signoff.rst`): every stage from
-synthesis to GDS, the full `signoff run signoff/trk.toml --record` and the
-project's own checks of the final layout. The routed ECO was then made to
-buffer the nets that extracted timing shows over a limit and to run twice
-(commit `f446eab`), and run H (`runs/r12_routed_eco.rst`) ran it and the full
-sign-off on run G's routed database. Run I, `make signoff` from a clean
-checkout of commit `e939dc2` with that flow, rebuilt the block and gave the
-same figures as run H in every check (`runs/r12_routed_eco.rst`, section 4).
+The block passed sign-off at its targets in run K: `make signoff THREADS=8`
+from a clean checkout of commit `0a9b63a` with an empty build folder gave
 
-Run H ended in SIGNOFF FAIL on drc alone, with electrical and mutants open:
-setup and hold are met in every mode and corner (+0.032 ns and +0.059 ns), and
-lock, design, bench, coverage, gatesim, equivalence, the RTL comparison,
-structure, crossings, placement, macros, grid, routing, antennas, power, IR
-drop, LVS, clocks and constraints pass. Three items remain, each in
-`signoff/pending` with its figure and cause: one Metal2 spacing marker (M2.b,
-a via stack of one net that the router passed), one fanout buffer's output
-over the 300 fF capacitance limit (377.7 fF at the slow corner), and the
-mutant score of 25 of 30 against 26. The drc row was added after run H, so
-the run's own verdict line is FAIL; a run of drc, electrical, slack and mutants
-on the same database with the row ended with all three open and slack passed. RTL freeze is declared at commit
-`0e4ed58` (see below).
+    SIGNOFF PASS trk: 30 passed; not applicable: frozen, levels, faults, record
+
+and the project's own checks of the final layout passed (`check_final`,
+`check_views`, `scan_shift_final`, `bist_power`, `current_density`). Setup and
+hold are met in every mode and corner with extracted parasitics and 5% OCV
+(+0.216 ns and +0.060 ns), DRC is clean with the kit's full deck, and no pin
+breaks a slew, capacitance or fanout limit. The Metal2 notch of run H is closed
+by the DRC repair stage and the capacitance pin by the third ECO round
+(`runs/r14_drc_electrical_closure.rst`).
+
+Three points stay open. At a release only the design's own testbench counts
+for the mutant score, and by it 25 of 30 mutants are caught (83.3%) against the
+bar of 85%: the fault bench that catches three more (28 of 30) must reach the
+macros inside the block, which a design's own testbench may not
+(`runs/r05_mutants.rst`). Sign-off's BIST power charges every buffer macro with
+the accesses of the one under test, which `signoff/pending` lists as a fault of
+the command (`bist_macro_power`, `runs/r13_grid_peak.rst`). The RTL comparison
+rests on 20,000 random cycles for 846 of 21,220 compare points.
 
 ## Targets and results
 
-The table gives each target of the specification against the last measured
-figure, with the run that produced it. Run H is the full `signoff run
-signoff/trk.toml --record` on the final database of run H
-(`runs/r12_routed_eco.rst`); run I, `make signoff` from a clean checkout
-of commit `e939dc2`, reproduced every one of its figures. Run G is `make
-signoff` from a clean checkout at commit `de74115`
-(`runs/r11_clean_signoff.rst`).
+The table gives each target of the specification against the figure of the
+last run that measured it. Run K is `make signoff THREADS=8` from a clean
+checkout of commit `0a9b63a` with an empty build folder
+(`runs/r14_drc_electrical_closure.rst`, section 4), and runs A to D are the
+power and drop runs of `runs/r13_grid_peak.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Adaptive taps (NTAPS) | planned 4, 3 to 6 | 3 (nearest 32,000 cells) | first synthesis, `runs/r01_first_synthesis.rst` |
-| Synthesized cells | about 32,000, at most 64,000 | 46,810 without ABC buffers (49,788 with them, 46,784 logic cells by sign-off's count) | `make synth` at `0e4ed58`; run H (size) |
-| Scan flops, chains | eight chains, one clock each | 6,303 flops in 8 chains, all shift on the final netlist | `make scan_shift_final`, run H |
-| Core outline | near 2:1, long side east-west | 2,393.76 x 1,198.26 um core, die 2,454.24 x 1,258.74 um (3.089 mm2) | run H |
-| Utilization | 52% at the start, at most 70% | 52.8% at synthesis, 61.6% final | `make check_final`, run H |
-| Throughput | 125 MS/s | 125.0 MS/s (`FIGURE throughput_msps`) | run H (bench) |
-| Setup, every mode and corner | met | met: +0.032 ns at the slow corner (func, bist) | run H (slack) |
-| Hold, every mode and corner | met | met: +0.059 ns at the fast corner (func, shift) | run H (slack) |
-| Slew and capacitance | Liberty's limits | slew met; 1 pin over the capacitance limit in every mode (fanout10560/X, 377.7 fF against 300 fF at the slow corner), open | run H (electrical) |
-| Bench, gate-level runs, coverage | every run passes, 90% lines and branches | 8 of 8 runs on RTL, synthesized and final netlists from four starts; 99.0% lines, 97.4% branches | run H |
-| Mutants | 85% of 30, 70% of 20 control | 83.3% (25 of 30) and 80% (16 of 20), open | run H |
-| Equivalence, RTL comparison | proved | pass (846 of 21,220 points on random cycles) | run H |
-| Power, sustained workload | sets the grid's load | 110.4 mW (6.82 mW in macros, counted from their accesses; 105.4 mW with the analysis alone) | final database of 7d9a669, runs/r13_grid_peak.rst, run B (power, with `power.macro_mw`) |
-| Power, BIST run | below the functional peak | 109.1 mW in sign-off (16.48 mW in macros, which charges every buffer macro with the one under test); 96.1 mW with the macros counted, 99.8 mW while a store macro is under test; the excess stands in `signoff/pending` | `make bist_power`, final database of 7d9a669, runs/r13_grid_peak.rst, run C |
-| Static IR drop | 1.6% at the run's power | 0.45% workload, 0.46% BIST, 0.49% with every store macro at its BIST power | final database of 7d9a669, runs/r13_grid_peak.rst, runs B, C and D (ir) |
-| Current density | 70% of the LEF limit at 1.25 times the run's power | 51.7% (VDD, Metal1 cell pin) workload, 46.9% (VDD, Metal1 cell pin) BIST, 61.4% (VSS, Metal1 grid) with every store macro at its BIST power; cut limits per via, as the SG13G2 Process Specification, section 2.15, gives them | `make current_density`, final database of 7d9a669, runs/r13_grid_peak.rst, runs B, C and D |
-| DRC | clean | 1 marker (M2.b, Metal2 space 0.205 um against 0.21 um), open | run H (drc) |
-| LVS, antennas, routing | clean | pass (0 router violations, 3.61 m of wire) | run H |
+| Synthesized cells | about 32,000, at most 64,000 | 49,788 (46,784 logic cells by sign-off's count) | run K (size) |
+| Scan flops, chains | eight chains, one clock each | 6,303 flops in 8 chains, all shift on the final netlist | run K (`scan_shift_final`) |
+| Die outline | at most 3,090,000 um2, near 2:1 | 2,454.24 x 1,258.74 um = 3,089,250 um2 (core 2,393.76 x 1,198.26 um) | run K (goals) |
+| Utilization | 52% at the start, at most 70% | 61.6% final | run K (`check_final`) |
+| Throughput | 125 MS/s | 125.0 MS/s | run K (bench) |
+| Setup, every mode and corner | met | +0.216 ns (slow corner, func and bist) | run K (slack) |
+| Hold, every mode and corner | met | +0.060 ns (fast corner, shift) | run K (slack) |
+| Slew, capacitance, fanout | Liberty's limits | met in every mode and corner (28 of 28) | run K (electrical) |
+| Clocks | skew and latency limits | sample_clk latency 1.84 ns, skew 0.30 ns | run K (clocks) |
+| Bench, gate-level runs, coverage | every run passes, 90% lines and branches | 8 of 8 runs on RTL and on the synthesized and final netlists; 99.2% lines, 97.6% branches | run K |
+| BIST on the final netlist | faults reported | both injected faults reported, 28 passes checked at the pins | `make bist_final`, `runs/r15_bist_final_netlist.rst` |
+| Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30) and 80% (16 of 20) with the fault bench; 83.3% (25 of 30) by the design's own testbench, open at a release | run K (mutants), release run |
+| Equivalence, RTL comparison | proved | pass (846 of 21,220 points on random cycles) | run K (equiv, rtl) |
+| Power, sustained workload | sets the grid's load | 110.4 mW (6.82 mW in macros, counted from their accesses) | run K (power) |
+| Power, BIST run | below the functional peak | 109.1 mW in sign-off (16.48 mW in macros, which charges every buffer macro with the one under test); 96.1 mW with the macros counted, below the workload (`bist_macro_power` in `signoff/pending`) | run K (`bist_power`), `runs/r13_grid_peak.rst` |
+| Static IR drop | 1.6% at the run's power | 0.44% (5.27 mV) workload, 0.45% (5.40 mV) BIST | run K (ir, `bist_power`) |
+| Current density | 70% of the LEF limit at 1.25 times the run's power | 54.1% worst for the workload and 54.0% for BIST (VDD, Metal1 cell pin), 50.0% on the grid (VSS, Metal1 rail); cut limits per via (SG13G2 Process Specification, section 2.15) | run K (`current_density`) |
+| DRC | clean, no waiver | 0 markers (full deck) | run K (drc) |
+| LVS, antennas, routing | clean | pass (0 router violations, 3.59 m of wire) | run K |
+| Hand-off views | equal to the rebuilt ones | LEF and slow and fast Liberty equal (rebuilt), pins, taps and port timing within 10 ps or 2% | run K (rebuilt, `check_views`) |
 
 Timing is flat: the block is one level, so sign-off's timing is the whole design's.
 
 ### RTL freeze
 
 RTL freeze is declared at commit `0e4ed58`, the last commit that changed
-`rtl/`. The runs since then (placement, clock tree, routing, the ECO and the
-full sign-off) called for no RTL change. From now on an RTL change needs a
-reason from a report, a review or a failing test.
+`rtl/`. No run since then called for an RTL change. The testbench gained the
+fault bench after the freeze; the design did not change.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0` on commit `0a9b63a`, the commit that run K built
+and checked; the later commits change documents, run records and
+`runs/signoff.csv` only. After run K, `signoff run signoff/trk.toml --release`
+on the same clean build gave
+
+    SIGNOFF FAIL trk (not signed off): 29 passed; failed: mutants, record; not applicable: frozen, levels, faults
+
+That run started before run K's own sign-off had written its figures into
+`runs/signoff.csv`, so its record check compared them with run H's row
+(power 110.4 against 105.4 mW, setup +0.216 against +0.032 ns) and failed.
+The release bars otherwise hold the block back on one item: the mutant score
+of the design's own testbench, 25 of 30 (83.3%) against 85%. Every other
+check, DRC with the kit's deck and the views' rebuilt check included, passed.
+The block is released as 1.0 from this database, signed off at its targets by
+run K, and not signed off for release on that one bar, for the reason given in
+the status above.
+
+The views are built by `make views` into `build/flow/views/`. The abstract and
+the timing models are committed in `views/`; the rest are rebuilt and never
+committed. The sizes below are those of run K.
+
+| View | File | Size (bytes) |
+|---|---|---|
+| Layout | `trk.gds` | 71,916,122 |
+| Abstract | `trk.lef` (also `views/trk.lef`) | 120,598 |
+| Timing model, slow corner | `trk_slow.lib` (also `views/`) | 417,572 |
+| Timing model, fast corner | `trk_fast.lib` (also `views/`) | 417,582 |
+| Netlist | `trk.v` | 15,375,515 |
+| Netlist with supply pins | `trk_pg.v` | 19,470,669 |
+| Parasitics, slow corner | `trk_slow.spef` | 57,874,980 |
+| Parasitics, fast corner | `trk_fast.spef` | 58,120,375 |
+| Constraints by mode | `trk_func.sdc`, `trk_shift.sdc`, `trk_bist.sdc` | 245,813, 245,387, 245,743 |
+| Constraints of the timing models | `trk_model.sdc` | 203,397 |
+
+`doc/integration.rst` gives the pins, supplies, clocks, resets, port budgets,
+scan and BIST protocols and power by mode for this database.
 
 ## Use
 
 The tools the project needs are installed on the machine: the `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the
-`ihp-sg13g2` kit in `$PDK_ROOT`, OpenROAD, Yosys, Verilator and Icarus Verilog.
+`ihp-sg13g2` kit in `$PDK_ROOT`, OpenROAD, Yosys, KLayout with the kit's DRC
+deck, Verilator and Icarus Verilog.
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off checks of the lock, design, bench, coverage and mutants, the
-four-state reset check (`scripts/xcheck.sh`) and its failing case, the flow
-through placement with the floorplan check (`scripts/check_floorplan.tcl`) and
-its failing case, `signoff run --early` on the placed database, sign-off's
-crossings and structure checks on the placed netlist, and the scan
-shift simulation through all eight chains (`scripts/scan_shift.sh`) with its
-failing case. A clean-clone run takes about 15 minutes.
+It runs the sign-off checks of the lock, design, bench, coverage and mutants
+(with the fault bench, `tb/trk_fault_tb.sv`), the fault bench's failing cases
+(`make bist_cases`), the four-state reset check (`scripts/xcheck.sh`) and its
+failing case, the flow through placement with the floorplan check
+(`scripts/check_floorplan.tcl`) and its failing case, `signoff run --early` on
+the placed database, sign-off's crossings and structure checks on the placed
+netlist, and the scan shift simulation through all eight chains
+(`scripts/scan_shift.sh`) with its failing case. A clean-clone run took 26
+minutes at commit `0a9b63a` while a `make signoff` ran beside it.
 
     make signoff
 
-builds the block to GDS (synthesis, floorplan, placement, clock tree, global
-and detailed routing, the routed ECO in two rounds and the final database
-with its GDS),
-runs the full `signoff run signoff/trk.toml`, and then the project's own
-checks of the final layout: `check_final` (outline, utilization, macro places
-and orientation, keep-outs, pin sides, scan chains), `scan_shift_final`,
-`bist_power` (the BIST run's power and static drop on the final database
-beside the workload's) and `current_density` (`scripts/current_density.py`,
-every grid segment and via of the ir checks' currents in the workload's and
-the BIST run's sign-off against the technology LEF's DC limits at 1.25 times
-the run's power, with its failing cases in `make current_density_case`). `make signoff` records the run's figures in `runs/signoff.csv`
-with `--record`. From a clean checkout on eight threads, run G took 99
-minutes: 60 for the flow (31 of them in detailed routing) and 33 for the
-sign-off run, of which drc took 32. Run I, with the two ECO rounds, took 107
-minutes.
-`make layer_rc LAYER_RC_SOURCE=...` fits the flow's wire RC by layer to the
-final layout's extraction (`scripts/fit_layer_rc.py`, which writes
-`flow/layer_rc.tcl`). Other targets: `make synth`,
-`make place`, `make cts`, `make global_route`, `make route`, `make eco`,
-`make final`, `make picture`. `FLOW` and `THREADS` on make's command line move
-the build folder (default `build/flow`) and the thread count (default 8).
-`build/` holds every result and can be deleted at any time.
+builds the block to GDS: synthesis, floorplan, placement, clock tree, global
+and detailed routing, the routed ECO in three rounds (two repairs and a last
+round that only buffers drivers near their slew or capacitance limit on
+extracted wires), the DRC repair stage (`flow/drc_repair.sh`: the kit's deck
+on the routing layers, notch jogs squared off, other markers' nets routed
+again, and checked again), the final database with its GDS, and the hand-off
+views. It then runs the full `signoff run signoff/trk.toml --record` and the
+project's own checks of the final layout: `check_final` (outline,
+utilization, macro places and orientation, keep-outs, pin sides, scan chains),
+`check_views` (the abstract's pins and taps and the timing models against the
+layout's own timing), `scan_shift_final`, `bist_power` (the BIST run's power
+and static drop) and `current_density` (`scripts/current_density.py`, every
+grid segment and via of both runs' currents against the technology LEF's DC
+limits at 1.25 times the run's power). Run K took 129 minutes on eight threads, with detailed routing (33 minutes), the three ECO rounds (37 minutes) and the sign-off run's drc check (30 minutes) the longest steps, while other jobs shared the machine.
+
+Other targets: `make synth`, `make place`, `make cts`, `make global_route`,
+`make route`, `make eco`, `make drc_repair`, `make final`, `make views`,
+`make views_commit` (copies the rebuilt abstract and timing models into
+`views/`), `make picture`, `make bist_final` (the fault bench's bist run on the
+final netlist), `make layer_rc LAYER_RC_SOURCE=...` (fits the flow's wire RC by
+layer to the final layout's extraction) and the failing cases
+`make check_views_case`, `make current_density_case`. `FLOW` and `THREADS` on
+make's command line move the build folder (default `build/flow`) and the
+thread count (default 8). `build/` holds every result and can be deleted at
+any time.
 
 ## Contents
 
@@ -137,11 +186,12 @@ the build folder (default `build/flow`) and the thread count (default 8).
 |---|---|
 | `rtl/` | Verilog of the block, one module per file, with wrappers for macros, clock gates and synchronizers |
 | `model/` | Bit-exact reference model of the sample path and the store |
-| `tb/` | Self-checking top-level testbench and the four-state reset bench |
+| `tb/` | Self-checking top-level testbench, the fault bench, the four-state reset bench and the scan bench |
 | `constraints/` | SDC by mode (`func`, `shift`, `bist`) and the flow's own SDC |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
-| `scripts/` | The project's own checks and the layout picture |
+| `scripts/` | The project's own checks, the DRC marker reader and the layout picture |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `views/` | Abstract (LEF) and slow and fast timing models (Liberty) of the released database, generated by `make views` |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Inputs that the project's own checks must fail on |
