@@ -96,15 +96,14 @@ fault bench after the freeze; the design did not change.
 
 Release 1.0 is tagged `v1.0` on commit `0a9b63a`, the commit that run K built
 and checked; the later commits change documents, run records and
-`runs/signoff.csv` only. After run K, `signoff run signoff/trk.toml --release`
-on the same clean build gave
+`runs/signoff.csv` only. After run K had recorded its figures, `signoff run signoff/trk.toml
+--release` on the same clean build gave
 
-    SIGNOFF FAIL trk (not signed off): 29 passed; failed: mutants, record; not applicable: frozen, levels, faults
+    SIGNOFF FAIL trk (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
 
-That run started before run K's own sign-off had written its figures into
-`runs/signoff.csv`, so its record check compared them with run H's row
-(power 110.4 against 105.4 mW, setup +0.216 against +0.032 ns) and failed.
-The release bars otherwise hold the block back on one item: the mutant score
+An earlier release run, started before run K's record was written, also
+failed its record check against run H's row; the run above supersedes it.
+The release bars hold the block back on one item: the mutant score
 of the design's own testbench, 25 of 30 (83.3%) against 85%. Every other
 check, DRC with the kit's deck and the views' rebuilt check included, passed.
 The block is released as 1.0 from this database, signed off at its targets by
