@@ -135,9 +135,9 @@ were found on the routed block, at sign-off.
 |        | workload's 105.4 mW in run H, so a grid      |          | macros counted, BIST draws 96.1 mW (99.8 mW  | runs/r13_grid_peak.rst               |
 |        | judged only at the workload's power is not   |          | while a store macro is under test), below    |                                      |
 |        | judged at the highest figure. That figure    |          | the workload's 110.4 mW, which is the peak.  |                                      |
-|        | charges all ten buffer macros with the       |          | The excess of 13.0 mW stands in              |                                      |
-|        | accesses of the one under test, through      |          | signoff/pending, since macro_mw takes only a |                                      |
-|        | shared BIST enables that the Liberty's       |          | power above zero.                            |                                      |
+|        | charges all ten buffer macros with the       |          | Sign-off's figure, 13.0 mW over the counted  |                                      |
+|        | accesses of the one under test, through      |          | one, is kept as an over-estimate, since      |                                      |
+|        | shared BIST enables that the Liberty's       |          | macro_mw takes only a power above zero.      |                                      |
 |        | conditions read without A_BIST_EN.           |          |                                              |                                      |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 | DR-21  | LEF defines a cut layer's DCCURRENTDENSITY   | Medium   | The SG13G2 Process Specification, section    | make current_density                 |

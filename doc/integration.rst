@@ -226,7 +226,9 @@ of the one under test (Specification, section 11.2). With the accesses counted,
 BIST draws 96.1 mW, and 99.8 mW while a store macro is under test. Both
 counted figures are derived from run C and the Liberty's access energies, not
 measured by sign-off. Run D over-states the block's total and bounds the drop
-and density around a store macro under test.
+and density around a store macro under test. The sign-off figure of the BIST
+run is kept as it stands, an over-estimate of 13.0 mW, because the grid passes
+its drop and current density at it.
 
 3 Clocks and resets
 ===================
@@ -586,15 +588,6 @@ at the hand-off are listed in the following table.
 |                        | sign-off at the block's targets. The release run on    | _closure.rst            |
 |                        | the same database failed only the mutant bar, which a  |                         |
 |                        | release judges by the design's own testbench.          |                         |
-+------------------------+--------------------------------------------------------+-------------------------+
-| BIST power in sign-off | Sign-off gives the BIST run 109.1 mW, of which 16.48   | runs/r13_grid_peak.rst  |
-| (``bist_macro_power``  | mW in the macros, because the Liberty's access         |                         |
-| in signoff/pending)    | conditions do not name ``A_BIST_EN`` and every buffer  |                         |
-|                        | macro is charged with the one under test. Counted,     |                         |
-|                        | BIST draws 96.1 mW (99.8 mW with a store macro under   |                         |
-|                        | test). ``power.macro_mw`` accepts only a power above   |                         |
-|                        | zero, so the excess of 13.0 mW cannot be taken out in  |                         |
-|                        | sign-off.                                              |                         |
 +------------------------+--------------------------------------------------------+-------------------------+
 | Mutants at a release   | At a release only the design's own testbench counts.   | runs/r05_mutants.rst    |
 |                        | By it alone 24 of 30 mutants are caught (80%) against  |                         |

@@ -913,8 +913,11 @@ The workload's figure is corrected in sign-off. ``power.macro_mw`` in
 signoff/trk.toml adds 0.503 mW to each 512x16 macro, the counted 0.672 mW less
 the 0.169 mW of the analysis, and the power and ir checks then take the
 counted macro power. The key accepts only a power above zero, so it cannot
-take the excess out of the BIST figure. Sign-off over-states the BIST run's
-macro power by 13.0 mW, which signoff/pending lists. The block's power in each
+take the excess out of the BIST figure. Sign-off's BIST figure is therefore an
+over-estimate, 16.48 mW in the macros where the counted accesses draw 3.49 mW.
+It is applied as the Liberty is written, and the grid meets its drop and
+current density limits at it, so it stands as the BIST run's sign-off figure.
+The block's power in each
 case is given in the following table, with the runs of section 11.6.
 
 +--------------------------------------+------------+----------------+--------------------------------------+
