@@ -244,6 +244,7 @@ bist_cases:
 	mkdir -p build/bist_cases
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-TIMESCALEMOD -DFUNCTIONAL -j $(THREADS) --top-module trk_bist_cases_tb \
+	    --output-groups $(THREADS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
 	    --Mdir build/bist_cases/obj -o bench \
 	    $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    $(SRAM_MODELS)/RM_IHPSG13_1P_512x16_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
