@@ -154,9 +154,9 @@ the placed database, sign-off's crossings and structure checks on the placed
 netlist, and the scan shift simulation through all eight chains
 (`scripts/scan_shift.sh`) with its failing case. From a clean clone with an
 empty HOME and an empty build folder, on an otherwise idle machine, it took
-946 s at commit `ae787dd`: 4.7 minutes for the sign-off checks (mutants 247 s),
-1.5 for `bist_cases`, 7.5 for synthesis through placement and the checks on the
-placed database, and 2 for the scan shift. At commit `2e064eb` it took 1,558 s,
+946 s at commit `ae787dd`: 4.1 minutes for the sign-off checks (mutants 247 s),
+1.5 for `bist_cases`, 8.8 for synthesis through placement and the checks on the
+placed database, and 1.4 for the scan shift. At commit `2e064eb` it took 1,558 s,
 of which 11.5 minutes went to gcc at `-Os` on one 19 MB C++ file of the
 `bist_cases` bench, now compiled at `-O0` in split files.
 
