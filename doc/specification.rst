@@ -463,8 +463,8 @@ The macros have a single port. A completed word waits in a one-word holding
 buffer. A read wins a collision with the write, but a word that has waited one
 cycle takes the port in the next. The holding buffer is therefore free long
 before the next word completes eight samples later, and no mode sample is
-lost. During BIST no functional read or write
-is made. The packer keeps counting and drops its completed words.
+lost. During BIST the packer keeps counting and drops its completed words,
+and the port is held as section 8 describes.
 
 5.2 Window
 ----------
@@ -679,16 +679,24 @@ Around every change of a macro's ``A_BIST_EN``, its ``A_MEN`` and
 ``A_BIST_MEN`` are both 0 in the cycle before and the cycle after, as the
 macro datasheet requires (section Operation Tables).
 
-BIST holds the macros from two cycles before the first ``A_BIST_EN`` rises
-until three cycles after the last one falls, and the run ends in the cycle after
-that. No functional read or write is made in this interval. At its start
-STORE_LOST is set, LIVE_VALID is cleared and every window slot becomes
-invalid. A sum sample is invalid and counts as a slip if any cycle from its
+The BIST interval runs from two cycles before the first ``A_BIST_EN`` rises
+until three cycles after the last one falls, and the run ends in the cycle
+after that, the end cycle. No functional read or write reaches any of the 14
+macros from the second cycle of the interval, the cycle before the first
+``A_BIST_EN`` rises, to its last cycle. In the first cycle the buffer macros
+can still take a read or a write that the delay buffer issued just before the
+interval. Its result is never used, because the read is discarded with the
+window slots and the March elements overwrite the word.
+
+STORE_LOST is set, LIVE_VALID is cleared, every window slot becomes invalid
+and the fill count goes to 0 at the edge that ends the first cycle of the
+interval. A sum sample is invalid and counts as a slip if any cycle from its
 capture edge E0 to edge E0+4 lies in the interval or is its end cycle. An
 out-of-range sample still sets RANGE_ERR. The mode sample count keeps running
-and the fill count is held at 0. At the end LIVE_VALID is cleared again, and
-the first sum sample captured after the end cycle starts a refill. The store
-then holds the March background and must be reloaded by software.
+and the fill count stays at 0 through the end cycle. At the end LIVE_VALID is
+cleared again, and the first sum sample captured after the end cycle starts a
+refill. The store then holds the March background and must be reloaded by
+software.
 
 The run is busy in the sample domain from the cycle in which the start
 arrives. BIST_DONE is set in the end cycle, and two cycles later busy falls
