@@ -236,24 +236,25 @@ xcheck_case:
 
 # BIST checks of the fault bench on the design, which they must pass, and on
 # each bad input of tests/cases/trk_bist_cases_tb.sv, which they must fail
-SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-BIST_CASES  := select read_enable guard access no_failure tap_macro second_run
+SRAM_MODELS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BIST_CASES       := select read_enable guard access before after no_failure tap_macro second_run
+BIST_CASES_BUILD ?= build/bist_cases
 
 .PHONY: bist_cases
 bist_cases:
-	mkdir -p build/bist_cases
+	mkdir -p $(BIST_CASES_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-TIMESCALEMOD -DFUNCTIONAL -j $(THREADS) --top-module trk_bist_cases_tb \
-	    --Mdir build/bist_cases/obj -o bench \
+	    --Mdir $(BIST_CASES_BUILD)/obj -o bench \
 	    $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    $(SRAM_MODELS)/RM_IHPSG13_1P_512x16_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	    $(RTL) model/trk_model.sv tb/trk_tb.sv tb/trk_fault_tb.sv tests/cases/trk_bist_cases_tb.sv \
-	    > build/bist_cases/build.log 2>&1
-	build/bist_cases/obj/bench +test=bist > build/bist_cases/none.log 2>&1
-	grep -q "^BENCH PASS" build/bist_cases/none.log
+	    > $(BIST_CASES_BUILD)/build.log 2>&1
+	$(BIST_CASES_BUILD)/obj/bench +test=bist > $(BIST_CASES_BUILD)/none.log 2>&1
+	grep -q "^BENCH PASS" $(BIST_CASES_BUILD)/none.log
 	for bad in $(BIST_CASES); do \
-	    build/bist_cases/obj/bench +test=bist +bad=$$bad > build/bist_cases/$$bad.log 2>&1 || true; \
-	    grep -m 1 "^BENCH FAIL: bist:" build/bist_cases/$$bad.log || { echo "the BIST checks passed case $$bad"; exit 1; }; \
+	    $(BIST_CASES_BUILD)/obj/bench +test=bist +bad=$$bad > $(BIST_CASES_BUILD)/$$bad.log 2>&1 || true; \
+	    grep -m 1 "^BENCH FAIL: bist:" $(BIST_CASES_BUILD)/$$bad.log || { echo "the BIST checks passed case $$bad"; exit 1; }; \
 	done
 
 # Shift through every chain of the placed netlist, and through a copy with

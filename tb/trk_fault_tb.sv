@@ -172,6 +172,8 @@ module trk_fault_tb;
   bit [MACROS-1:0] en_last     = '0;
   bit [MACROS-1:0] men_last    = '0;
   bit [MACROS-1:0] bist_last   = '0;
+  bit [MACROS-1:0] access_last = '0;
+  bit              held        = 1'b0;
   int              hold_after  = 0;
   int              pass_macro  = -1;
   int              operations  = 0;
@@ -193,6 +195,8 @@ module trk_fault_tb;
       en_last     = '0;
       men_last    = '0;
       bist_last   = '0;
+      access_last = '0;
+      held        = 1'b0;
       hold_after  = 0;
       pass_macro  = -1;
     end else begin
@@ -206,17 +210,23 @@ module trk_fault_tb;
           bench.fail($sformatf("%s: A_BIST_EN changes with A_MEN %0b%0b and A_BIST_MEN %0b%0b over the cycle before and after",
                                macro_name(m), men_last[m], men[m], bist_last[m], bist_men[m]));
 
-      // No functional access while any A_BIST_EN is high and in the three
-      // cycles after the last one falls. The guard above covers the cycle
-      // before the first one rises.
-      if (|bist_en && |access)
-        bench.fail($sformatf("functional macro access 0x%04h during BIST", access));
-      if (!(|bist_en) && |en_last)
+      // Functional ports held from the cycle before the first A_BIST_EN of a
+      // run rises until three cycles after store macro 3's falls. The cycle
+      // before that can still carry a buffer access issued ahead of the run.
+      if (|bist_en && !(|en_last) && !held) begin
+        if (|access_last)
+          bench.fail($sformatf("functional macro access 0x%04h in the cycle before BIST", access_last));
+        held = 1'b1;
+      end
+      if (!bist_en[MACROS-1] && en_last[MACROS-1])
         hold_after = 3;
+      if (held && |access && hold_after > 0)
+        bench.fail($sformatf("functional macro access 0x%04h in the three cycles after BIST", access));
+      else if (held && |access)
+        bench.fail($sformatf("functional macro access 0x%04h during BIST", access));
       if (hold_after > 0) begin
-        if (|access)
-          bench.fail("functional macro access in the three cycles after BIST");
         hold_after--;
+        held = (hold_after > 0);
       end
 
       // Pass boundaries
@@ -258,6 +268,7 @@ module trk_fault_tb;
       en_last     = bist_en;
       men_last    = men;
       bist_last   = bist_men;
+      access_last = access;
     end
   end
 

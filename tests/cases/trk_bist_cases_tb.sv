@@ -45,6 +45,30 @@ module trk_bist_cases_tb;
         force faults.bench.dut.u_delay_buffer.mem_read = 1'b1;
       end
 
+      // A read of store macro 1 in the cycle before the first A_BIST_EN rises
+      "before": begin
+        @(posedge faults.bench.dut.u_mbist.bist_active);
+        @(posedge faults.bench.sample_clk);
+        #1;
+        force faults.bench.dut.u_coef_store.macro_enable = 4'b0010;
+        force faults.bench.dut.u_coef_store.macro_read = 1'b1;
+        @(posedge faults.bench.sample_clk);
+        release faults.bench.dut.u_coef_store.macro_enable;
+        release faults.bench.dut.u_coef_store.macro_read;
+      end
+
+      // A read of the buffer in the third cycle after the last A_BIST_EN falls
+      "after": begin
+        @(negedge trk_fault_pkg::bist_en[13]);
+        repeat (2) @(posedge faults.bench.sample_clk);
+        #1;
+        force faults.bench.dut.u_delay_buffer.mem_enable = 1'b1;
+        force faults.bench.dut.u_delay_buffer.mem_read = 1'b1;
+        @(posedge faults.bench.sample_clk);
+        release faults.bench.dut.u_delay_buffer.mem_enable;
+        release faults.bench.dut.u_delay_buffer.mem_read;
+      end
+
       // The bench expects no failure although buffer macro 7 was corrupted
       "no_failure": begin
         @(posedge trk_fault_pkg::bist_en[7]);
