@@ -9,7 +9,8 @@ The architecture was checked before design work by working concrete cases
 through it. Each fault found is listed in the following table with its failing
 case, its severity, the fix now in the Mangosteen-TRK Specification and
 Interface, and the testbench run or flow check that covers it. DR-19 to DR-25
-were found on the routed block, at sign-off.
+were found on the routed block, at sign-off, and DR-26 and DR-27 after release
+1.0, where the Specification and Interface were read against the RTL.
 
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 | ID     | Failing case                                 | Severity | Fix, or reason for none                      | Covered by                           |
@@ -168,6 +169,18 @@ were found on the routed block, at sign-off.
 |        | never issued, so the closing state of the    |          | cycles and an AHB start about 14 cycles      | run after the late starts)           |
 |        | request handshakes was not exercised.        |          | before the predicted end and checks that     |                                      |
 |        |                                              |          | both are acknowledged and ignored.           |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-26  | In the fault bench's first BIST run the run  | Low      | Section 8 holds the functional ports of all  | Fault bench (every macro over that   |
+|        | goes busy in cycle 2,299 and the first       |          | 14 macros from the interval's second cycle,  | span), make bist_cases (cases        |
+|        | A_BIST_EN rises in 2,301, and all ten buffer |          | the cycle before the first A_BIST_EN rises,  | before, after and access)            |
+|        | macros take a write in 2,299, inside the     |          | to three cycles after the last one falls. A  |                                      |
+|        | interval that section 8 held free of         |          | buffer access in the first cycle is          |                                      |
+|        | functional accesses. The bench checked only  |          | discarded with the window slots or           |                                      |
+|        | the cycle before the rise, and there only    |          | overwritten by March. The slip rule and the  |                                      |
+|        | the macro whose A_BIST_EN changed, so a read |          | timing of STORE_LOST, LIVE_VALID, the slots  |                                      |
+|        | of store macro 1 in that cycle passed.       |          | and the fill count keep the interval's       |                                      |
+|        |                                              |          | start, as the RTL and the model do. The RTL  |                                      |
+|        |                                              |          | is unchanged.                                |                                      |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 
 2 Checks
