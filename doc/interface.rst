@@ -266,9 +266,10 @@ are described in the following table.
 | STATUS           | SAMPLE_READY    | The sample domain is out of reset, as seen through the hclk        |
 |                  |                 | synchronizer                                                       |
 +------------------+-----------------+--------------------------------------------------------------------+
-| STATUS           | BIST_BUSY       | 1 from the BIST_CTRL write that starts a run, while the start      |
-|                  |                 | crosses, until the run ends (Specification, section 8). A start    |
-|                  |                 | from the TAP shows here once it has reached the sample domain.     |
+| STATUS           | BIST_BUSY       | 1 from a BIST_CTRL start until its handshake has closed (section   |
+|                  |                 | 4.1), and while a run is pending or running (Specification,        |
+|                  |                 | section 8). A start from the TAP shows here once it has reached    |
+|                  |                 | the sample domain.                                                 |
 +------------------+-----------------+--------------------------------------------------------------------+
 | STATUS           | BIST_DONE       | Set at the end of a run, cleared at the start of the next. After a |
 |                  |                 | completed run BIST_BUSY never reads 0 while BIST_DONE reads 0.     |
@@ -328,6 +329,58 @@ STATUS is not reset by ``hresetn``. It follows the sample domain through
 synchronizers, up to three ``hclk`` cycles late, and reads 0 while the sample
 domain is in reset.
 
+4.1 BIST busy
+-------------
+
+Each port sends its BIST start to the sample domain through a four-phase
+handshake of its own (Specification, section 2.3). BIST_BUSY reads 1 from the
+start until that handshake has closed, in STATUS for a start from AHB-Lite and
+in the TAP's BIST register for a start from the TAP. It also reads 1 while a
+run is pending or running, as seen through the synchronizers of the port's
+clock. It therefore falls at the close of the handshake or at the end of the
+run that the start began, whichever is later. A start that reaches the sample
+domain while a run is pending or running is ignored, but its handshake still
+runs to the end. When such a start arrives in the last cycles of a run, its
+handshake can close after the run has ended, and BIST_BUSY then reads 1
+together with BIST_DONE 1 until the handshake has closed. A start taken while
+the port's previous handshake is still open waits and is sent once that one
+has closed, and BIST_BUSY stays 1 in between.
+
+The length of the handshake follows from its synchronizers. The requester
+registers the start and raises req one cycle of its clock later. Each of the
+four level changes passes a two-flop synchronizer (``trk_sync``) and is acted
+on at the next edge of the receiving clock, so it takes more than two and at
+most three cycles of that clock. The start reaches the sample domain on the
+second ``sample_clk`` edge after req rises, and ack rises on the third. The
+requester counts req and the closing state on its own edges, so they last a
+whole number of its cycles. At the nominal clock rates a crossing into the
+sample domain takes 16 to 24 ns, less than one ``tck`` cycle, so every TAP
+handshake has the same length. The least and greatest lengths at the nominal
+clock rates are given in the following table.
+
++----------------------------------------+-------------------------------+------------------------+
+| Interval                               | Start from AHB-Lite           | Start from the TAP     |
++========================================+===============================+========================+
+| Start taken to req rising              | 1 hclk                        | 1 tck                  |
++----------------------------------------+-------------------------------+------------------------+
+| req high, until the requester sees ack | 4 to 5 hclk                   | 3 tck                  |
++----------------------------------------+-------------------------------+------------------------+
+| ack high in the sample domain          | 5 to 6 sample_clk             | 15 to 21 sample_clk    |
++----------------------------------------+-------------------------------+------------------------+
+| Closing, req low until the requester   | 4 to 5 hclk                   | 3 tck                  |
+| sees ack low                           |                               |                        |
++----------------------------------------+-------------------------------+------------------------+
+| Whole handshake, start taken to close  | 9 to 11 hclk (90 to 110 ns)   | 7 tck (350 ns)         |
++----------------------------------------+-------------------------------+------------------------+
+
+For a start from AHB-Lite, let the data phase of the BIST_CTRL write be
+``hclk`` cycle 0. A read of STATUS whose data phase falls in cycles 1 to 9
+returns BIST_BUSY 1. From cycle 12 on, and in cycles 10 and 11 once the
+handshake has closed, BIST_BUSY shows only the run. For a start from the TAP,
+let the rising ``tck`` edge that leaves Update-DR be edge 0. A Capture-DR on
+edges 1 to 7 loads BIST_BUSY 1, and from edge 8 on it loads only the run. The
+earliest Capture-DR after the start is on edge 2, through Select-DR.
+
 5 Requests that meet
 ====================
 
@@ -359,7 +412,10 @@ following table.
 |                                          | during the run and refill after it (Specification,       |
 |                                          | section 8).                                              |
 +------------------------------------------+----------------------------------------------------------+
-| BIST start while BIST_BUSY is 1          | Ignored and acknowledged (OKAY from AHB-Lite)            |
+| BIST start that reaches the sample       | Ignored and acknowledged (OKAY from AHB-Lite). BIST_BUSY |
+| domain while a run is pending or running | of that port reads 1 until the start's handshake has     |
+|                                          | closed, which can be after the run has ended (section    |
+|                                          | 4.1).                                                    |
 +------------------------------------------+----------------------------------------------------------+
 | BIST starts from TAP and AHB-Lite in the | One run. Both starts are acknowledged.                   |
 | same cycle                               |                                                          |
@@ -465,5 +521,5 @@ The instruction register and the BIST request are updated on the rising
 ``tck`` edge that leaves Update-IR or Update-DR. Capture-DR loads the BIST
 status through the tck synchronizers, up to three ``tck`` cycles late. A
 start requested in Update-DR crosses to the sample domain and is handled as
-in section 5. BIST_BUSY in this register is also 1 while that start is still
-crossing.
+in section 5. BIST_BUSY in this register is also 1 from that start until its
+handshake has closed (section 4.1).

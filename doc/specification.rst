@@ -694,11 +694,13 @@ The run is busy in the sample domain from the cycle in which the start
 arrives. BIST_DONE is set in the end cycle, and two cycles later busy falls
 and the BIST_DONE event is raised, so busy never reads 0 with BIST_DONE 0
 after a completed run. STATUS.BIST_BUSY and the TAP's BIST register also read
-busy while their own start is still crossing to the sample domain. BIST_DONE
-is cleared at the start. BIST_FAIL is set on any miscompare in the run and
-cleared at the start. BIST_FAIL_MACRO gives the first failing macro in test
-order and is 0 when none failed. Buffer macro i, which holds word bits
-[16i+15:16i], is number i, and store macro j is number 10 + j.
+busy from their own start until its handshake has closed, even when the start
+was ignored and the run has ended in the meantime (Mangosteen-TRK Interface,
+section 4.1). BIST_DONE is cleared at the start. BIST_FAIL is set on any
+miscompare in the run and cleared at the start. BIST_FAIL_MACRO gives the
+first failing macro in test order and is 0 when none failed. Buffer macro i,
+which holds word bits [16i+15:16i], is number i, and store macro j is number
+10 + j.
 
 A sample reset ends a run at once, without the idle cycles, so the macro under
 test holds undefined data. STORE_LOST reads 1 after any sample reset, which
