@@ -41,7 +41,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=convergence", "+test=tags", "+test=ahb",
-                 "+test=store", "+test=bist", "+test=setchange", "+test=resets"]
+                 "+test=store", "+test=bist", "+test=busy", "+test=setchange", "+test=resets"]
   },
   "spec": "doc/specification.rst",
   "model": "model/trk_model.sv",

@@ -2137,6 +2137,144 @@ module trk_tb;
   endtask
 
   // ==========================================================================
+  // Run: busy
+  // ==========================================================================
+
+  // Handshake of a BIST start at the nominal clock rates, from the edge that
+  // takes the start to the edge on which the port's busy falls
+  localparam int AHB_HANDSHAKE_MIN = 9;
+  localparam int AHB_HANDSHAKE_MAX = 11;
+  localparam int TAP_HANDSHAKE     = 7;
+
+  // Late starts, in ns before the predicted end of the run, and the tck edge
+  // after the TAP start that captures first. A BIST_CTRL start taken E ns
+  // before the end is ignored for E >= 34, and for E < 70 STATUS has seen the
+  // end by data phase 9, where only the closing state holds BIST_BUSY. A TAP
+  // start is ignored for E >= 74, and capture c sees the end for
+  // E < 50c - 100. The end is predicted to 4 ns and the starts are placed to
+  // 5 ns (hclk) and 25 ns (tck), so every start lands inside.
+  localparam real AHB_OFFSETS [3] = '{46.0, 52.0, 58.0};
+  localparam real TAP_OFFSETS [3] = '{112.0, 137.0, 162.0};
+  localparam int  TAP_CAPTURES[3] = '{5, 6, 7};
+
+  // STATUS read back to back after a BIST_CTRL start taken on the given edge.
+  // Data phase 1 is the first after the write's.
+  task automatic busy_from_ahb(real start_edge);
+    bit [31:0] status;
+    int        done_phase;
+    int        idle_phase;
+
+    #(start_edge - 4.0 * hclk_half - $realtime);
+    @(negedge hclk);
+    write_ok(ADDR_BIST_CTRL, 1);
+
+    done_phase = 0;
+    idle_phase = 0;
+    for (int phase = 1; phase <= AHB_HANDSHAKE_MAX + 5; phase++) begin
+      read_ok(ADDR_STATUS, status);
+      if (status[2] && done_phase == 0)
+        done_phase = phase;
+      if (!status[1] && idle_phase == 0)
+        idle_phase = phase;
+      if (done_phase != 0 && !status[2])
+        fail("BIST_DONE falls after the run: the late start from AHB-Lite began a second run");
+      if (phase <= AHB_HANDSHAKE_MIN && !status[1])
+        fail($sformatf("STATUS 0x%02h in data phase %0d after a BIST_CTRL start, BIST_BUSY must hold until the handshake has closed",
+                       status[7:0], phase));
+      if (phase > AHB_HANDSHAKE_MAX && status[7:0] !== 8'h05)
+        fail($sformatf("STATUS 0x%02h in data phase %0d after a BIST_CTRL start, expected the run done and the handshake closed",
+                       status[7:0], phase));
+    end
+
+    // The run must end inside the least handshake, or the start missed its place
+    if (done_phase == 0 || done_phase > AHB_HANDSHAKE_MIN)
+      fail($sformatf("BIST_DONE first read in data phase %0d after the late BIST_CTRL start, expected by phase %0d",
+                     done_phase, AHB_HANDSHAKE_MIN));
+    note($sformatf("late BIST_CTRL start: BIST_DONE from data phase %0d, BIST_BUSY 0 from data phase %0d", done_phase, idle_phase));
+  endtask
+
+  // One BIST register scan from Select-DR back to Select-DR in 12 tck. It
+  // captures on its second rising edge and shifts in zeros, so its Update-DR
+  // requests nothing.
+  task automatic tap_bist_scan(output bit [7:0] status);
+    bit [63:0] captured;
+    if (tap_state != TAP_SELECT_DR)
+      fail("TAP driver out of step");
+    captured = 64'd0;
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int n = 0; n < 8; n++)
+      tap_step(n == 7, 1'b0, captured[n]);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    status = captured[7:0];
+  endtask
+
+  // TAP start on the given rising edge, which leaves Update-DR, then the BIST
+  // register read back to back from the given capture edge after it
+  task automatic busy_from_tap(real start_edge, int capture);
+    bit [3:0]  unused;
+    bit [63:0] captured;
+    bit [7:0]  status;
+    bit [7:0]  first;
+    real       lead;
+
+    tap_ir(IR_BIST, unused);
+
+    // tap_dr leaves Update-DR on the 13th rising edge after it begins
+    lead = 25.0 * tck_half;
+    while ($realtime + lead < start_edge - tck_half)
+      tap_move(1'b0);
+    if ($realtime + lead >= start_edge + tck_half)
+      fail("the late TAP start cannot be placed in time");
+    tap_dr(8, 64'h1, captured);
+    repeat (capture - 3)
+      tap_move(1'b0);
+    tap_move(1'b1);
+
+    for (int scan = 0; scan < 4; scan++) begin
+      tap_bist_scan(status);
+      if (scan == 0) begin
+        first = status;
+        if (capture <= TAP_HANDSHAKE && (!status[0] || status[7:2] !== 6'd0))
+          fail($sformatf("TAP BIST register 0x%02h captured %0d tck after a TAP start, BIST_BUSY must hold until the handshake has closed",
+                         status, capture));
+        if (!status[1])
+          fail($sformatf("TAP BIST register 0x%02h captured %0d tck after the late TAP start, expected the run done by then",
+                         status, capture));
+      end else if (status !== 8'h02) begin
+        fail($sformatf("TAP BIST register 0x%02h in scan %0d after the late TAP start, expected the run done and the handshake closed",
+                       status, scan + 1));
+      end
+    end
+    tap_go_idle();
+    note($sformatf("late TAP start: BIST register 0x%02h captured %0d tck after it", first, capture));
+  endtask
+
+  // Each run is started from AHB-Lite, and its end is predicted from that
+  // start. The request rises one hclk cycle after the start is taken and is
+  // seen in the sample domain on the second sample_clk edge after that, which
+  // leaves half a sample cycle of doubt either way. The run ends 61,477
+  // sample cycles after the request is seen (Specification, section 8).
+  task automatic test_busy();
+    real run_end;
+
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      write_ok(ADDR_BIST_CTRL, 1);
+      @(posedge hclk);
+      run_end = $realtime + 2.0 * hclk_half + (BIST_RUN + 1.5) * sample_period;
+      wait_hclk(40);
+      check_status(1'b1, 1'b1, 1'b0);
+
+      fork
+        busy_from_ahb(run_end - AHB_OFFSETS[attempt]);
+        busy_from_tap(run_end - TAP_OFFSETS[attempt], TAP_CAPTURES[attempt]);
+      join
+      check_status(1'b1, 1'b0, 1'b1);
+    end
+  endtask
+
+  // ==========================================================================
   // Run: setchange
   // ==========================================================================
 
@@ -2776,6 +2914,7 @@ module trk_tb;
       "ahb":         test_ahb();
       "store":       test_store();
       "bist":        test_bist();
+      "busy":        test_busy();
       "setchange":   test_setchange();
       "resets":      test_resets();
       default:       fail("unknown run");
