@@ -137,3 +137,81 @@ simulated. The delay buffer's last functional access can be taken at the edge
 one cycle before the first A_BIST_EN rises, while section 8 of the
 specification holds the macros from two cycles before that rise, so the check
 covers only the cycle before, which the macro datasheet requires.
+
+Closing state at the ports
+--------------------------
+
+The fourth attempt at the two closing-state survivors tests them at the ports.
+The Interface now states that BIST_BUSY holds from a start until its
+four-phase handshake has closed (Mangosteen-TRK Interface, section 4.1), which
+takes 9 to 11 hclk cycles from AHB-Lite and 7 tck cycles from the TAP. A start
+that is ignored in the last cycles of a run therefore keeps BIST_BUSY at 1 for
+a few cycles after the run has ended. With closing stuck at 0, BIST_BUSY falls
+as soon as req is low once the end of the run has shown, up to 5 hclk cycles
+(3 tck cycles at the TAP) early.
+
+The testbench's new run busy starts three runs from AHB-Lite and predicts the
+end of each from its start. The start is seen in the sample domain on the
+second sample_clk edge after req rises, and the run ends 61,477 cycles later
+(Specification, section 8), so the end is known to within 4 ns. In each run a
+BIST_CTRL start is taken 46, 52 or 58 ns before the predicted end and a TAP
+start 112, 137 or 162 ns before it, so both are ignored and the run ends while
+their handshakes are still open. STATUS is then read in 16 data phases back to
+back, and the TAP's BIST register is captured on tck edge 5, 6 or 7 after the
+start and in three more scans after that. Every read inside the least
+handshake must show BIST_BUSY 1, and the later ones must show the run done
+with nothing pending. The run also fails when BIST_DONE has not been read by
+data phase 9 or by the first capture, so a start that misses its place does
+not pass unnoticed.
+
+Both checks were seen to fail. Two copies of the RTL outside the repository,
+one with closing held at 0 in the AHB-Lite BIST request and one with it held
+at 0 in the TAP's, were built with Verilator as the bench is and run with
+seeds 1 to 8:
+
+::
+
+    BENCH FAIL: busy: STATUS 0x05 in data phase 7 after a BIST_CTRL start, BIST_BUSY must hold until the handshake has closed (at 492215.5 ns)
+    BENCH FAIL: busy: TAP BIST register 0x02 captured 5 tck after a TAP start, BIST_BUSY must hold until the handshake has closed (at 492836.8 ns)
+
+Every seed failed at the first offsets, and the second and third offsets alone
+also failed both copies with seeds 1 to 3. The bist run passes on both
+copies. The sign-off run on commit ce0b7c9 gave:
+
+::
+
+    PASS  bench        14 of 14 items passed, 129 s
+    PASS  coverage     3 of 3 items passed, 83 s
+            lines: 99.242 % (at least 90), 1178 of 1187 covered
+            branches: 97.586 % (at least 90), 485 of 497 covered
+    PASS  mutants      2 of 2 items passed, 249 s
+            all: 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent, 2 set aside)
+            control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+            note: control: 75.0% by the design's own bench alone, which is what binds at a release
+
+The draw holds the same mutants with the testbench of 2e064eb, which was run
+for comparison. The figures are given in the following table.
+
+=============================== ========== ==========
+Testbench                       2e064eb    ce0b7c9
+=============================== ========== ==========
+All modules, with fault bench   28 of 30   29 of 30
+All modules, own testbench      24 of 30   25 of 30
+Control logic, with fault bench 16 of 20   17 of 20
+Control logic, own testbench    14 of 20   15 of 20
+=============================== ========== ==========
+
+Both closing mutants are caught by the busy run. The survivors are the
+inverted clock on a store macro in all modules, and access_write reloaded,
+the slot-ready term and settle[0] inverted in control logic, as described
+above. The nine runs of the testbench take 2.7 s of simulation together, of
+which the busy run takes 0.49 s for 1.48 ms simulated, against 2.1 s for the
+eight runs before.
+
+Some things remain open. By the design's own testbench this draw reaches 25
+of 30, one under the bar, because the four mutants that only the fault bench
+catches act on the macro pins. The release draw, which gave 25 of 30 on run
+K's database, was not repeated, since a release run needs every check and the
+routed database. The busy run was not simulated on a netlist, because this
+checkout holds no synthesized netlist.
