@@ -166,7 +166,7 @@ were found on the routed block, at sign-off, and DR-26 and DR-27 after release
 |        |                                              |          | C- order of every pass.                      |                                      |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 | DR-25  | A BIST start in the last cycles of a run was | Low      | The bist run issues a TAP start about 28     | bist run, make bist_cases (a second  |
-|        | never issued, so the closing state of the    |          | cycles and an AHB start about 14 cycles      | run after the late starts)           |
+|        | never issued, so the closing state of the    |          | cycles and an AHB start about 14 cycles      | run after the late starts), busy run |
 |        | request handshakes was not exercised.        |          | before the predicted end and checks that     |                                      |
 |        |                                              |          | both are acknowledged and ignored.           |                                      |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
@@ -181,6 +181,18 @@ were found on the routed block, at sign-off, and DR-26 and DR-27 after release
 |        | of store macro 1 in that cycle passed.       |          | and the fill count keep the interval's       |                                      |
 |        |                                              |          | start, as the RTL and the model do. The RTL  |                                      |
 |        |                                              |          | is unchanged.                                |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-27  | The Interface said that BIST_BUSY reads 1    | Low      | Interface section 4.1 states that BIST_BUSY  | busy run (three offsets a port,      |
+|        | while the start crosses. The requester keeps |          | holds from a start until its four-phase      | every read inside the least length   |
+|        | busy until req has fallen and ack has been   |          | handshake has closed, with the least and     | must show BIST_BUSY 1), mutants      |
+|        | seen low again, so after a start ignored in  |          | greatest handshake lengths in hclk,          | (closing state of both requests      |
+|        | the last cycles of a run, STATUS reads       |          | sample_clk and tck cycles derived from the   | caught)                              |
+|        | BIST_BUSY 1 with BIST_DONE 1 for up to 11    |          | synchronizer stages (9 to 11 hclk from       |                                      |
+|        | hclk cycles (the TAP's register for up to 7  |          | AHB-Lite, 7 tck from the TAP). The RTL is    |                                      |
+|        | tck). No run read STATUS or the TAP register |          | unchanged.                                   |                                      |
+|        | inside that closing phase, so the closing    |          |                                              |                                      |
+|        | state of either request stuck at 0 passed    |          |                                              |                                      |
+|        | every run.                                   |          |                                              |                                      |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 
 2 Checks
@@ -210,6 +222,10 @@ other checks named above are listed in the following table.
 +-----------------------------+-----------------------------------------------------------------------+
 | bist                        | BIST from both ports in mid-traffic, against set changes and store    |
 |                             | accesses, sample reset during a run                                   |
++-----------------------------+-----------------------------------------------------------------------+
+| busy                        | Starts ignored in the last cycles of three runs, from AHB-Lite and    |
+|                             | the TAP, with STATUS and the TAP's BIST register read back to back    |
+|                             | through the close of each handshake                                   |
 +-----------------------------+-----------------------------------------------------------------------+
 | setchange                   | Set changes paused and in mid-window, window restart, adaptation hold |
 +-----------------------------+-----------------------------------------------------------------------+

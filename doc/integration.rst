@@ -369,8 +369,10 @@ reads 0.
 +===================+========================+========================+================================+
 | SAMPLE_READY      | 0                      | none                   | Sample domain out of reset     |
 +-------------------+------------------------+------------------------+--------------------------------+
-| BIST_BUSY         | 1                      | 0                      | A run is crossing, waiting or  |
-|                   |                        |                        | running                        |
+| BIST_BUSY         | 1                      | 0                      | The port's start is crossing   |
+|                   |                        |                        | or its handshake has not       |
+|                   |                        |                        | closed, or a run is waiting or |
+|                   |                        |                        | running (Interface, 4.1)       |
 +-------------------+------------------------+------------------------+--------------------------------+
 | BIST_DONE         | 2                      | 1                      | The last run has ended         |
 +-------------------+------------------------+------------------------+--------------------------------+
