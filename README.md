@@ -98,9 +98,9 @@ fault bench after the freeze; the design did not change.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0` on commit `0a9b63a`, the commit that run K built
-and checked; the later commits change documents, run records and
-`runs/signoff.csv` only. After run K had recorded its figures, `signoff run signoff/trk.toml
+Release 1.0 is commit `0a9b63a`, the commit that run K built and checked. The
+later commits up to `2e064eb` change documents, run records and
+`runs/signoff.csv` only. No tag marks it, so this section is its record. After run K had recorded its figures, `signoff run signoff/trk.toml
 --release` on the same clean build gave
 
     SIGNOFF FAIL trk (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
