@@ -44,7 +44,10 @@ extracted parasitics) has a worst setup slack of +0.221 ns at the slow corner
 and a worst hold slack of +0.060 ns at the fast corner, both on
 ``sample_clk``. Sign-off rebuilt the same database from a clean checkout of
 that commit (run K, runs/r14_drc_electrical_closure.rst) and measured +0.216
-ns of setup and +0.060 ns of hold with 5% OCV, with SIGNOFF PASS.
+ns of setup and +0.060 ns of hold with 5% OCV, with SIGNOFF PASS. Release
+1.0.1, commit ``86845be``, rebuilt it unchanged (run L,
+runs/r16_release_1_0_1.rst), with the same figures and SIGNOFF PASS in its
+release run as well.
 
 2 Outline, pins and supplies
 ============================
@@ -580,26 +583,13 @@ check must fail on both.
 8 Open items
 ============
 
-The block passed sign-off at its targets in run K. The items that remain open
-at the hand-off are listed in the following table.
+The block passed sign-off at its targets and the release bars in run L and
+its release run, release 1.0.1 (runs/r16_release_1_0_1.rst). The items that
+remain open at the hand-off are listed in the following table.
 
 +------------------------+--------------------------------------------------------+-------------------------+
 | Item                   | State                                                  | Record                  |
 +========================+========================================================+=========================+
-| Release bars           | ``make signoff`` from a clean checkout (run K) passed  | runs/r14_drc_electrical |
-|                        | sign-off at the block's targets. The release run on    | _closure.rst            |
-|                        | the same database failed only the mutant bar, which a  |                         |
-|                        | release judges by the design's own testbench.          |                         |
-+------------------------+--------------------------------------------------------+-------------------------+
-| Mutants at a release   | At a release only the design's own testbench counts.   | runs/r05_mutants.rst    |
-|                        | By it alone 24 of 30 mutants are caught (80%) against  |                         |
-|                        | the bar of 85%, because the four that only the fault   |                         |
-|                        | bench catches act inside the block, which the design's |                         |
-|                        | testbench may not reach. With the fault bench 28 of 30 |                         |
-|                        | are caught. Control logic reaches 70.0% by the         |                         |
-|                        | testbench alone, its bar. The fault bench does not run |                         |
-|                        | on the netlists.                                       |                         |
-+------------------------+--------------------------------------------------------+-------------------------+
 | Timing models          | The Liberty models carry no OCV derate and no clock    | Section 7               |
 |                        | uncertainty, so the chip applies its own.              |                         |
 +------------------------+--------------------------------------------------------+-------------------------+

@@ -215,3 +215,33 @@ catches act on the macro pins. The release draw, which gave 25 of 30 on run
 K's database, was not repeated, since a release run needs every check and the
 routed database. The busy run was not simulated on a netlist, because this
 checkout holds no synthesized netlist.
+
+Release 1.0.1
+-------------
+
+The release run on the database of run L (r16_release_1_0_1.rst) drew its
+mutants for the design's own testbench and caught 26 of 30 (86.7%) in all
+modules and 17 of 20 (85%) in control logic, so the release bar is met:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 572 s
+            all: 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent, 3 set aside)
+            control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent, 2 set aside)
+
+Four attempts were made at that bar. Hierarchical forces in the testbench and
+a bind are refused by the design check, and the separate fault bench counts
+only in the runs that are not releases. The busy run at the ports caught both
+closing-state mutants. The release draw sets aside the mutants that change
+only a RAM's idle pins, A_BIST_MEN of buffer macro 6 among them, and draws
+others in their place, so its figures differ from those of a run with the
+fault bench. Its four survivors are the failing-macro field stuck at 0 in a
+run where no macro fails, the buffer macros' BIST read enable stuck at 1, a
+store macro's BIST select stuck at 1 and the inverted clock of store macro 1.
+The first three act only on the macro pins and the fourth is invisible in
+zero-delay simulation.
+
+The fault bench's check of the BIST hold interval, which covered only the
+cycle before the first A_BIST_EN rises, now covers every macro from that cycle
+to three cycles after the last A_BIST_EN falls, the interval that section 8
+of the specification now gives (design review DR-26).

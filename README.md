@@ -19,7 +19,8 @@ as four macros and keeps NTAPS a parameter up to 6, whose packing uses all four
 ![Released layout, coloured by unit](doc/layout_final.png)
 
 The picture is the final database of run K, `make signoff` from a clean
-checkout of commit `0a9b63a` (`scripts/layout_picture.py`). The delay buffer's
+checkout of commit `0a9b63a` (`scripts/layout_picture.py`), which run L
+rebuilt unchanged for release 1.0.1. The delay buffer's
 ten SRAMs stand on the west half of the south and north edges. Store macros 0
 and 1 form a row at mid-height that faces south, split by a 100 um channel,
 and macros 2 and 3 sit on the south and north edges at the east. The delay
@@ -30,63 +31,76 @@ the AHB-Lite slave and TAP (olive) at the north edge and the store sequencer
 
 ## Status
 
-The block passed sign-off at its targets in run K: `make signoff THREADS=8`
-from a clean checkout of commit `0a9b63a` with an empty build folder gave
+The block passed sign-off at its targets in run L: `make signoff THREADS=8`
+from a clean checkout of commit `86845be` with an empty build folder gave, in
+8,385 s,
 
-    SIGNOFF PASS trk: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS trk: 29 passed; not applicable: lock, frozen, levels, faults, record
 
 and the project's own checks of the final layout passed (`check_final`,
-`check_views`, `scan_shift_final`, `bist_power`, `current_density`). Setup and
-hold are met in every mode and corner with extracted parasitics and 5% OCV
-(+0.216 ns and +0.060 ns), DRC is clean with the kit's full deck, and no pin
-breaks a slew, capacitance or fanout limit. The Metal2 notch of run H is closed
-by the DRC repair stage and the capacitance pin by the third ECO round
-(`runs/r14_drc_electrical_closure.rst`).
+`check_views`, `scan_shift_final`, `bist_power`, `current_density`). The lock
+check had nothing to compare in that checkout, which had no locked limits
+beside it. It passed in the release run on the same build, from a checkout
+that had them. Run L rebuilt the database of run K: every figure that it
+recorded in `runs/signoff.csv` equals run K's, and the abstract and timing
+models equal the committed ones. Setup and hold are met in every mode and
+corner with extracted parasitics and 5% OCV (+0.216 ns and +0.060 ns), DRC is
+clean with the kit's full deck, and no pin breaks a slew, capacitance or
+fanout limit (`runs/r16_release_1_0_1.rst`).
 
-Three points stay open. At a release only the design's own testbench counts
-for the mutant score, and by it 25 of 30 mutants are caught (83.3%) against the
-bar of 85%: the fault bench that catches three more (28 of 30) must reach the
-macros inside the block, which a design's own testbench may not
-(`runs/r05_mutants.rst`). Sign-off's BIST power of 109.1 mW is an
-over-estimate: the kit Liberty's access conditions on the macros' BIST clock do
-not name `A_BIST_EN`, and the BIST enables and clock reach every buffer macro,
-so each is charged with the accesses of the one under test (16.48 mW in the
-macros, where the counted accesses draw 3.49 mW, 96.1 mW for the block). The
-grid passes its drop and current density at the higher figure
+The release run on the same build, `signoff run signoff/trk.toml --release`,
+gave
+
+    SIGNOFF PASS trk: 31 passed; not applicable: frozen, levels, faults
+
+so release 1.0.1 meets the release bars as well. At a release only the
+design's own testbench counts for the mutant score, and the release draw sets
+aside, by rule, mutants that change only a RAM's idle pins and draws others in
+their place. The testbench caught 26 of 30 (86.7%, bar 85%) and 17 of 20 in
+control logic, where release 1.0 caught 25 of 30. The new busy run catches the
+closing state of both BIST request handshakes at the ports
+(`runs/r05_mutants.rst`).
+
+Two points stay open. Sign-off's BIST power of 109.1 mW is an over-estimate:
+the kit Liberty's access conditions on the macros' BIST clock do not name
+`A_BIST_EN`, and the BIST enables and clock reach every buffer macro, so each
+is charged with the accesses of the one under test (16.48 mW in the macros,
+where the counted accesses draw 3.49 mW, 96.1 mW for the block). The grid
+passes its drop and current density at the higher figure
 (`runs/r13_grid_peak.rst`). The RTL comparison rests on 20,000 random cycles
 for 846 of 21,220 compare points.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of the
-last run that measured it. Run K is `make signoff THREADS=8` from a clean
-checkout of commit `0a9b63a` with an empty build folder
-(`runs/r14_drc_electrical_closure.rst`, section 4), and runs A to D are the
-power and drop runs of `runs/r13_grid_peak.rst`.
+last run that measured it. Run L is `make signoff THREADS=8` from a clean
+checkout of commit `86845be` with an empty build folder
+(`runs/r16_release_1_0_1.rst`), and runs A to D are the power and drop runs of
+`runs/r13_grid_peak.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Adaptive taps (NTAPS) | planned 4, 3 to 6 | 3 (nearest 32,000 cells) | first synthesis, `runs/r01_first_synthesis.rst` |
-| Synthesized cells | about 32,000, at most 64,000 | 49,788 (46,784 logic cells by sign-off's count) | run K (size) |
-| Scan flops, chains | eight chains, one clock each | 6,303 flops in 8 chains, all shift on the final netlist | run K (`scan_shift_final`) |
-| Die outline | at most 3,090,000 um2, near 2:1 | 2,454.24 x 1,258.74 um = 3,089,250 um2 (core 2,393.76 x 1,198.26 um) | run K (goals) |
-| Utilization | 52% at the start, at most 70% | 61.6% final | run K (`check_final`) |
-| Throughput | 125 MS/s | 125.0 MS/s | run K (bench) |
-| Setup, every mode and corner | met | +0.216 ns (slow corner, func and bist) | run K (slack) |
-| Hold, every mode and corner | met | +0.060 ns (fast corner, shift) | run K (slack) |
-| Slew, capacitance, fanout | Liberty's limits | met in every mode and corner (28 of 28) | run K (electrical) |
-| Clocks | skew and latency limits | sample_clk latency 1.84 ns, skew 0.30 ns | run K (clocks) |
-| Bench, gate-level runs, coverage | every run passes, 90% lines and branches | 8 of 8 runs on RTL and on the synthesized and final netlists; 99.2% lines, 97.6% branches | run K |
+| Synthesized cells | about 32,000, at most 64,000 | 49,788 (46,784 logic cells by sign-off's count) | run L (size) |
+| Scan flops, chains | eight chains, one clock each | 6,303 flops in 8 chains, all shift on the final netlist | run L (`scan_shift_final`) |
+| Die outline | at most 3,090,000 um2, near 2:1 | 2,454.24 x 1,258.74 um = 3,089,250 um2 (core 2,393.76 x 1,198.26 um) | run L (goals) |
+| Utilization | 52% at the start, at most 70% | 61.6% final | run L (`check_final`) |
+| Throughput | 125 MS/s | 125.0 MS/s | run L (bench) |
+| Setup, every mode and corner | met | +0.216 ns (slow corner, func and bist) | run L (slack) |
+| Hold, every mode and corner | met | +0.060 ns (fast corner, shift) | run L (slack) |
+| Slew, capacitance, fanout | Liberty's limits | met in every mode and corner (28 of 28) | run L (electrical) |
+| Clocks | skew and latency limits | sample_clk latency 1.84 ns, skew 0.30 ns | run L (clocks) |
+| Bench, gate-level runs, coverage | every run passes, 90% lines and branches | 9 of 9 runs on RTL and on the synthesized and final netlists; 99.2% lines, 97.6% branches | run L |
 | BIST on the final netlist | faults reported | both injected faults reported, 28 passes checked at the pins | `make bist_final`, `runs/r15_bist_final_netlist.rst` |
-| Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30) and 80% (16 of 20) with the fault bench; 83.3% (25 of 30) by the design's own testbench, open at a release | run K (mutants), release run |
-| Equivalence, RTL comparison | proved | pass (846 of 21,220 points on random cycles) | run K (equiv, rtl) |
-| Power, sustained workload | sets the grid's load | 110.4 mW (6.82 mW in macros, counted from their accesses) | run K (power) |
-| Power, BIST run | below the functional peak | 109.1 mW in sign-off (16.48 mW in macros, which charges every buffer macro with the one under test); 96.1 mW with the macros counted, below the workload; the sign-off figure is kept as an over-estimate | run K (`bist_power`), `runs/r13_grid_peak.rst` |
-| Static IR drop | 1.6% at the run's power | 0.44% (5.27 mV) workload, 0.45% (5.40 mV) BIST | run K (ir, `bist_power`) |
-| Current density | 70% of the LEF limit at 1.25 times the run's power | 54.1% worst for the workload and 54.0% for BIST (VDD, Metal1 cell pin), 50.0% on the grid (VSS, Metal1 rail); cut limits per via (SG13G2 Process Specification, section 2.15) | run K (`current_density`) |
-| DRC | clean, no waiver | 0 markers (full deck) | run K (drc) |
-| LVS, antennas, routing | clean | pass (0 router violations, 3.59 m of wire) | run K |
-| Hand-off views | equal to the rebuilt ones | LEF and slow and fast Liberty equal (rebuilt), pins, taps and port timing within 10 ps or 2% | run K (rebuilt, `check_views`) |
+| Mutants | 85% of 30, 70% of 20 control | 96.7% (29 of 30) and 85% (17 of 20) with the fault bench (run L); 86.7% (26 of 30) and 85% (17 of 20) by the design's own testbench at the release | run L (mutants), release run of 1.0.1 |
+| Equivalence, RTL comparison | proved | pass (846 of 21,220 points on random cycles) | run L (equiv, rtl) |
+| Power, sustained workload | sets the grid's load | 110.4 mW (6.82 mW in macros, counted from their accesses) | run L (power) |
+| Power, BIST run | below the functional peak | 109.1 mW in sign-off (16.48 mW in macros, which charges every buffer macro with the one under test); 96.1 mW with the macros counted, below the workload; the sign-off figure is kept as an over-estimate | run L (`bist_power`), `runs/r13_grid_peak.rst` |
+| Static IR drop | 1.6% at the run's power | 0.44% (5.27 mV) workload, 0.45% (5.40 mV) BIST | run L (ir, `bist_power`) |
+| Current density | 70% of the LEF limit at 1.25 times the run's power | 54.1% worst for the workload and 54.0% for BIST (VDD, Metal1 cell pin), 50.0% on the grid (VSS, Metal1 rail); cut limits per via (SG13G2 Process Specification, section 2.15) | run L (`current_density`) |
+| DRC | clean, no waiver | 0 markers (full deck) | run L (drc) |
+| LVS, antennas, routing | clean | pass (0 router violations, 3.59 m of wire) | run L |
+| Hand-off views | equal to the rebuilt ones | LEF and slow and fast Liberty equal (rebuilt), pins, taps and port timing within 10 ps or 2% | run L (rebuilt, `check_views`) |
 
 Timing is flat: the block is one level, so sign-off's timing is the whole design's.
 
@@ -94,13 +108,51 @@ Timing is flat: the block is one level, so sign-off's timing is the whole design
 
 RTL freeze is declared at commit `0e4ed58`, the last commit that changed
 `rtl/`. No run since then called for an RTL change. The testbench gained the
-fault bench after the freeze; the design did not change.
+fault bench and the busy run after the freeze; the design did not change.
 
-## Release 1.0
+## Releases
+
+Each release is built by `make signoff` from a clean checkout of its commit,
+and the views of both are the same database. No tag marks them, so this
+section is their record.
+
+| Release | Commit | Run | Sign-off | Release bars |
+|---|---|---|---|---|
+| 1.0.1 | `86845be` | run L | SIGNOFF PASS | SIGNOFF PASS |
+| 1.0 | `0a9b63a` | run K | SIGNOFF PASS | SIGNOFF FAIL on mutants |
+
+### 1.0.1
+
+Release 1.0.1 is commit `86845be`, the commit that run L built and checked.
+The later commits change documents and run records only. It keeps the design
+and the layout of release 1.0 and adds the busy run to the testbench, the
+handshake lengths of BIST_BUSY (Interface, section 4.1), the BIST hold
+interval as the design holds it, checked at every macro by the fault bench
+(Specification, section 8), the over-estimate of sign-off's BIST power in
+place of a pending row, and a shorter CI (`runs/r16_release_1_0_1.rst`). Run
+L, `make signoff THREADS=8` from a clean checkout with an empty build folder,
+gave
+
+    SIGNOFF PASS trk: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+and the project's own checks passed. After run L had recorded its figures,
+`signoff run signoff/trk.toml --release` on the same build, from a checkout
+with the locked limits beside it, gave in 692 s
+
+    SIGNOFF PASS trk: 31 passed; not applicable: frozen, levels, faults
+
+The views are those of release 1.0, rebuilt by run L. The abstract and the
+timing models equal the committed files (sign-off's rebuilt check), and every
+view has the size that the 1.0 table below gives. A second build of the same
+flow on the same machine, from commit `ae787dd`, gave the same netlists and
+constraints byte for byte, a GDS that KLayout's layout comparison finds equal,
+and SPEF files that differ only in their date line.
+
+### 1.0
 
 Release 1.0 is commit `0a9b63a`, the commit that run K built and checked. The
 later commits up to `2e064eb` change documents, run records and
-`runs/signoff.csv` only. No tag marks it, so this section is its record. After run K had recorded its figures, `signoff run signoff/trk.toml
+`runs/signoff.csv` only. After run K had recorded its figures, `signoff run signoff/trk.toml
 --release` on the same clean build gave
 
     SIGNOFF FAIL trk (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
@@ -111,8 +163,7 @@ The release bars hold the block back on one item: the mutant score
 of the design's own testbench, 25 of 30 (83.3%) against 85%. Every other
 check, DRC with the kit's deck and the views' rebuilt check included, passed.
 The block is released as 1.0 from this database, signed off at its targets by
-run K, and not signed off for release on that one bar, for the reason given in
-the status above.
+run K, and not signed off for release on that one bar (`runs/r05_mutants.rst`).
 
 The views are built by `make views` into `build/flow/views/`. The abstract and
 the timing models are committed in `views/`; the rest are rebuilt and never
