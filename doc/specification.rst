@@ -927,8 +927,8 @@ take the excess out of the BIST figure. Sign-off's BIST figure is therefore an
 over-estimate, 16.48 mW in the macros where the counted accesses draw 3.49 mW.
 It is applied as the Liberty is written, and the grid meets its drop and
 current density limits at it, so it stands as the BIST run's sign-off figure.
-The block's power in each
-case is given in the following table, with the runs of section 11.6.
+The block's power in each case is given in the following table, with the runs
+of section 11.6.
 
 +--------------------------------------+------------+----------------+--------------------------------------+
 | Case                                 | Power (mW) | In macros (mW) | Source                               |
