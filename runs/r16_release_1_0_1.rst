@@ -33,7 +33,8 @@ where the power figures are given.
 make bist_cases compiled its bench at -Os, and gcc took 11.5 minutes on one
 19 MB C++ file. At -O0 with split files the build takes 62 s and the ten runs
 about 30 s. make ci from a clean clone with an empty HOME and build folder,
-alone on the machine, took 1,558 s at 2e064eb and 946 s at ae787dd.
+alone on the machine, took 1,558 s at 2e064eb, 946 s at ae787dd and 996 s at
+d804625, which adds the busy run and two failing cases of the fault bench.
 
 2 Run L
 -------

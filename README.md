@@ -209,7 +209,8 @@ empty HOME and an empty build folder, on an otherwise idle machine, it took
 1.5 for `bist_cases`, 8.8 for synthesis through placement and the checks on the
 placed database, and 1.4 for the scan shift. At commit `2e064eb` it took 1,558 s,
 of which 11.5 minutes went to gcc at `-Os` on one 19 MB C++ file of the
-`bist_cases` bench, now compiled at `-O0` in split files.
+`bist_cases` bench, now compiled at `-O0` in split files. With the busy run
+and two more failing cases it took 996 s at commit `d804625`.
 
     make signoff
 
