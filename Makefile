@@ -83,22 +83,24 @@ $(eval $(call openroad_stage,2_2_scan_replace,scan_replace,2_1_floorplan))
 $(eval $(call openroad_stage,2_3_power_grid,power_grid,2_2_scan_replace))
 $(eval $(call openroad_stage,3_1_global_place,global_place,2_3_power_grid))
 $(eval $(call openroad_stage,3_2_scan_chains,scan_chains,3_1_global_place))
-$(eval $(call openroad_stage,3_3_place,detail_place,3_2_scan_chains))
+$(eval $(call openroad_stage,3_3_spares,spares,3_2_scan_chains))
+$(eval $(call openroad_stage,3_4_place,detail_place,3_3_spares))
 
-.PHONY: synth floorplan scan_replace power_grid global_place scan_chains place
+.PHONY: synth floorplan scan_replace power_grid global_place scan_chains spares place
 synth:        $(STAMPS)/1_synth.sum
 floorplan:    $(STAMPS)/2_1_floorplan.sum
 scan_replace: $(STAMPS)/2_2_scan_replace.sum
 power_grid:   $(STAMPS)/2_3_power_grid.sum
 global_place: $(STAMPS)/3_1_global_place.sum
 scan_chains:  $(STAMPS)/3_2_scan_chains.sum
-place:        $(STAMPS)/3_3_place.sum
+spares:       $(STAMPS)/3_3_spares.sum
+place:        $(STAMPS)/3_4_place.sum
 
 # ----------------------------------------------------------------------------
 # Clock tree and global routing
 # ----------------------------------------------------------------------------
 
-$(eval $(call openroad_stage,4_1_cts,clock_tree,3_3_place))
+$(eval $(call openroad_stage,4_1_cts,clock_tree,3_4_place))
 $(eval $(call openroad_stage,5_1_grt,global_route,4_1_cts))
 
 .PHONY: cts global_route
@@ -205,7 +207,8 @@ views_commit: views
 check_floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a database whose port sits on the wrong edge.
+# The check must fail on a database whose port sits on the wrong edge, and
+# on one whose spare cells break the plan.
 check_floorplan_case: place
 	mkdir -p $(FLOW)/cases
 	$(OPENROAD) tests/cases/pin_wrong_edge.tcl > $(FLOW)/cases/pin_wrong_edge.log 2>&1
@@ -214,9 +217,17 @@ check_floorplan_case: place
 	    echo "check_floorplan passed a port on the wrong edge"; exit 1; \
 	fi
 	grep "^FAIL  pin_edges" $(FLOW)/cases/check_pin_wrong_edge.log
+	$(OPENROAD) tests/cases/spare_faults.tcl > $(FLOW)/cases/spare_faults.log 2>&1
+	if CHECK_DATABASE=$(FLOW)/cases/spare_faults.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	        > $(FLOW)/cases/check_spare_faults.log 2>&1; then \
+	    echo "check_floorplan passed spare cells against the plan"; exit 1; \
+	fi
+	grep "^FAIL  spare_kinds" $(FLOW)/cases/check_spare_faults.log
+	grep "^FAIL  spare_fixed" $(FLOW)/cases/check_spare_faults.log
+	grep "^FAIL  spare_connections" $(FLOW)/cases/check_spare_faults.log
 
 early: place
-	signoff run signoff/trk.toml --early $(RESULTS)/3_3_place.odb
+	signoff run signoff/trk.toml --early $(RESULTS)/3_4_place.odb
 
 # Four-state reset check, and the same check on a copy whose interrupt
 # registers lost their reset, which it must fail.
@@ -262,11 +273,11 @@ bist_cases:
 # chain 3 cut at its first flop, which must fail.
 .PHONY: scan_shift scan_shift_case
 scan_shift: place
-	scripts/scan_shift.sh $(RESULTS)/3_3_place.odb $(FLOW)/reports/scan_chains.txt build/scan
+	scripts/scan_shift.sh $(RESULTS)/3_4_place.odb $(FLOW)/reports/scan_chains.txt build/scan
 
 scan_shift_case: place
 	mkdir -p build/scan_case
-	CASE_DATABASE=$(RESULTS)/3_3_place.odb CASE_CHAINS=$(FLOW)/reports/scan_chains.txt \
+	CASE_DATABASE=$(RESULTS)/3_4_place.odb CASE_CHAINS=$(FLOW)/reports/scan_chains.txt \
 	    CASE_OUTPUT=build/scan_case/cut.odb $(OPENROAD) tests/cases/scan_cut_chain.tcl > build/scan_case/cut.log 2>&1
 	if scripts/scan_shift.sh build/scan_case/cut.odb $(FLOW)/reports/scan_chains.txt build/scan_case \
 	        > build/scan_case/check.log 2>&1; then \
@@ -357,7 +368,7 @@ ci:
 	signoff run signoff/trk.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci
 	$(MAKE) --no-print-directory xcheck xcheck_case bist_cases
 	$(MAKE) --no-print-directory check_floorplan check_floorplan_case early
-	signoff run signoff/trk.toml --only crossings,structure -D stage=3_3_place -j 12 --out build/signoff/ci-placed
+	signoff run signoff/trk.toml --only crossings,structure -D stage=3_4_place -j 12 --out build/signoff/ci-placed
 	$(MAKE) --no-print-directory scan_shift scan_shift_case
 
 # ----------------------------------------------------------------------------

@@ -580,7 +580,52 @@ figure must lie within 10 ps or 2% of the layout's, whichever is larger.
 the abstract and raises one setup figure of the slow model by 50 ps, and the
 check must fail on both.
 
-8 Open items
+8 Spare cells and metal-only ECOs
+=================================
+
+The layout carries 40 logic groups and two delay groups of spare cells, so
+that a functional fix found after the base layers are frozen can be made in
+the metal and via layers alone. Their contents, places and rules are given in
+the Mangosteen-TRK Specification, section 10.5, and every spare cell is
+listed by group, kind and place in ``build/flow/results/6_final_spares.txt``,
+which ``make check_final`` writes. A logic group holds one flop
+(``sg13g2_sdfrbpq_1``), one mux2, one xor2, one delay cell, two ``buf_4``,
+two inverters, two nand2, two nor2, one a21oi and one o21ai, with five
+``tielo`` cells that hold every input low. A delay group holds eight
+``dlygate4sd3_1`` with two ``tielo`` in front of the address and control pins
+of a macro of the store row. No output of a spare cell is connected.
+
+Spare cells are named ``spare_gNN_KIND_N`` and ``spare_dNN_KIND_N``, and each
+tie net ``spare_..._tie_N_lo``. Every spare cell is FIRM (FIXED in DEF) and
+dont_touch, as is every tie net, so no repair or legalization of the flow
+uses, moves or removes them. The chip's own tools must keep them as well: a
+netlist optimizer at the top must not sweep cells whose outputs are open, and
+a structure check at the top needs the same allowance as the block's
+sign-off, which names ``spare_*`` for open outputs and tied inputs.
+
+A metal-only ECO on the final database is made as a scripted stage of its
+own. It reads ``6_final.odb`` and the final parasitics, keeps the fillers,
+and runs ``global_route -start_incremental``. It lifts dont_touch from the spare cells
+that it takes and from their tie nets, disconnects their inputs from the tie
+nets, connects them as the fix needs and renames each from ``spare_`` to
+``eco_spare_``. Every cell keeps its place, so the base layers stay as they
+are. dont_touch is set again on the taken cells and on every tie net that
+still has loads. ``odb::dbWire_destroy`` then clears the wires of each net
+whose pins changed, and ``global_route -end_incremental`` and
+``detailed_route`` route them again. The result is written as
+``6_1_fill.odb`` with its SDC, from which the GDS, the extraction and the
+reports are made again. Sign-off's ``frozen`` check with
+``keep = ["placement", "base_layers"]`` against the released
+database shows that only metal and via layers changed.
+
+A spare flop taken as a register joins the scan chain of its clock between
+the nearest flop of that chain and its successor, as the Specification,
+section 10.5, describes. Its clock is the leaf net of the path that the
+changed RTL gives the register, so equivalence against the changed RTL must
+pass, and the scan shift is run again on the new netlist. The chain lengths
+in section 5.1 then grow by one for each flop taken.
+
+9 Open items
 ============
 
 The block passed sign-off at its targets and the release bars in run L and

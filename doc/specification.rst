@@ -805,9 +805,10 @@ Their places are given in the following table.
 | Buffer, north row  | Five 512x16 along the north edge, from the west edge | R0, pins south       |
 |                    | to about 1,200 µm                                    |                      |
 +--------------------+------------------------------------------------------+----------------------+
-| Store row          | Macros 0 and 1 side by side, bottom edge at the      | R0, pins south       |
-|                    | core's mid-height, with a 100 µm channel between     |                      |
-|                    | them, ending 145 µm short of the east edge           |                      |
+| Store row          | Macros 0 and 1 side by side, bottom edge on row 159  | R0, pins south       |
+|                    | (601.02 µm), the core's mid-height rounded up to a   |                      |
+|                    | row, with a 100 µm channel between them, ending      |                      |
+|                    | 145 µm short of the east edge                        |                      |
 +--------------------+------------------------------------------------------+----------------------+
 | Store, south-east  | Macro 2 on the south edge, flush with the east edge  | MX, pins north       |
 +--------------------+------------------------------------------------------+----------------------+
@@ -846,6 +847,163 @@ falling edge of ``tck``. In the first full sign-off the mean register latency
 of ``sample_clk`` was 1.88 ns at the slow corner, 0.83 ns at the fast one, and
 the clock skew 0.35 ns; in run H (runs/r12_routed_eco.rst) 1.84 ns at the
 slow corner and 0.30 ns of skew.
+
+10.5 Spare cells
+----------------
+
+Spare cells let a functional fix be made in the metal and via layers alone,
+once the base layers are frozen. They stand in groups of two kinds. A logic
+group holds every kind of spare, so one group serves a small fix on its own.
+A delay group holds delay cells for hold fixes at the pins of a store macro.
+The contents of a logic group are given in the following table. Leakage is the
+Liberty figure at the typical corner (1.20 V, 25 °C), the corner of the power
+sign-off.
+
++------------+--------------------------+-------+--------+-----------+-----------+------------------------------------+
+| Kind       | Cell                     | Count | Inputs | Area      | Leakage   | Use in an ECO                      |
+|            |                          |       |        | (µm²)     | (pW)      |                                    |
++============+==========================+=======+========+===========+===========+====================================+
+| flop       | ``sg13g2_sdfrbpq_1``     | 1     | 5      | 63.50     | 720.8     | Register with asynchronous reset,  |
+|            |                          |       |        |           |           | the type of the block's registers  |
++------------+--------------------------+-------+--------+-----------+-----------+------------------------------------+
+| mux2       | ``sg13g2_mux2_1``        | 1     | 3      | 18.14     | 246.3     | Select, load enable                |
++------------+--------------------------+-------+--------+-----------+-----------+------------------------------------+
+| xor2       | ``sg13g2_xor2_1``        | 1     | 2      | 14.52     | 184.8     | Polarity, compare, parity          |
++------------+--------------------------+-------+--------+-----------+-----------+------------------------------------+
+| delay      | ``sg13g2_dlygate4sd3_1`` | 1     | 1      | 16.33     | 399.9     | Hold fix                           |
++------------+--------------------------+-------+--------+-----------+-----------+------------------------------------+
+| buffer     | ``sg13g2_buf_4``         | 2     | 2      | 29.04     | 674.7     | Slew, load split, long net         |
++------------+--------------------------+-------+--------+-----------+-----------+------------------------------------+
+| inv        | ``sg13g2_inv_1``         | 2     | 2      | 10.88     | 126.0     | Polarity                           |
++------------+--------------------------+-------+--------+-----------+-----------+------------------------------------+
+| nand2      | ``sg13g2_nand2_1``       | 2     | 4      | 14.52     | 162.5     | Gating, decode                     |
++------------+--------------------------+-------+--------+-----------+-----------+------------------------------------+
+| nor2       | ``sg13g2_nor2_1``        | 2     | 4      | 14.52     | 165.8     | Gating, decode                     |
++------------+--------------------------+-------+--------+-----------+-----------+------------------------------------+
+| aoi21      | ``sg13g2_a21oi_1``       | 1     | 3      | 9.07      | 114.5     | And-or term, set or clear term     |
++------------+--------------------------+-------+--------+-----------+-----------+------------------------------------+
+| oai21      | ``sg13g2_o21ai_1``       | 1     | 3      | 9.07      | 126.6     | Or-and term                        |
++------------+--------------------------+-------+--------+-----------+-----------+------------------------------------+
+| tie        | ``sg13g2_tielo``         | 5     | 0      | 36.30     | 289.2     | Holds the other inputs; a free one |
+|            |                          |       |        |           |           | gives a constant 0                 |
++------------+--------------------------+-------+--------+-----------+-----------+------------------------------------+
+| Logic      |                          | 19    | 29     | 235.89    | 3,211.2   |                                    |
+| group      |                          |       |        |           |           |                                    |
++------------+--------------------------+-------+--------+-----------+-----------+------------------------------------+
+
+A delay group holds eight ``sg13g2_dlygate4sd3_1`` and two ``sg13g2_tielo``
+(145.15 µm², 3,314.6 pW). One delay cell adds about 0.24 ns at the fast
+corner at a light load, so one or two cover a hold miss of that size on a bit
+of the address or control bus.
+
+**Amount.** The standard cells of the final layout of release 1.0.1 take
+1,767,106 − 825,815 = 941,291 µm² (run L, the flow's final area report). One
+percent of that is 9,413 µm², or 39.9 logic groups, so the block carries 40
+logic groups (9,436 µm²) and two delay groups (290 µm²), 9,726 µm² in all
+(1.03%), in 780 cells of which 204 are tie cells. Their leakage adds 135 nW at
+the typical corner.
+
+**Outline.** A logic group is two rows tall. The lower row holds a tie cell,
+the flop and the mux2, then a tie cell, the xor2 and the delay cell (33.60 µm).
+The upper row holds a tie cell, both buffers, both inverters and both nand2,
+a tie cell, both nor2 and the aoi21, and a tie cell and the oai21 (28.80 µm).
+A delay group is one row of a tie cell and four delay cells, twice
+(38.40 µm). Cells abut, so a logic group occupies 33.60 × 7.56 µm and a delay
+group 38.40 × 3.78 µm.
+
+**Places.** Thirty-two logic groups stand on a regular grid of 8 columns and
+4 rows over the core, one for each cell of 299.22 × 299.57 µm. Each goes to
+the free place whose group centre is nearest, by Manhattan distance, to the
+centre of its grid cell. Eight more logic groups stand in pairs beside the
+centre of the cells of the units that late fixes usually touch: the AHB-Lite
+registers (``u_ahb_regs``), the sample-domain registers (``u_sample_regs``),
+the BIST controller (``u_mbist``) and the TAP (``u_tap``). A pair's groups
+are aimed 60 µm west and east of that centre. Where a unit's cells sit, the
+groups are then at most about 150 µm apart, against about 300 µm on the grid.
+One delay group stands in front of the address and control pins of each
+macro of the store row (376 to 409 µm from the macro's origin), the two
+macros that no grid group faces. Store macros 2 and 3 and the buffer macros
+face the grid's first and last rows of groups.
+
+A group is free only where its rows exist (rows are cut for the macro halos,
+so no group lies in a halo), it misses every placement blockage (the store
+row's channel), and it stays 4.8 µm clear of every macro halo, of every cell
+that is fixed by then and of every other group. The fixed cells are the flops
+that capture the macros' read data (section 3.2), which global placement fixes
+in the first free rows in front of each macro's data pins. Groups are placed
+after global placement and scan stitching and before legalization
+(``flow/spares.tcl``, stage ``3_3_spares``), so the logic is legalized around
+them and the scan chains never include them.
+
+**Distance.** Every point of a grid cell lies within 299.22 / 2 + 299.57 / 2
+= 299.4 µm (Manhattan) of the cell's centre. A group moved out of a macro
+lands next to the macro, where the nearest logic is, so the bound for any
+standard cell to its nearest logic group is taken as 400 µm. Since every
+logic group holds every kind, the same distance holds for each kind. The
+measured figure is given with the cost below.
+
+**Connections.** Every input of a spare cell is tied to a tie cell of its own
+group, and every tie cell feeds at most 8 inputs, Liberty's fanout limit. The
+flop's ``CLK``, ``RESET_B``, ``D``, ``SCD`` and ``SCE`` are tied low, so it
+stays reset, its ``Q`` holds 0 and it draws no clock power. No output of a
+spare cell is connected. An ECO takes a spare input by cutting it from its tie
+net in metal, and a tie cell that an ECO frees gives a constant 0.
+
+**Marking.** Spare cells are named ``spare_gNN_KIND_N`` in logic groups and
+``spare_dNN_KIND_N`` in delay groups (group, kind and index in the group).
+Each tie net is named after its tie cell with the suffix ``_lo``, since a
+Verilog net and instance cannot share a name. No other instance or net name
+starts with ``spare_``. Every spare cell is placed with status FIRM (FIXED in
+DEF) and carries dont_touch, as does every tie net. Repair, resizing and
+buffer removal skip dont_touch cells and nets, and detailed placement and the
+ECO's legalization move no fixed cell.
+
+**Use in an ECO.** An ECO lifts dont_touch from the spare cells that it takes
+and from their tie nets, makes its connections, and sets dont_touch again on
+those cells and on every tie net that still has loads. Each spare cell that it
+takes is renamed from ``spare_`` to ``eco_spare_``, keeping the rest of its
+name, and stays FIRM where it is. The floorplan check then counts it in its
+group but holds only cells named ``spare_`` to tied inputs and open outputs,
+and sign-off's structure allowance names only ``spare_*``, so a floating input
+left on a cell that an ECO used is still found.
+
+**Scan.** A spare flop that an ECO uses as a register joins the chain of its
+clock. Its ``CLK`` takes the clock path that the changed RTL gives the
+register: the ungated tree of the clock for a register with a load-enable
+mux, or the output of the same clock gate as the register word that it
+extends. Among the leaf nets of that path the nearest is taken, and
+equivalence against the changed RTL confirms the choice. ``RESET_B`` takes
+the domain's reset net and ``SCE`` the ``scan_en`` net of the neighbouring
+flops. The chain is opened between the nearest flop of that chain and its
+successor in the scan chain listing (``scan_chains.txt``). The spare's
+``SCD`` takes the flop's ``Q``, and the successor's ``SCD`` takes the spare's
+``Q``. The chain grows by one, and the listing, the chain lengths in the
+Mangosteen-TRK Integration notes and the test patterns are updated. The scan
+shift is then run again on the new netlist. The spare never goes last, so
+every chain keeps its end, which is never a synchronizer's first stage
+(section 12.1).
+
+**Cost.** The cost and the measured distance are given in the following
+table. Utilization is the floorplan check's figure (cells and macros over the
+core) on the placed and on the final database of release 1.0.1 (run L) and of
+release 1.1.
+
++------------------------------------------+-------------------+-------------------+
+| Figure                                   | Release 1.0.1     | Release 1.1       |
++==========================================+===================+===================+
+| Utilization, placed                      | 58.6%             | (to be measured)  |
++------------------------------------------+-------------------+-------------------+
+| Utilization, final                       | 61.6%             | (to be measured)  |
++------------------------------------------+-------------------+-------------------+
+| Setup WNS, slow corner (ns)              | +0.216            | (to be measured)  |
++------------------------------------------+-------------------+-------------------+
+| Hold WNS, fast corner (ns)               | +0.060            | (to be measured)  |
++------------------------------------------+-------------------+-------------------+
+| Leakage of the spare cells, typical      | none              | 135 nW            |
++------------------------------------------+-------------------+-------------------+
+| Largest distance from a standard cell to | none              | (to be measured)  |
+| the nearest logic group (µm)             |                   |                   |
++------------------------------------------+-------------------+-------------------+
 
 11 Power grid
 =============

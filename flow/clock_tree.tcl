@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
-open_stage 3_3_place.odb
+open_stage 3_4_place.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
-open_stage 3_2_scan_chains.odb
+open_stage 3_3_spares.odb
 
 estimate_parasitics -placement
 
@@ -28,8 +28,10 @@ detailed_placement
 check_placement -verbose
 
 # The read capture flops, fixed since global placement, may move again.
+# Spare cells stay fixed.
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"
+            && ![string match spare_* [$inst getName]]} {
         $inst setPlacementStatus PLACED
     }
 }
@@ -38,4 +40,4 @@ estimate_parasitics -placement
 report_design_area
 report_stage_timing 3_place_timing
 
-save_stage 3_3_place.odb
+save_stage 3_4_place.odb

@@ -155,7 +155,7 @@ if {[dict size $drv_nets] >= $drv_report_count} {
 set drv_count 0
 dict for {net_name net} $drv_nets {
     set db_net [sta::sta_to_db_net $net]
-    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch]} continue
     set driver ""
     foreach iterm [$db_net getITerms] {
         if {[$iterm isOutputSignal]} {

@@ -92,3 +92,25 @@ set tap_length 10.0
 # ----------------------------------------------------------------------------
 
 set place_density 0.62
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A logic group is two rows of cells and a delay group one. Each tie cell
+# feeds the cells after it in its row, up to Liberty's fanout limit of 8.
+set spare_logic_rows {
+    {tielo sdfrbpq_1 mux2_1 tielo xor2_1 dlygate4sd3_1}
+    {tielo buf_4 buf_4 inv_1 inv_1 nand2_1 nand2_1 tielo nor2_1 nor2_1 a21oi_1 tielo o21ai_1}
+}
+set spare_delay_rows {
+    {tielo dlygate4sd3_1 dlygate4sd3_1 dlygate4sd3_1 dlygate4sd3_1
+     tielo dlygate4sd3_1 dlygate4sd3_1 dlygate4sd3_1 dlygate4sd3_1}
+}
+set spare_grid_columns 8
+set spare_grid_rows    4
+set spare_focus        {u_ahb_regs u_sample_regs u_mbist u_tap}
+set spare_focus_offset 60.0
+set spare_clearance    4.8
+# Middle of the address and control pins of the store macro, from its origin
+set spare_store_pins_x 392.0

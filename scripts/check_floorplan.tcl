@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 
-set database build/flow/results/3_3_place.odb
+set database build/flow/results/3_4_place.odb
 if {[info exists ::env(CHECK_DATABASE)]} {
     set database $::env(CHECK_DATABASE)
 }
@@ -455,6 +455,9 @@ set scan_flops 0
 set plain_flops {}
 foreach inst $cells {
     set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[$inst findITerm SCD] ne "NULL"} {
         incr scan_flops
     } elseif {[$master isSequential] && [$inst findITerm GCLK] eq "NULL"} {
@@ -539,6 +542,338 @@ foreach scan_in $scan_in_ports scan_out $scan_out_ports expected $expected_clock
 judge scan_chains [expr {[llength $bad] == 0 && [llength $summary] == 8}] \
     [expr {[llength $bad] ? [join $bad "; "] : "8 chains, one clock each: [join $summary { }]"}]
 judge scan_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in chains"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Contents of a group by kind: cell and count. Logic groups are named gNN
+# and delay groups dNN.
+set spare_plan(g) {
+    flop   {sg13g2_sdfrbpq_1     1}
+    mux2   {sg13g2_mux2_1        1}
+    xor2   {sg13g2_xor2_1        1}
+    delay  {sg13g2_dlygate4sd3_1 1}
+    buffer {sg13g2_buf_4         2}
+    inv    {sg13g2_inv_1         2}
+    nand2  {sg13g2_nand2_1       2}
+    nor2   {sg13g2_nor2_1        2}
+    aoi21  {sg13g2_a21oi_1       1}
+    oai21  {sg13g2_o21ai_1       1}
+    tie    {sg13g2_tielo         5}
+}
+set spare_plan(d) {
+    delay  {sg13g2_dlygate4sd3_1 8}
+    tie    {sg13g2_tielo         2}
+}
+set spare_groups_planned {g 40 d 2}
+set spare_distance_limit 400.0
+set spare_focus_limit    150.0
+
+# A spare that an ECO takes is renamed from spare_ to eco_spare_. It still
+# counts in its group and stays fixed, but its pins are the ECO's.
+set spares {}
+set taken {}
+set logic {}
+foreach inst $cells {
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares $inst
+    } elseif {[string match eco_spare_* [$inst getName]]} {
+        lappend taken $inst
+    } else {
+        lappend logic $inst
+    }
+}
+
+# Kinds and counts in every group
+set bad {}
+array unset group_cells
+foreach inst [concat $spares $taken] {
+    set name [$inst getName]
+    if {![regexp {^(?:eco_)?spare_(([gd])[0-9]+)_([a-z0-9]+)_([0-9]+)$} $name -> group type kind index]} {
+        lappend bad "$name is not named spare_gNN_KIND_N or spare_dNN_KIND_N"
+        continue
+    }
+    if {![dict exists $spare_plan($type) $kind]} {
+        lappend bad "$name has no planned kind"
+        continue
+    }
+    if {[[$inst getMaster] getName] ne [lindex [dict get $spare_plan($type) $kind] 0]} {
+        lappend bad "$name is a [[$inst getMaster] getName]"
+    }
+    lappend group_cells($group) $inst
+    dict incr group_count($group) $kind
+}
+set group_types {}
+foreach group [lsort [array names group_cells]] {
+    set type [string index $group 0]
+    dict incr group_types $type
+    dict for {kind planned} $spare_plan($type) {
+        set count [expr {[dict exists $group_count($group) $kind] ? [dict get $group_count($group) $kind] : 0}]
+        if {$count != [lindex $planned 1]} {
+            lappend bad "$group has $count $kind, planned [lindex $planned 1]"
+        }
+    }
+}
+dict for {type planned} $spare_groups_planned {
+    set groups [expr {[dict exists $group_types $type] ? [dict get $group_types $type] : 0}]
+    if {$groups != $planned} {
+        lappend bad "$groups $type groups, planned $planned"
+    }
+}
+set groups [llength [array names group_cells]]
+judge spare_kinds [expr {[llength $bad] == 0}] \
+    [expr {[llength $bad] ? "[llength $bad] faults, first: [lindex $bad 0]" : "$groups groups ($group_types), [llength $spares] free and [llength $taken] taken cells, contents as planned"}]
+
+# Fixed and dont_touch, tie nets too
+set bad {}
+foreach inst $taken {
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        lappend bad "[$inst getName] is [$inst getPlacementStatus]"
+    }
+}
+foreach inst $spares {
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        lappend bad "[$inst getName] is [$inst getPlacementStatus]"
+    }
+    if {![$inst isDoNotTouch]} {
+        lappend bad "[$inst getName] is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+            lappend bad "net [$net getName] is not dont_touch"
+        }
+    }
+}
+judge spare_fixed [expr {[llength $spares] && [llength $bad] == 0}] \
+    [expr {[llength $bad] ? "[llength $bad] faults, first: [lindex $bad 0]" : "[llength $spares] free cells FIRM and dont_touch, [llength $taken] taken cells FIRM"}]
+
+# Every input on a tie cell of its own group, at most 8 loads a tie cell,
+# and no output of a spare connected to anything else
+set bad {}
+set tied 0
+foreach inst $spares {
+    regexp {^spare_([gd][0-9]+)_} [$inst getName] -> group
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            if {$net eq "NULL"} continue
+            if {![string match spare_${group}_tie_* [$inst getName]]} {
+                lappend bad "$pin is connected"
+                continue
+            }
+            set loads 0
+            foreach load [$net getITerms] {
+                if {$load eq $iterm} continue
+                incr loads
+                if {![string match spare_${group}_* [[$load getInst] getName]] || [$load isOutputSignal]} {
+                    lappend bad "$pin reaches [[$load getInst] getName]"
+                }
+            }
+            if {[$net getName] ne "[$inst getName]_lo"} {
+                lappend bad "$pin drives [$net getName], not [$inst getName]_lo"
+            }
+            if {[llength [$net getBTerms]] || $loads > 8} {
+                lappend bad "$pin has $loads loads and [llength [$net getBTerms]] ports"
+            }
+            continue
+        }
+        if {$net eq "NULL"} {
+            lappend bad "$pin is open"
+            continue
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match spare_${group}_tie_* [$driver getName]]} {
+            lappend bad "$pin is not on a tie cell of $group"
+        } else {
+            incr tied
+        }
+    }
+}
+judge spare_connections [expr {$tied && [llength $bad] == 0}] \
+    [expr {[llength $bad] ? "[llength $bad] faults, first: [lindex $bad 0]" : "$tied inputs tied in their own group, outputs open"}]
+
+# Outside every placement blockage (the store row's channel)
+set bad {}
+foreach inst $spares {
+    set box [$inst getBBox]
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+            lappend bad [$inst getName]
+        }
+    }
+}
+judge spare_keep_outs [expr {[llength $bad] == 0}] \
+    [expr {[llength $bad] ? "[llength $bad] cells in a blockage, first [lindex $bad 0]" : "no spare cell in a placement blockage"}]
+
+# Spread: Manhattan distance from every logic cell to the nearest group
+# centre, and two groups near the centre of each unit that late fixes touch
+set centres {}
+foreach group [lsort [array names group_cells]] {
+    if {![string match g* $group]} continue
+    set x0 ""
+    foreach inst $group_cells($group) {
+        set box [$inst getBBox]
+        if {$x0 eq ""} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        }
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    lappend centres [list $group [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+set worst 0
+set worst_cell ""
+foreach inst $logic {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2])}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest ne "" && $nearest > $worst} {
+        set worst $nearest
+        set worst_cell [$inst getName]
+    }
+}
+set focus_bad {}
+set focus_summary {}
+foreach unit $spare_focus {
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach inst $logic {
+        if {[string match $unit/* [$inst getName]]} {
+            set box [$inst getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr count
+        }
+    }
+    set near 0
+    if {$count} {
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        foreach centre $centres {
+            if {abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2]) <= $spare_focus_limit * $micron} {
+                incr near
+            }
+        }
+    }
+    lappend focus_summary "$unit $near"
+    if {$near < 2} {
+        lappend focus_bad "$unit has $near groups within $spare_focus_limit um"
+    }
+}
+
+# A delay group in front of the address and control pins of each macro of
+# the store row
+set delay_limit 100.0
+foreach inst $store_macros {
+    set box [$inst getBBox]
+    if {[$box yMin] == [$core yMin] || [$box yMax] == [$core yMax]} continue
+    set pin_x [expr {[$box xMin] + round($spare_store_pins_x * $micron)}]
+    set pin_y [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]
+    set nearest ""
+    foreach group [array names group_cells d*] {
+        set x0 ""
+        foreach cell $group_cells($group) {
+            set cell_box [$cell getBBox]
+            if {$x0 eq ""} {
+                lassign [list [$cell_box xMin] [$cell_box yMin] [$cell_box xMax] [$cell_box yMax]] x0 y0 x1 y1
+            }
+            set x0 [expr {min($x0, [$cell_box xMin])}]
+            set y0 [expr {min($y0, [$cell_box yMin])}]
+            set x1 [expr {max($x1, [$cell_box xMax])}]
+            set y1 [expr {max($y1, [$cell_box yMax])}]
+        }
+        set distance [expr {abs(($x0 + $x1) / 2 - $pin_x) + abs(($y0 + $y1) / 2 - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    set label [lindex [split [$inst getName] /] 1]
+    if {$nearest eq "" || [um $nearest] > $delay_limit} {
+        lappend focus_bad "no delay group within $delay_limit um of the pins of $label"
+    } else {
+        lappend focus_summary [format "%s pins %.0f um" $label [um $nearest]]
+    }
+}
+
+set spread_ok [expr {[llength $centres] && [um $worst] <= $spare_distance_limit && [llength $focus_bad] == 0}]
+judge spare_spread $spread_ok [format "nearest group at most %.1f um from a logic cell (%s), limit %.0f um; groups within %.0f um: %s%s" \
+    [um $worst] $worst_cell $spare_distance_limit $spare_focus_limit [join $focus_summary ", "] \
+    [expr {[llength $focus_bad] ? "; [join $focus_bad {; }]" : ""}]]
+
+# Every spare cell by group, kind and place, with the group's leakage from
+# the typical Liberty
+set leakage_pw {}
+set liberty [open $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set cell_name ""
+while {[gets $liberty line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name]} {
+        set cell_name $name
+    } elseif {$cell_name ne "" && [regexp {^\s*cell_leakage_power\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        dict set leakage_pw $cell_name $value
+        set cell_name ""
+    }
+}
+close $liberty
+
+set report_path [file rootname $database]_spares.txt
+if {[info exists ::env(SPARE_REPORT)]} {
+    set report_path $::env(SPARE_REPORT)
+}
+set report [open $report_path w]
+puts $report "Spare cells of [file tail $database]"
+puts $report ""
+puts $report [format "%-6s %-8s %-24s %-22s %10s %10s %-3s" group kind instance cell x_um y_um orient]
+set total_leakage 0.0
+set total_area 0.0
+set kind_count {}
+foreach group [lsort [array names group_cells]] {
+    foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $group_cells($group)] {
+        set master [$inst getMaster]
+        regexp {^(?:eco_)?spare_[gd][0-9]+_([a-z0-9]+)_} [$inst getName] -> kind
+        lassign [$inst getLocation] x y
+        puts $report [format "%-6s %-8s %-24s %-22s %10.2f %10.2f %-3s" $group $kind [$inst getName] [$master getName] \
+                          [um $x] [um $y] [$inst getOrient]]
+        dict incr kind_count $kind
+        if {[dict exists $leakage_pw [$master getName]]} {
+            set total_leakage [expr {$total_leakage + [dict get $leakage_pw [$master getName]]}]
+        }
+        set total_area [expr {$total_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+puts $report ""
+puts $report [format "%-8s %6s" kind cells]
+foreach kind [lsort [dict keys $kind_count]] {
+    puts $report [format "%-8s %6d" $kind [dict get $kind_count $kind]]
+}
+puts $report ""
+puts $report [format "groups                  %10d" $groups]
+puts $report [format "cells                   %10d" [llength $spares]]
+puts $report [format "area (um2)              %10.2f" $total_area]
+puts $report [format "share of cell area (%%)  %10.2f" [expr {100.0 * $total_area / $cell_area}]]
+puts $report [format "leakage, typical (nW)   %10.2f" [expr {$total_leakage / 1000.0}]]
+puts $report [format "largest distance (um)   %10.1f" [um $worst]]
+close $report
+puts "spare cells listed in $report_path"
 
 puts "$passed passed, $failed failed"
 if {$failed} {

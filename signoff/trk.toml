@@ -124,6 +124,10 @@ what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "AHB-Lite IDLE and BUSY both get a zero-wait OKAY, so only htrans[1] is needed to find a transfer"
 
+# The spare cells (spare_*) have tied inputs and open outputs, which are none
+# of the findings that the check lists, so they have no entry here: an entry
+# that matches no finding fails the check.
+
 # ----------------------------------------------------------------------------
 # Registers that synthesis merged or renamed
 # ----------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # pin_wrong_edge.tcl  Placed database with one bus output moved west
 # ============================================================================
 
-read_db build/flow/results/3_3_place.odb
+read_db build/flow/results/3_4_place.odb
 
 # bus_out[0] belongs on the east edge; here it lands between the buffer rows
 # on the west edge, where the floorplan puts the bus inputs.
