@@ -10,7 +10,13 @@ through it. Each fault found is listed in the following table with its failing
 case, its severity, the fix now in the Mangosteen-TRK Specification and
 Interface, and the testbench run or flow check that covers it. DR-19 to DR-25
 were found on the routed block, at sign-off, and DR-26 and DR-27 after release
-1.0, where the Specification and Interface were read against the RTL.
+1.0, where the Specification and Interface were read against the RTL. DR-28
+to DR-36 come from the review of the spare-cell plan (Specification, section
+10.5) before its layout work. That review had only the requirements and the
+plan, and worked three cases: an ECO that needs a flop and three gates in the
+AHB-Lite registers, a hold fix at a store macro, and a spare group next to a
+macro halo. DR-31 was also seen in sign-off's structure check on the placed
+database.
 
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 | ID     | Failing case                                 | Severity | Fix, or reason for none                      | Covered by                           |
@@ -194,6 +200,66 @@ were found on the routed block, at sign-off, and DR-26 and DR-27 after release
 |        | state of either request stuck at 0 passed    |          |                                              |                                      |
 |        | every run.                                   |          |                                              |                                      |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-28  | An ECO that adds a register bit with a       | Medium   | Specification 10.5 takes the spare flop's    | equiv and rtl checks of the ECO's    |
+|        | write-enable mux in u_ahb_regs took the      |          | clock from the path that the changed RTL     | netlist against the changed RTL      |
+|        | clock leaf of the nearest hclk flop. That    |          | gives the register (the ungated tree for a   | (next ECO)                           |
+|        | leaf can sit behind a clock gate of another  |          | load-enable mux, or the output of the same   |                                      |
+|        | register word, so the new bit loads only     |          | clock gate as the word it extends), the      |                                      |
+|        | when both enables are high and a write is    |          | nearest leaf of that path, confirmed by      |                                      |
+|        | lost.                                        |          | equivalence against the changed RTL.         |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-29  | An ECO that rewires a spare flop and its tie | Low      | Specification 10.5 and Integration section   | check_floorplan spare_fixed on the   |
+|        | net met the dont_touch marking that the plan |          | 8: the ECO lifts dont_touch from the cells   | ECO's database                       |
+|        | gives every spare cell and tie net, and the  |          | it takes and their tie nets, edits, and sets |                                      |
+|        | plan gave no step that lifts and restores    |          | it again on those cells and on every tie net |                                      |
+|        | it.                                          |          | that still has loads.                        |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-30  | After an ECO, the cells taken keep their     | Medium   | A taken cell is renamed from spare_ to       | check_floorplan spare_kinds,         |
+|        | spare_ names, so the floorplan check fails a |          | eco_spare_ and stays FIRM. The floorplan     | spare_fixed, spare_connections;      |
+|        | correct netlist (inputs no longer tied,      |          | check counts both names in a group and holds | sign-off structure                   |
+|        | outputs loaded), and a name pattern for      |          | only spare_ cells to tied inputs and open    |                                      |
+|        | sign-off would still cover a floating input  |          | outputs. No [[allow]] entry names spare      |                                      |
+|        | left by the ECO.                             |          | cells, since the structure check finds       |                                      |
+|        |                                              |          | nothing on them.                             |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-31  | Tie nets named exactly like their tie cells  | High     | Each tie net is named after its tie cell     | check_floorplan spare_connections    |
+|        | gave a netlist that Yosys, Icarus Verilog    |          | with the suffix _lo.                         | (net name), sign-off structure and   |
+|        | and Verilator reject, since a net and an     |          |                                              | crossings on the placed database,    |
+|        | instance share one name space. Sign-off's    |          |                                              | gatesim and equiv on the final       |
+|        | structure and crossings checks stopped on    |          |                                              | netlist                              |
+|        | the placed netlist.                          |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-32  | A hold fix at an address or control pin of a | Medium   | One delay group of eight dlygate4sd3_1 and   | check_floorplan spare_kinds (two d   |
+|        | store row macro found its nearest spare      |          | two tielo stands in front of the address and | groups) and spare_spread (a delay    |
+|        | delay cells 242 to 839 µm away on the pin    |          | control pins of each store row macro (290    | group within 100 µm of each macro's  |
+|        | side, across the read capture rows, adding   |          | µm² for both).                               | pins)                                |
+|        | about 0.45 ns of wire at the slow corner.    |          |                                              |                                      |
+|        | Groups north of the row cannot be reached    |          |                                              |                                      |
+|        | across the macro.                            |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-33  | Section 10.2 put the store row's bottom edge | Low      | Section 10.2 gives row 159 (601.02 µm above  | check_floorplan macro_places and     |
+|        | at the core's mid-height, half a row off the |          | the core's south edge), where the floorplan  | keep_outs                            |
+|        | row grid. Read so, two groups of the u_mbist |          | places the row. The stage keeps every group  |                                      |
+|        | pair stand 3.41 µm from the macro halo,      |          | 4.8 µm clear of halos in x and y.            |                                      |
+|        | under the 4.8 µm clearance.                  |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-34  | The plan put each grid group where its       | Low      | Section 10.5 states the group centre, as     | Document only                        |
+|        | origin is nearest the grid cell's centre,    |          | flow/spares.tcl places it.                   |                                      |
+|        | while the places that it listed put the      |          |                                              |                                      |
+|        | group's centre there (g00 16.65 µm apart).   |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-35  | The cost table promised the measured         | Low      | The table gains the distance row, and both   | check_floorplan utilization_placed   |
+|        | distance but had no row for it, and its      |          | utilization figures come from the floorplan  | and spare_spread                     |
+|        | placed utilization before the spares (59%)   |          | check on the databases of release 1.0.1 (run |                                      |
+|        | came from another run than section 10.1's    |          | L) and 1.1.                                  |                                      |
+|        | 57.6%.                                       |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-36  | The clearance rule named the read capture    | Low      | Section 10.5 names the flops that capture    | check_floorplan read_capture         |
+|        | flops of section 10.3, which that section    |          | the macros' read data (section 3.2), fixed   |                                      |
+|        | does not describe, so the clearance in front |          | by global placement in the first free rows   |                                      |
+|        | of a macro could not be checked against the  |          | in front of each macro's data pins.          |                                      |
+|        | plan.                                        |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 
 2 Checks
 ========
@@ -235,7 +301,7 @@ other checks named above are listed in the following table.
 | scripts/xcheck.sh           | Four-state simulation in which no control output may be unknown after |
 |                             | reset                                                                 |
 +-----------------------------+-----------------------------------------------------------------------+
-| scripts/check_floorplan.tcl | Placed database against the floorplan and scan targets                |
+| scripts/check_floorplan.tcl | Placed and final database against the floorplan, scan and spare cells |
 +-----------------------------+-----------------------------------------------------------------------+
 | Flow sign-off               | Setup and hold in every mode at both corners on the routed database   |
 +-----------------------------+-----------------------------------------------------------------------+

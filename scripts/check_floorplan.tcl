@@ -847,7 +847,13 @@ set total_leakage 0.0
 set total_area 0.0
 set kind_count {}
 foreach group [lsort [array names group_cells]] {
-    foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $group_cells($group)] {
+    set by_place {}
+    foreach inst $group_cells($group) {
+        lassign [$inst getLocation] x y
+        lappend by_place [list $y $x $inst]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $by_place]] {
+        set inst [lindex $entry 2]
         set master [$inst getMaster]
         regexp {^(?:eco_)?spare_[gd][0-9]+_([a-z0-9]+)_} [$inst getName] -> kind
         lassign [$inst getLocation] x y
