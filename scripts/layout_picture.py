@@ -36,6 +36,12 @@ colours = [
 other = (140, 140, 160)
 macro = (90, 90, 90)
 
+# Spare cells are drawn on top in black, two pixels larger all round, so
+# that each group shows at this scale.
+spare = (0, 0, 0)
+spare_margin = 2
+spare_boxes = []
+
 # Area-weighted colour sums per pixel
 weight = numpy.zeros((height, width))
 paint = numpy.zeros((height, width, 3))
@@ -49,6 +55,9 @@ for inst in block.getInsts():
     x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
     y0 = int((die.yMax() - box.yMax()) * scale)
     y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
+    if inst.getName().startswith("spare_"):
+        spare_boxes.append((x0, x1, y0, y1))
+        continue
     if master.isBlock():
         colour = macro
         share = 1.0
@@ -63,6 +72,9 @@ for inst in block.getInsts():
 density = numpy.clip(weight, 0.0, 1.0)[:, :, None]
 mean = paint / numpy.maximum(weight, 1e-9)[:, :, None]
 image = (255 * (1 - density) + mean * density).astype(numpy.uint8)
+
+for x0, x1, y0, y1 in spare_boxes:
+    image[max(0, y0 - spare_margin):y1 + spare_margin, max(0, x0 - spare_margin):x1 + spare_margin] = spare
 
 # Core outline
 for x in (0, width - 1):
