@@ -488,11 +488,12 @@ targets that build and check them are listed in the following table.
 +----------------------------+----------------------------------------------------------------------+
 | Target                     | Work                                                                 |
 +============================+======================================================================+
-| ``make final``             | The flow up to the final database: synthesis, floorplan, placement,  |
-|                            | clock tree, global and detailed routing, the routed ECO in three     |
-|                            | rounds (``5_3_eco``, ``5_4_eco``, and ``5_5_eco`` with driver        |
-|                            | buffers only), the DRC repair stage (``5_6_drc``) and the final      |
-|                            | stage (``6_final``) with its GDS, extraction and timing              |
+| ``make final``             | The flow up to the final database: synthesis, floorplan, placement   |
+|                            | with the spare cells, clock tree, global and detailed routing, the   |
+|                            | routed ECO in three rounds (``5_3_eco``, ``5_4_eco``, and            |
+|                            | ``5_5_eco`` with driver buffers and setup and hold repair to         |
+|                            | margins), the DRC repair stage (``5_6_drc``) and the final stage     |
+|                            | (``6_final``) with its GDS, extraction and timing                    |
 +----------------------------+----------------------------------------------------------------------+
 | ``make views``             | Every view file of the following table in ``build/flow/views``       |
 +----------------------------+----------------------------------------------------------------------+

@@ -214,15 +214,19 @@ and two more failing cases it took 996 s at commit `d804625`.
 
     make signoff
 
-builds the block to GDS: synthesis, floorplan, placement, clock tree, global
-and detailed routing, the routed ECO in three rounds (two repairs and a last
-round that only buffers drivers near their slew or capacitance limit on
-extracted wires), the DRC repair stage (`flow/drc_repair.sh`: the kit's deck
+builds the block to GDS: synthesis, floorplan, global placement, scan
+stitching, the spare cells (`flow/spares.tcl`), legal placement, clock tree,
+global and detailed routing, the routed ECO in three rounds (two repairs and a
+last round that buffers drivers near their slew or capacitance limit on
+extracted wires and repairs setup to 0.26 ns and hold to 0.085 ns), the DRC
+repair stage (`flow/drc_repair.sh`: the kit's deck
 on the routing layers, notch jogs squared off, other markers' nets routed
 again, and checked again), the final database with its GDS, and the hand-off
 views. It then runs the full `signoff run signoff/trk.toml --record` and the
 project's own checks of the final layout: `check_final` (outline,
-utilization, macro places and orientation, keep-outs, pin sides, scan chains),
+utilization, macro places and orientation, keep-outs, pin sides, scan chains,
+spare cells, and the list of every spare cell in
+`build/flow/results/6_final_spares.txt`),
 `check_views` (the abstract's pins and taps and the timing models against the
 layout's own timing), `scan_shift_final`, `bist_power` (the BIST run's power
 and static drop) and `current_density` (`scripts/current_density.py`, every
