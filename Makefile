@@ -125,12 +125,12 @@ $(STAMPS)/5_3_eco.sum: $(STAMPS)/5_2_route.sum FORCE | $(STAMPS) $(LOGS)
 $(STAMPS)/5_4_eco.sum: $(STAMPS)/5_3_eco.sum FORCE | $(STAMPS) $(LOGS)
 	$(call when_changed,5_4_eco,$< flow/extract.tcl flow/eco.tcl flow/macro_blockages.tcl $(STAGE_COMMON),$(RESULTS)/5_4_eco.odb,\
 	    EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl && \
-	    ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl)
+	    ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_REPAIR=margin $(OPENROAD) flow/eco.tcl)
 
 $(STAMPS)/5_5_eco.sum: $(STAMPS)/5_4_eco.sum FORCE | $(STAMPS) $(LOGS)
 	$(call when_changed,5_5_eco,$< flow/extract.tcl flow/eco.tcl flow/macro_blockages.tcl $(STAGE_COMMON),$(RESULTS)/5_5_eco.odb,\
 	    EXTRACT_STAGE=5_4_eco $(OPENROAD) flow/extract.tcl && \
-	    ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_REPAIR=last $(OPENROAD) flow/eco.tcl)
+	    ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_REPAIR=drivers $(OPENROAD) flow/eco.tcl)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -5,20 +5,20 @@
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] macro_blockages.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
-# Three rounds run, each on parasitics extracted from the database before it:
-# 5_2_route to 5_3_eco and 5_3_eco to 5_4_eco repair, and the last,
-# 5_4_eco to 5_5_eco (ECO_REPAIR=last), buffers the drivers of nets that the
-# extracted wires put over the slew or capacitance limit, so that no net that
-# a repair built is left timed on wire-load models alone. It then repairs
-# setup and hold to margins on those extracted wires.
+# Three rounds run, each on parasitics extracted from the database before it.
+# 5_2_route to 5_3_eco repairs (ECO_REPAIR=full), 5_3_eco to 5_4_eco repairs
+# again with setup and hold margins (ECO_REPAIR=margin), and the last,
+# 5_4_eco to 5_5_eco, only buffers the drivers of nets that the extracted
+# wires put over the slew or capacitance limit (ECO_REPAIR=drivers), so that
+# no net that a repair built is left timed on wire-load models alone.
 set eco_input  $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 set eco_repair full
 if {[info exists ::env(ECO_REPAIR)]} {
     set eco_repair $::env(ECO_REPAIR)
 }
-if {$eco_repair ni {full last}} {
-    error "ECO_REPAIR must be full or last, not $eco_repair"
+if {$eco_repair ni {full margin drivers}} {
+    error "ECO_REPAIR must be full, margin or drivers, not $eco_repair"
 }
 open_stage $eco_input.odb
 set block [ord::get_db_block]
@@ -61,16 +61,18 @@ foreach net [$block getNets] {
 
 # Only cells that the repair adds or resizes may move. Fillers come out for
 # the new cells and go back once they are legal.
-set eco_hold_margin 0.06
+set eco_setup_margin 0.0
+set eco_hold_margin  0.06
 
-# The last round's margins. With the hold margin at 0.06 ns, the final
-# extraction read 0.046 ns at a store macro's mask pins, so the last round
-# repairs hold to 0.085 ns on extracted wires. Its setup margin of 0.26 ns
-# keeps every path above release 1.0.1's +0.216 ns at sign-off. A trial at a
-# hold margin of 0.075 ns resized one driver, added 62 hold buffers and read
-# +0.389 ns of setup and +0.064 ns of hold after extraction.
-set eco_last_setup_margin 0.26
-set eco_last_hold_margin  0.085
+# With these margins in both rounds, the final extraction read +0.204 ns of
+# setup and +0.046 ns of hold, at a store macro's mask pins. The second round
+# therefore repairs setup to 0.26 ns, to stay above release 1.0.1's +0.216 ns
+# at sign-off, and hold to 0.085 ns. Repairs in the last round itself left a
+# macro pin over its slew limit after the final routing.
+if {$eco_repair eq "margin"} {
+    set eco_setup_margin 0.26
+    set eco_hold_margin  0.085
+}
 remove_fillers
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
                    -clock  $signal_bottom_layer-$signal_top_layer
@@ -214,15 +216,12 @@ foreach net [$block getNets] {
 }
 puts "ECO diodes kept out of the fanout repair: [llength $parked]"
 
-if {$eco_repair eq "full"} {
+if {$eco_repair ne "drivers"} {
     set_max_fanout $clock_fanout_limit [current_design]
     repair_design
-    repair_timing -setup -skip_last_gasp
+    repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
     repair_design
     repair_timing -hold -hold_margin $eco_hold_margin
-} else {
-    repair_timing -setup -skip_last_gasp -setup_margin $eco_last_setup_margin
-    repair_timing -hold -hold_margin $eco_last_hold_margin
 }
 
 foreach entry $parked {
