@@ -214,12 +214,12 @@ database.
 |        | plan gave no step that lifts and restores    |          | it again on those cells and on every tie net |                                      |
 |        | it.                                          |          | that still has loads.                        |                                      |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| DR-30  | After an ECO, the cells taken keep their     | Medium   | A taken cell is renamed from spare_ to       | check_floorplan spare_kinds,         |
-|        | spare_ names, so the floorplan check fails a |          | eco_spare_ and stays FIRM. The floorplan     | spare_fixed, spare_connections;      |
-|        | correct netlist (inputs no longer tied,      |          | check counts both names in a group and holds | sign-off structure                   |
-|        | outputs loaded), and a name pattern for      |          | only spare_ cells to tied inputs and open    |                                      |
-|        | sign-off would still cover a floating input  |          | outputs. No [[allow]] entry names spare      |                                      |
-|        | left by the ECO.                             |          | cells, since the structure check finds       |                                      |
+| DR-30  | After an ECO, the cells taken keep their     | Medium   | A taken cell is renamed from ``spare_`` to   | check_floorplan spare_kinds,         |
+|        | ``spare_`` names, so the floorplan check     |          | ``eco_spare_`` and stays FIRM. The floorplan | spare_fixed, spare_connections;      |
+|        | fails a correct netlist (inputs no longer    |          | check counts both names in a group and holds | sign-off structure                   |
+|        | tied, outputs loaded), and a name pattern    |          | only ``spare_`` cells to tied inputs and     |                                      |
+|        | for sign-off would still cover a floating    |          | open outputs. No [[allow]] entry names spare |                                      |
+|        | input left by the ECO.                       |          | cells, since the structure check finds       |                                      |
 |        |                                              |          | nothing on them.                             |                                      |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 | DR-31  | Tie nets named exactly like their tie cells  | High     | Each tie net is named after its tie cell     | check_floorplan spare_connections    |

@@ -36,7 +36,10 @@ driving cell, so the chip's own drivers count once. The SRAM arcs come from
 the kit's views. The macros' fast view is characterized at −55 °C and serves
 the fast corner of the standard cells.
 
-The committed abstract and timing models in ``views/`` were written from the
+The committed abstract and timing models in ``views/`` now come from a
+working build of release 1.1 at commit ``d6987f9`` with the spare cells, which
+is not yet signed off (runs/r17_spare_cells.rst). Those of release 1.0.1 are
+in ``views/`` of commit ``86845be``. Release 1.0.1's were written from the
 final database of the flow at commit ``0a9b63a``, whose routed ECO has three
 rounds and a DRC repair stage (section 7). The flow's final timing of that
 commit (``build/flow/reports/6_final_timing.txt``, the flow's constraints with
@@ -638,4 +641,8 @@ remain open at the hand-off are listed in the following table.
 +========================+========================================================+=========================+
 | Timing models          | The Liberty models carry no OCV derate and no clock    | Section 7               |
 |                        | uncertainty, so the chip applies its own.              |                         |
++------------------------+--------------------------------------------------------+-------------------------+
+| Release 1.1            | The layout with spare cells is not signed off from a   | runs/r17_spare_cells.rst|
+|                        | clean checkout, and its setup slack (+0.199 ns) is     |                         |
+|                        | below release 1.0.1's +0.216 ns.                       |                         |
 +------------------------+--------------------------------------------------------+-------------------------+

@@ -985,25 +985,33 @@ every chain keeps its end, which is never a synchronizer's first stage
 
 **Cost.** The cost and the measured distance are given in the following
 table. Utilization is the floorplan check's figure (cells and macros over the
-core) on the placed and on the final database of release 1.0.1 (run L) and of
-release 1.1.
+core). Run L built release 1.0.1, run M is ``make signoff`` from a clean
+checkout of the first commit with the spare cells (``9e1c8b4``), and the last
+column is the working build of ``d6987f9``, whose second ECO round repairs to
+margins (runs/r17_spare_cells.rst). Timing is sign-off's.
 
-+------------------------------------------+-------------------+-------------------+
-| Figure                                   | Release 1.0.1     | Release 1.1       |
-+==========================================+===================+===================+
-| Utilization, placed                      | 58.6%             | (to be measured)  |
-+------------------------------------------+-------------------+-------------------+
-| Utilization, final                       | 61.6%             | (to be measured)  |
-+------------------------------------------+-------------------+-------------------+
-| Setup WNS, slow corner (ns)              | +0.216            | (to be measured)  |
-+------------------------------------------+-------------------+-------------------+
-| Hold WNS, fast corner (ns)               | +0.060            | (to be measured)  |
-+------------------------------------------+-------------------+-------------------+
-| Leakage of the spare cells, typical      | none              | 135 nW            |
-+------------------------------------------+-------------------+-------------------+
-| Largest distance from a standard cell to | none              | (to be measured)  |
-| the nearest logic group (µm)             |                   |                   |
-+------------------------------------------+-------------------+-------------------+
++------------------------------------------+--------------+--------------+--------------+
+| Figure                                   | Run L        | Run M        | ``d6987f9``  |
++==========================================+==============+==============+==============+
+| Utilization, placed                      | 58.6%        | 58.9%        | 58.9%        |
++------------------------------------------+--------------+--------------+--------------+
+| Utilization, final                       | 61.6%        | 62.0%        | 62.0%        |
++------------------------------------------+--------------+--------------+--------------+
+| Setup WNS, slow corner (ns)              | +0.216       | +0.196       | +0.199       |
++------------------------------------------+--------------+--------------+--------------+
+| Hold WNS, fast corner (ns)               | +0.060       | +0.051       | +0.062       |
++------------------------------------------+--------------+--------------+--------------+
+| Leakage of the block, typical (µW)       | 14.73        | 14.87        | not run      |
++------------------------------------------+--------------+--------------+--------------+
+| Leakage of the spare cells, typical (nW) | none         | 135          | 135          |
++------------------------------------------+--------------+--------------+--------------+
+| Largest distance from a standard cell to | none         | 298.6        | 298.6        |
+| the nearest logic group (µm)             |              |              |              |
++------------------------------------------+--------------+--------------+--------------+
+
+The spare cells take 0.4 points of utilization. Setup lost 17 to 20 ps, on
+other worst paths than release 1.0.1's, and release 1.1 is not signed off
+until it is won back.
 
 11 Power grid
 =============

@@ -1,0 +1,127 @@
+r17 Spare cells
+===============
+
+The layout gains 40 logic groups and two delay groups of spare cells for
+metal-only ECOs (Specification, section 10.5). The plan was reviewed before
+the layout work, and its nine findings are DR-28 to DR-36 of the design
+review. Run M is ``make signoff THREADS=8`` from a clean clone of 9e1c8b4, the
+first commit with the spare cells, with an empty build folder. Two later
+builds of the same database from the routed ECO on, in the working build,
+tried to win back the timing that the spare cells cost. Release 1.1 is not
+signed off yet.
+
+1 Spare cells
+-------------
+
+Stage ``3_3_spares`` (``flow/spares.tcl``) runs after global placement and
+scan stitching and before legal placement. It places 32 logic groups on an
+8 × 4 grid over the core, two beside the cell centre of each of
+``u_ahb_regs``, ``u_sample_regs``, ``u_mbist`` and ``u_tap``, and one delay
+group in front of the address and control pins of each macro of the store
+row. Each group goes to the nearest free row place outside the halos, the
+store row's channel and the fixed read capture flops. The placed database's
+timing is that of release 1.0.1 within 20 ps of TNS.
+
+The floorplan check and ``check_final`` hold the spare cells to the plan.
+The following lines come from ``build/flow/results/6_final_spares.txt`` of
+the working build at commit d6987f9, whose spare cells are those of run M.
+
+::
+
+    group  kind     instance                 cell                         x_um       y_um orient
+    d00    tie      spare_d00_tie_0          sg13g2_tielo               983.52     608.58 MX
+    d00    delay    spare_d00_delay_0        sg13g2_dlygate4sd3_1       985.44     608.58 MX
+    g00    tie      spare_g00_tie_0          sg13g2_tielo               163.20     257.04 R0
+    g00    flop     spare_g00_flop_0         sg13g2_sdfrbpq_1           165.12     257.04 R0
+    g00    mux2     spare_g00_mux2_0         sg13g2_mux2_1              181.92     257.04 R0
+    g32    flop     spare_g32_flop_0         sg13g2_sdfrbpq_1          1487.04    1118.88 R0
+
+    groups                          42
+    cells                          780
+    area (um2)                 9725.18
+    share of cell area (%)        1.02
+    leakage, typical (nW)       135.08
+    largest distance (um)        298.6
+
+    PASS  spare_kinds  42 groups (d 2 g 40), 780 free and 0 taken cells, contents as planned
+    PASS  spare_fixed  780 free cells FIRM and dont_touch, 0 taken cells FIRM
+    PASS  spare_connections  1176 inputs tied in their own group, outputs open
+    PASS  spare_keep_outs  no spare cell in a placement blockage
+    PASS  spare_spread  nearest group at most 298.6 um from a logic cell, limit 400 um;
+          groups within 150 um: u_ahb_regs 2, u_sample_regs 2, u_mbist 3, u_tap 3,
+          g_macro[0].u_sram pins 21 um, g_macro[1].u_sram pins 21 um
+
+``make check_floorplan_case`` opens one nand2 input, frees one spare flop and
+removes group g12 (``tests/cases/spare_faults.tcl``), and the check fails
+spare_kinds, spare_fixed and spare_connections on it. Sign-off's structure
+check finds nothing on the spare cells, and an ``[[allow]]`` entry that names
+them fails as a name that matches no finding, so the configuration has none.
+
+2 Run M
+-------
+
+Run M took 7,632 s. Every check passed but ``rebuilt``, since the committed
+timing models were still those of release 1.0.1 (2,144 and 2,312 entries
+differ; the abstract is equal). The project's own checks passed.
+
+::
+
+    PASS  slack        63 of 63 items passed, 303 s
+    PASS  electrical   28 of 28 items passed, 300 s
+    PASS  drc          3 of 3 items passed, 1954 s
+    SIGNOFF FAIL trk (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
+
+The spare cells cost setup and hold margin, as the following table shows.
+The worst setup path runs from the store sequencer's state register to the
+store's write data (an a21oi_2 on 0.29 pF), and the worst hold is at the mask
+pins of store macro 0, which the ECO had repaired to 0.06 ns on its own
+estimate of the new nets.
+
+=============================== ==================== ====================
+Figure                          Run L (1.0.1)        Run M
+=============================== ==================== ====================
+Utilization, placed             58.6%                58.9%
+Utilization, final              61.6%                62.0%
+Setup, sign-off (ns)            +0.216               +0.196
+Hold, sign-off (ns)             +0.060               +0.051
+Setup, flow final (ns)          +0.221               +0.204
+Hold, flow final (ns)           +0.060               +0.046
+DRC markers                     0                    0
+Slew, capacitance, fanout       28 of 28             28 of 28
+Power, workload (mW)            110.4                110.4
+Leakage (µW)                    14.73                14.87
+IR drop, workload and BIST      0.44%, 0.45%         0.43%, 0.42%
+Current density, worst          54.1%                53.7%
+=============================== ==================== ====================
+
+3 Margin repair
+---------------
+
+A trial in the working build repaired setup to 0.26 ns and hold to 0.075 ns
+in the last ECO round, on run M's extracted wires of round two. It resized
+one driver, added 62 hold buffers and read +0.389 ns and +0.064 ns after
+extraction. Built from commit 32c3ba1 (margins of 0.26 and 0.085 ns in the
+last round), the database read +0.368 ns and +0.064 ns in the flow and
++0.374 ns and +0.065 ns in sign-off, which failed ``electrical`` on one pin:
+
+::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_coef_store/g_macro[0].u_sram/u_macro/A_BIST_ADDR[4] 0.7096 ns (at most 0.5952)
+
+The last round's reroute left a driver buffer on 0.28 pF between the pin
+and a buf_8 further on, and no round followed to buffer it. The margins
+moved to the second round (``ECO_REPAIR=margin``), and the last round only
+buffers drivers again, as in release 1.0.1. That build, of commit d6987f9's
+flow, read +0.195 ns of setup and +0.062 ns of hold in the flow, and a partial
+sign-off run on it (structure, equiv, parasitics, electrical, corners and
+slack) passed with +0.199 ns and +0.062 ns and 28 of 28 electrical items. Its
+timing models are the committed views. Round two saw its worst setup path
+at +0.389 ns, but after its routing the broadcast of ``csgn_plus_i_s9`` to
+the tap slices through chains of buf_1 on 0.13 pF nets reads +0.195 ns.
+
+4 Open
+------
+
+Setup stays 21 ps below release 1.0.1's figure, on the ``csgn_plus_i_s9``
+broadcast. The clean-checkout run of the last commit, the release run and
+the views of release 1.1 are still to be made. make bist_final was not run.

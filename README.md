@@ -31,6 +31,29 @@ the AHB-Lite slave and TAP (olive) at the north edge and the store sequencer
 
 ## Status
 
+Release 1.1, which adds spare cells for metal-only ECOs, is in progress and
+not signed off. Its layout carries 40 logic groups and two delay groups of
+spare cells (780 cells, 1.03% of the standard-cell area, Specification,
+section 10.5), held to the plan by the floorplan check in CI and by
+`check_final`. Run M, `make signoff THREADS=8` from a clean checkout of
+commit `9e1c8b4`, passed every check but `rebuilt`, whose committed timing
+models were then still release 1.0.1's:
+
+    SIGNOFF FAIL trk (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
+
+Setup and hold stayed met, but with less margin than release 1.0.1
+(+0.196 ns and +0.051 ns against +0.216 ns and +0.060 ns). The flow's second
+ECO round now repairs to margins, and a working build of commit `d6987f9`
+reads +0.199 ns and +0.062 ns in a partial sign-off run, with every slew,
+capacitance and fanout limit met. The committed views are that build's. The
+clean-checkout run of the last commit and the release run are still to be
+made, and setup is still 17 ps short of release 1.0.1's figure
+(`runs/r17_spare_cells.rst`).
+
+![Working build of release 1.1, spare cells in black](doc/layout_spares.png)
+
+The rest of this section is release 1.0.1's.
+
 The block passed sign-off at its targets in run L: `make signoff THREADS=8`
 from a clean checkout of commit `86845be` with an empty build folder gave, in
 8,385 s,
@@ -118,8 +141,17 @@ section is their record.
 
 | Release | Commit | Run | Sign-off | Release bars |
 |---|---|---|---|---|
+| 1.1 | not yet | run M (`9e1c8b4`) | SIGNOFF FAIL on rebuilt | not run |
 | 1.0.1 | `86845be` | run L | SIGNOFF PASS | SIGNOFF PASS |
 | 1.0 | `0a9b63a` | run K | SIGNOFF PASS | SIGNOFF FAIL on mutants |
+
+### 1.1 (in progress)
+
+Release 1.1 adds the spare cells of the Specification, section 10.5, through
+stage `3_3_spares` (`flow/spares.tcl`), the spare checks of
+`scripts/check_floorplan.tcl` with their failing case, and the ECO's margin
+round. It is not released. Release 1.0.1 is still built by a clean checkout
+of commit `86845be`, whose `views/` hold its own timing models.
 
 ### 1.0.1
 
