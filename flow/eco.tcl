@@ -73,6 +73,12 @@ if {$eco_repair eq "margin"} {
     set eco_setup_margin 0.26
     set eco_hold_margin  0.085
 }
+
+# Setup read on the second round's estimates can be 0.2 ns better than once
+# its nets are routed. The last round therefore resizes cells, on extracted
+# wires, up to the same setup margin. It adds no net, so nothing is left
+# timed on estimates.
+set eco_last_setup_margin 0.26
 remove_fillers
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
                    -clock  $signal_bottom_layer-$signal_top_layer
@@ -222,6 +228,9 @@ if {$eco_repair ne "drivers"} {
     repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
     repair_design
     repair_timing -hold -hold_margin $eco_hold_margin
+} else {
+    repair_timing -setup -skip_last_gasp -setup_margin $eco_last_setup_margin \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 
 foreach entry $parked {
