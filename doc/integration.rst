@@ -37,7 +37,7 @@ the kit's views. The macros' fast view is characterized at −55 °C and serves
 the fast corner of the standard cells.
 
 The committed abstract and timing models in ``views/`` now come from a
-working build of release 1.1 at commit ``d6987f9`` with the spare cells, which
+working build of release 1.1 at commit ``b94f18c`` with the spare cells, which
 is not yet signed off (runs/r17_spare_cells.rst). Those of release 1.0.1 are
 in ``views/`` of commit ``86845be``. Release 1.0.1's were written from the
 final database of the flow at commit ``0a9b63a``, whose routed ECO has three
@@ -643,6 +643,6 @@ remain open at the hand-off are listed in the following table.
 |                        | uncertainty, so the chip applies its own.              |                         |
 +------------------------+--------------------------------------------------------+-------------------------+
 | Release 1.1            | The layout with spare cells is not signed off from a   | runs/r17_spare_cells.rst|
-|                        | clean checkout, and its setup slack (+0.199 ns) is     |                         |
-|                        | below release 1.0.1's +0.216 ns.                       |                         |
+|                        | clean checkout. A working build of ``b94f18c`` passed  |                         |
+|                        | the timing and electrical checks alone.                |                         |
 +------------------------+--------------------------------------------------------+-------------------------+

@@ -987,17 +987,18 @@ every chain keeps its end, which is never a synchronizer's first stage
 table. Utilization is the floorplan check's figure (cells and macros over the
 core). Run L built release 1.0.1, run M is ``make signoff`` from a clean
 checkout of the first commit with the spare cells (``9e1c8b4``), and the last
-column is the working build of ``d6987f9``, whose second ECO round repairs to
-margins (runs/r17_spare_cells.rst). Timing is sign-off's.
+column is the working build of ``b94f18c``, whose second ECO round repairs to
+margins and whose last round resizes cells to a setup margin
+(runs/r17_spare_cells.rst). Timing is sign-off's.
 
 +------------------------------------------+--------------+--------------+--------------+
-| Figure                                   | Run L        | Run M        | ``d6987f9``  |
+| Figure                                   | Run L        | Run M        | ``b94f18c``  |
 +==========================================+==============+==============+==============+
 | Utilization, placed                      | 58.6%        | 58.9%        | 58.9%        |
 +------------------------------------------+--------------+--------------+--------------+
 | Utilization, final                       | 61.6%        | 62.0%        | 62.0%        |
 +------------------------------------------+--------------+--------------+--------------+
-| Setup WNS, slow corner (ns)              | +0.216       | +0.196       | +0.199       |
+| Setup WNS, slow corner (ns)              | +0.216       | +0.196       | +0.378       |
 +------------------------------------------+--------------+--------------+--------------+
 | Hold WNS, fast corner (ns)               | +0.060       | +0.051       | +0.062       |
 +------------------------------------------+--------------+--------------+--------------+
@@ -1009,9 +1010,10 @@ margins (runs/r17_spare_cells.rst). Timing is sign-off's.
 | the nearest logic group (µm)             |              |              |              |
 +------------------------------------------+--------------+--------------+--------------+
 
-The spare cells take 0.4 points of utilization. Setup lost 17 to 20 ps, on
-other worst paths than release 1.0.1's, and release 1.1 is not signed off
-until it is won back.
+The spare cells take 0.4 points of utilization. In run M setup and hold lost
+20 ps and 9 ps on other worst paths than release 1.0.1's. The ECO's margin
+round and the last round's resizing won both back in the working build, which
+is not yet signed off from a clean checkout.
 
 11 Power grid
 =============

@@ -24,7 +24,7 @@ timing is that of release 1.0.1 within 20 ps of TNS.
 
 The floorplan check and ``check_final`` hold the spare cells to the plan.
 The following lines come from ``build/flow/results/6_final_spares.txt`` of
-the working build at commit d6987f9, whose spare cells are those of run M.
+the working build at commit b94f18c, whose spare cells are those of run M.
 
 ::
 
@@ -119,9 +119,43 @@ timing models are the committed views. Round two saw its worst setup path
 at +0.389 ns, but after its routing the broadcast of ``csgn_plus_i_s9`` to
 the tap slices through chains of buf_1 on 0.13 pF nets reads +0.195 ns.
 
+The last round now also resizes cells, on extracted wires, up to the same
+setup margin of 0.26 ns, without buffering, cloning or removing buffers, so
+it adds no net. In the working build at commit b94f18c it resized one cell,
+and the worst setup path is now a multiplier path of tap slice 2 (x_s5 to
+ii_high_s6) at +0.372 ns in the flow. The DRC repair stage found no marker,
+and a partial sign-off run passed:
+
+::
+
+    PASS  structure    7 of 7 items passed, 17 s
+    PASS  equiv        6 of 6 items passed, 22 s
+    PASS  parasitics   3 of 3 items passed, 125 s
+    PASS  electrical   28 of 28 items passed, 125 s
+    PASS  corners      15 of 15 items passed, 126 s
+    PASS  slack        63 of 63 items passed, 126 s
+    figures: period_ns=8 setup_slack_ns=0.3778 hold_slack_ns=0.062323
+
+=============================== ============ ============ ============ ============
+Figure                          Run L        Run M        d6987f9      b94f18c
+=============================== ============ ============ ============ ============
+Setup, sign-off (ns)            +0.216       +0.196       +0.199       +0.378
+Hold, sign-off (ns)             +0.060       +0.051       +0.062       +0.062
+Setup, flow final (ns)          +0.221       +0.204       +0.195       +0.372
+Hold, flow final (ns)           +0.060       +0.046       +0.062       +0.062
+Electrical items                28 of 28     28 of 28     28 of 28     28 of 28
+Utilization, final              61.6%        62.0%        62.0%        62.0%
+=============================== ============ ============ ============ ============
+
+The committed views are those of the b94f18c build. Both working builds took
+round one of run M's database, whose code those commits leave unchanged, and
+ran the later stages at eight threads. They are not clean-checkout runs.
+
 4 Open
 ------
 
-Setup stays 21 ps below release 1.0.1's figure, on the ``csgn_plus_i_s9``
-broadcast. The clean-checkout run of the last commit, the release run and
-the views of release 1.1 are still to be made. make bist_final was not run.
+The clean-checkout ``make signoff`` of the last commit, with ``--record``,
+and the release run on its build are still to be made, so release 1.1 is not
+signed off. On the b94f18c build, the kit's full DRC deck, LVS, power, IR
+drop and current density, gatesim, the RTL comparison, the BIST power run
+and the views check were not run. make bist_final was not run.

@@ -33,6 +33,7 @@ r17  9e1c8b4    placement    -0.339     -2.125     -0.268     --         --     
 r17  9e1c8b4    final        +0.204     0.0        +0.046     --         0        3     run M: clean checkout, views old
 r17  32c3ba1    final        +0.368     0.0        +0.064     --         0        3     last-round margins, slew miss
 r17  d6987f9    final        +0.195     0.0        +0.062     --         0        3     second-round margins
+r17  b94f18c    final        +0.372     0.0        +0.062     --         0        3     last round resizes
 ==== ========== ============ ========== ========== ========== ========== ======== ===== ==========================
 
 A commit marked + had uncommitted RTL edits in its working tree. From r09 on,

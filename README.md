@@ -43,12 +43,13 @@ models were then still release 1.0.1's:
 
 Setup and hold stayed met, but with less margin than release 1.0.1
 (+0.196 ns and +0.051 ns against +0.216 ns and +0.060 ns). The flow's second
-ECO round now repairs to margins, and a working build of commit `d6987f9`
-reads +0.199 ns and +0.062 ns in a partial sign-off run, with every slew,
-capacitance and fanout limit met. The committed views are that build's. The
-clean-checkout run of the last commit and the release run are still to be
-made, and setup is still 17 ps short of release 1.0.1's figure
-(`runs/r17_spare_cells.rst`).
+ECO round now repairs to setup and hold margins, and its last round resizes
+cells to a setup margin on extracted wires. A working build of commit
+`b94f18c` reads +0.378 ns and +0.062 ns in a partial sign-off run (structure,
+equiv, parasitics, electrical, corners and slack), with every slew,
+capacitance and fanout limit met and no marker in the DRC repair stage. The
+committed views are that build's. The clean-checkout run of the last commit
+and the release run are still to be made (`runs/r17_spare_cells.rst`).
 
 ![Working build of release 1.1, spare cells in black](doc/layout_spares.png)
 
@@ -149,8 +150,8 @@ section is their record.
 
 Release 1.1 adds the spare cells of the Specification, section 10.5, through
 stage `3_3_spares` (`flow/spares.tcl`), the spare checks of
-`scripts/check_floorplan.tcl` with their failing case, and the ECO's margin
-round. It is not released. Release 1.0.1 is still built by a clean checkout
+`scripts/check_floorplan.tcl` with their failing case, the ECO's margin round
+and the last round's resizing. It is not released. Release 1.0.1 is still built by a clean checkout
 of commit `86845be`, whose `views/` hold its own timing models.
 
 ### 1.0.1
