@@ -644,5 +644,5 @@ remain open at the hand-off are listed in the following table.
 +------------------------+--------------------------------------------------------+-------------------------+
 | Release 1.1            | The layout with spare cells is not signed off from a   | runs/r17_spare_cells.rst|
 |                        | clean checkout. A working build of ``b94f18c`` passed  |                         |
-|                        | the timing and electrical checks alone.                |                         |
+|                        | every sign-off check but the record of a clean run.    |                         |
 +------------------------+--------------------------------------------------------+-------------------------+

@@ -1002,7 +1002,7 @@ margins and whose last round resizes cells to a setup margin
 +------------------------------------------+--------------+--------------+--------------+
 | Hold WNS, fast corner (ns)               | +0.060       | +0.051       | +0.062       |
 +------------------------------------------+--------------+--------------+--------------+
-| Leakage of the block, typical (µW)       | 14.73        | 14.87        | not run      |
+| Leakage of the block, typical (µW)       | 14.73        | 14.87        | 14.90        |
 +------------------------------------------+--------------+--------------+--------------+
 | Leakage of the spare cells, typical (nW) | none         | 135          | 135          |
 +------------------------------------------+--------------+--------------+--------------+

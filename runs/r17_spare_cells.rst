@@ -147,15 +147,28 @@ Electrical items                28 of 28     28 of 28     28 of 28     28 of 28
 Utilization, final              61.6%        62.0%        62.0%        62.0%
 =============================== ============ ============ ============ ============
 
-The committed views are those of the b94f18c build. Both working builds took
-round one of run M's database, whose code those commits leave unchanged, and
-ran the later stages at eight threads. They are not clean-checkout runs.
+The full sign-off run followed on the same build, without ``--record``, in
+2,072 s. It failed only ``record``, whose row in runs/signoff.csv is still
+run L's, and the project's own checks (check_final, check_views,
+scan_shift_final, bist_power, current_density) passed.
+
+::
+
+    PASS  drc          3 of 3 items passed, 2063 s
+    FAIL  record       19 of 20 items passed, 0 s
+            fail setup_slack_ns: 0.3778, recorded as 0.21561 (within 0.16)
+    SIGNOFF FAIL trk (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+
+Power was 110.45 mW for the workload and 109.13 mW for the BIST run, leakage
+14.90 µW, IR drop 0.43% for both, and the worst current density 53.8% of the
+limit (VSS, Metal1 cell pin). The committed views are those of the b94f18c
+build. Both working builds took round one of run M's database, whose code
+those commits leave unchanged, and ran the later stages at eight threads.
+They are not clean-checkout runs.
 
 4 Open
 ------
 
 The clean-checkout ``make signoff`` of the last commit, with ``--record``,
 and the release run on its build are still to be made, so release 1.1 is not
-signed off. On the b94f18c build, the kit's full DRC deck, LVS, power, IR
-drop and current density, gatesim, the RTL comparison, the BIST power run
-and the views check were not run. make bist_final was not run.
+signed off. make bist_final was not run on the spare-cell netlist.

@@ -44,12 +44,14 @@ models were then still release 1.0.1's:
 Setup and hold stayed met, but with less margin than release 1.0.1
 (+0.196 ns and +0.051 ns against +0.216 ns and +0.060 ns). The flow's second
 ECO round now repairs to setup and hold margins, and its last round resizes
-cells to a setup margin on extracted wires. A working build of commit
-`b94f18c` reads +0.378 ns and +0.062 ns in a partial sign-off run (structure,
-equiv, parasitics, electrical, corners and slack), with every slew,
-capacitance and fanout limit met and no marker in the DRC repair stage. The
-committed views are that build's. The clean-checkout run of the last commit
-and the release run are still to be made (`runs/r17_spare_cells.rst`).
+cells to a setup margin on extracted wires. A full sign-off run without
+`--record` on a working build of commit `b94f18c` passed every check but
+`record`, whose row in `runs/signoff.csv` is still run L's (setup +0.378 ns
+against the recorded +0.216 ns, outside its tolerance), with hold +0.062 ns,
+DRC clean with the kit's deck and every slew, capacitance and fanout limit
+met. The project's own checks of that layout passed. The committed views are
+that build's. The clean-checkout run of the last commit with `--record` and
+the release run are still to be made (`runs/r17_spare_cells.rst`).
 
 ![Working build of release 1.1, spare cells in black](doc/layout_spares.png)
 
