@@ -4,16 +4,16 @@ trk,bench_bist_start_ns,18295.5
 trk,bench_steady_end_ns,124446
 trk,bench_steady_start_ns,67115.5
 trk,bench_throughput_msps,125
-trk,cell_area_um2,941291
+trk,cell_area_um2,953150
 trk,core_area_um2,2.86835e+06
 trk,die_area_um2,3.08925e+06
 trk,excepted_endpoints,654
 trk,exceptions,24
-trk,hold_slack_ns,0.059571
+trk,hold_slack_ns,0.062323
 trk,max_delays_ns,8
 trk,period_ns,8
-trk,power_mw,110.402
-trk,setup_slack_ns,0.215612
+trk,power_mw,110.453
+trk,setup_slack_ns,0.377801
 trk,synth_cells,49788
 trk,timed_endpoints,52168
-trk,wire_length_um,3.59239e+06
+trk,wire_length_um,3.59432e+06
