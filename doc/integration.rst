@@ -36,10 +36,14 @@ driving cell, so the chip's own drivers count once. The SRAM arcs come from
 the kit's views. The macros' fast view is characterized at −55 °C and serves
 the fast corner of the standard cells.
 
-The committed abstract and timing models in ``views/`` now come from a
-working build of release 1.1 at commit ``b94f18c`` with the spare cells, which
-is not yet signed off (runs/r17_spare_cells.rst). Those of release 1.0.1 are
-in ``views/`` of commit ``86845be``. Release 1.0.1's were written from the
+The committed abstract and timing models in ``views/`` are those of release
+1.1, written from the final database of run N, ``make signoff`` from a clean
+checkout of commit ``d038380`` with the spare cells, which passed sign-off
+and the release bars (runs/r17_spare_cells.rst). The flow's final timing of
+that database has a worst setup slack of +0.372 ns at the slow corner and a
+worst hold slack of +0.062 ns at the fast corner, both on ``sample_clk``;
+sign-off measured +0.378 ns and +0.062 ns with 5% OCV. Those of release 1.0.1
+are in ``views/`` of commit ``86845be``. Release 1.0.1's were written from the
 final database of the flow at commit ``0a9b63a``, whose routed ECO has three
 rounds and a DRC repair stage (section 7). The flow's final timing of that
 commit (``build/flow/reports/6_final_timing.txt``, the flow's constraints with
@@ -224,6 +228,11 @@ table. The worst current density is a share of the technology LEF's limit at
 +------------+--------------------------------+----------+-----------+---------------+---------------+--------------+
 | ``shift``  | Scan shift                     | not run  | not run   | not run       | not run       | none         |
 +------------+--------------------------------+----------+-----------+---------------+---------------+--------------+
+
+The final database of release 1.1 (run N, runs/r17_spare_cells.rst), with
+the spare cells, read 110.5 mW for the workload and 109.1 mW for the BIST run
+in sign-off's power check, worst drops of 0.43% and 0.43%, and worst current
+densities of 53.8% and 45.6% (VSS, Metal1 cell pin).
 
 The sustained workload, at 110.4 mW with its macros counted, is the block's
 peak, and the grid is judged at 1.25 times it. Sign-off over-states the BIST
@@ -632,8 +641,9 @@ in section 5.1 then grow by one for each flop taken.
 9 Open items
 ============
 
-The block passed sign-off at its targets and the release bars in run L and
-its release run, release 1.0.1 (runs/r16_release_1_0_1.rst). The items that
+The block passed sign-off at its targets and the release bars in run N and
+its release run, release 1.1 (runs/r17_spare_cells.rst), as release 1.0.1 did
+in run L (runs/r16_release_1_0_1.rst). The items that
 remain open at the hand-off are listed in the following table.
 
 +------------------------+--------------------------------------------------------+-------------------------+
@@ -642,7 +652,11 @@ remain open at the hand-off are listed in the following table.
 | Timing models          | The Liberty models carry no OCV derate and no clock    | Section 7               |
 |                        | uncertainty, so the chip applies its own.              |                         |
 +------------------------+--------------------------------------------------------+-------------------------+
-| Release 1.1            | The layout with spare cells is not signed off from a   | runs/r17_spare_cells.rst|
-|                        | clean checkout. A working build of ``b94f18c`` passed  |                         |
-|                        | every sign-off check but the record of a clean run.    |                         |
+| BIST power             | Sign-off charges every buffer macro with the accesses  | Section 2.4             |
+|                        | of the one under test: 109.1 mW, against 96.1 mW with  |                         |
+|                        | the counted accesses. The grid passes at the higher    |                         |
+|                        | figure.                                                |                         |
++------------------------+--------------------------------------------------------+-------------------------+
+| RTL comparison         | 846 of 21,220 compare points rest on 20,000 random     | runs/r17, section 5     |
+|                        | cycles, not on a proof.                                |                         |
 +------------------------+--------------------------------------------------------+-------------------------+

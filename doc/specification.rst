@@ -986,13 +986,14 @@ every chain keeps its end, which is never a synchronizer's first stage
 **Cost.** The cost and the measured distance are given in the following
 table. Utilization is the floorplan check's figure (cells and macros over the
 core). Run L built release 1.0.1, run M is ``make signoff`` from a clean
-checkout of the first commit with the spare cells (``9e1c8b4``), and the last
-column is the working build of ``b94f18c``, whose second ECO round repairs to
-margins and whose last round resizes cells to a setup margin
-(runs/r17_spare_cells.rst). Timing is sign-off's.
+checkout of the first commit with the spare cells (``9e1c8b4``), and run N is
+``make signoff`` from a clean checkout of ``d038380``, release 1.1, whose
+second ECO round repairs to margins and whose last round resizes cells to a
+setup margin (runs/r17_spare_cells.rst). Run N's placed database is run M's.
+Timing is sign-off's.
 
 +------------------------------------------+--------------+--------------+--------------+
-| Figure                                   | Run L        | Run M        | ``b94f18c``  |
+| Figure                                   | Run L        | Run M        | Run N        |
 +==========================================+==============+==============+==============+
 | Utilization, placed                      | 58.6%        | 58.9%        | 58.9%        |
 +------------------------------------------+--------------+--------------+--------------+
@@ -1012,8 +1013,8 @@ margins and whose last round resizes cells to a setup margin
 
 The spare cells take 0.4 points of utilization. In run M setup and hold lost
 20 ps and 9 ps on other worst paths than release 1.0.1's. The ECO's margin
-round and the last round's resizing won both back in the working build, which
-is not yet signed off from a clean checkout.
+round and the last round's resizing won both back in run N, which passed
+sign-off and the release bars.
 
 11 Power grid
 =============

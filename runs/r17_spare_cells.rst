@@ -7,8 +7,10 @@ the layout work, and its nine findings are DR-28 to DR-36 of the design
 review. Run M is ``make signoff THREADS=8`` from a clean clone of 9e1c8b4, the
 first commit with the spare cells, with an empty build folder. Two later
 builds of the same database from the routed ECO on, in the working build,
-tried to win back the timing that the spare cells cost. Release 1.1 is not
-signed off yet.
+tried to win back the timing that the spare cells cost. Run N is ``make
+signoff THREADS=8`` from a clean clone of d038380, whose flow is that of the
+second working build, with an empty build folder. It passed sign-off and the
+release bars, and release 1.1 is its database.
 
 1 Spare cells
 -------------
@@ -166,9 +168,85 @@ build. Both working builds took round one of run M's database, whose code
 those commits leave unchanged, and ran the later stages at eight threads.
 They are not clean-checkout runs.
 
-4 Open
+4 Run N and the release run
+---------------------------
+
+Run N took 8,008 s: 27 minutes of detailed routing, 44 minutes for the three
+ECO rounds (992, 800 and 874 s) and 31 minutes for sign-off's drc check. It
+rebuilt the database of the b94f18c working build: the final netlist has the
+same MD5 sum (b38b4cdc82baa1622852686ed68357b9), the abstract and both timing
+models equal the committed views, and every figure equals the working
+build's. Its lines:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  electrical   28 of 28 items passed, 201 s
+    PASS  slack        63 of 63 items passed, 207 s
+    PASS  drc          3 of 3 items passed, 1846 s
+    SIGNOFF PASS trk: 30 passed; not applicable: frozen, levels, faults, record
+
+The project's own checks passed: check_final (21 items, the spare checks
+with the same lines as section 1), check_views, scan_shift_final (8 chains),
+bist_power and current_density, for the workload and for the BIST run.
+
+::
+
+                                    workload            BIST
+    power_mw                         110.453         109.133
+    macro_power_mw                     6.820          16.478
+    leakage_power_mw                   0.015           0.015
+    drop VDD, VSS (%)           0.427, 0.432    0.433, 0.409
+    VSS  Metal1  cell pin  worst density    53.8%           45.6%
+
+After its record had been committed (runs/signoff.csv), ``signoff run
+signoff/trk.toml --release -j 12`` on the same build gave, in 730 s:
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS trk: 31 passed; not applicable: frozen, levels, faults
+
+Its mutant draw set aside mutants 5, 13 and 20 (all) and 95 and 109
+(control) by rule. The design's own testbench caught 26 of 30 (86.7%, bar
+85%) and 17 of 20 in control logic (85%, bar 70%), as at release 1.0.1.
+
+``make bist_final`` ran on the final netlist of the b94f18c working build,
+byte for byte run N's, in 4,266 s (build 1,511 s, run 2,755 s). Its summary
+lines are those of r15, and it passed:
+
+::
+
+    [511236.3 ns] BIST ran about 61576 cycles
+    [1235956.3 ns] BIST ran about 61711 cycles
+    [1302048.4 ns] 1072 register reads and 0 windows checked against the model
+    BENCH PASS
+
+=============================== ==================== ====================
+Figure                          Run L (1.0.1)        Run N (1.1)
+=============================== ==================== ====================
+Utilization, placed             58.6%                58.9% (run M)
+Utilization, final              61.6%                62.0%
+Setup, sign-off (ns)            +0.216               +0.378
+Hold, sign-off (ns)             +0.060               +0.062
+Clock latency, skew (ns)        1.84, 0.30           1.85, 0.32
+DRC markers                     0                    0
+Slew, capacitance, fanout       28 of 28             28 of 28
+Power, workload (mW)            110.4                110.5
+Leakage (µW)                    14.73                14.90
+IR drop, workload and BIST      0.44%, 0.45%         0.43%, 0.43%
+Current density, worst          54.1%                53.8%
+=============================== ==================== ====================
+
+Run N's flow up to placement is run M's, so its placed utilization is run
+M's figure from the floorplan check, which make signoff does not run.
+
+5 Open
 ------
 
-The clean-checkout ``make signoff`` of the last commit, with ``--record``,
-and the release run on its build are still to be made, so release 1.1 is not
-signed off. make bist_final was not run on the spare-cell netlist.
+Nothing of the spare-cell work is open. The two points that release 1.0.1
+left open (sign-off's over-estimate of the BIST power, and the RTL comparison's
+random cycles for 846 points) are unchanged. The structure check reports
+nothing on the spare cells, so sign-off's configuration lists none under
+``[[allow]]``.

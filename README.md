@@ -16,117 +16,92 @@ placed, wired and tested by BIST, because the specification defines the store
 as four macros and keeps NTAPS a parameter up to 6, whose packing uses all four
 (Specification, section 8).
 
-![Released layout, coloured by unit](doc/layout_final.png)
+![Released layout, coloured by unit, spare cells in black](doc/layout_final.png)
 
-The picture is the final database of run K, `make signoff` from a clean
-checkout of commit `0a9b63a` (`scripts/layout_picture.py`), which run L
-rebuilt unchanged for release 1.0.1. The delay buffer's
+The picture is the final database of run N, `make signoff` from a clean
+checkout of commit `d038380` for release 1.1 (`make picture`,
+`scripts/layout_picture.py`). The delay buffer's
 ten SRAMs stand on the west half of the south and north edges. Store macros 0
 and 1 form a row at mid-height that faces south, split by a 100 um channel,
 and macros 2 and 3 sit on the south and north edges at the east. The delay
 buffer logic (blue) is at the west, the equalizer (green) fills the south band
 and the north-east corner, the correlator (orange) lies in the north band, with
 the AHB-Lite slave and TAP (olive) at the north edge and the store sequencer
-(purple) along the macros.
+(purple) along the macros. The black marks are the spare-cell groups, 32 on a
+regular grid, eight more beside the AHB-Lite registers, the sample-domain
+registers, BIST and the TAP, and two delay groups in front of the store row's
+pins.
 
 ## Status
 
-Release 1.1, which adds spare cells for metal-only ECOs, is in progress and
-not signed off. Its layout carries 40 logic groups and two delay groups of
-spare cells (780 cells, 1.03% of the standard-cell area, Specification,
-section 10.5), held to the plan by the floorplan check in CI and by
-`check_final`. Run M, `make signoff THREADS=8` from a clean checkout of
-commit `9e1c8b4`, passed every check but `rebuilt`, whose committed timing
-models were then still release 1.0.1's:
+Release 1.1 adds spare cells for metal-only ECOs: 40 logic groups and two
+delay groups (780 cells, 1.02% of the standard-cell area, Specification,
+section 10.5), placed by stage `3_3_spares` and held to the plan by the
+floorplan check in CI and by `check_final`. The block passed sign-off at its
+targets in run N: `make signoff THREADS=8` from a clean checkout of commit
+`d038380` with an empty build folder gave, in 8,008 s,
 
-    SIGNOFF FAIL trk (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
-
-Setup and hold stayed met, but with less margin than release 1.0.1
-(+0.196 ns and +0.051 ns against +0.216 ns and +0.060 ns). The flow's second
-ECO round now repairs to setup and hold margins, and its last round resizes
-cells to a setup margin on extracted wires. A full sign-off run without
-`--record` on a working build of commit `b94f18c` passed every check but
-`record`, whose row in `runs/signoff.csv` is still run L's (setup +0.378 ns
-against the recorded +0.216 ns, outside its tolerance), with hold +0.062 ns,
-DRC clean with the kit's deck and every slew, capacitance and fanout limit
-met. The project's own checks of that layout passed. The committed views are
-that build's. The clean-checkout run of the last commit with `--record` and
-the release run are still to be made (`runs/r17_spare_cells.rst`).
-
-![Working build of release 1.1, spare cells in black](doc/layout_spares.png)
-
-The rest of this section is release 1.0.1's.
-
-The block passed sign-off at its targets in run L: `make signoff THREADS=8`
-from a clean checkout of commit `86845be` with an empty build folder gave, in
-8,385 s,
-
-    SIGNOFF PASS trk: 29 passed; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF PASS trk: 30 passed; not applicable: frozen, levels, faults, record
 
 and the project's own checks of the final layout passed (`check_final`,
-`check_views`, `scan_shift_final`, `bist_power`, `current_density`). The lock
-check had nothing to compare in that checkout, which had no locked limits
-beside it. It passed in the release run on the same build, from a checkout
-that had them. Run L rebuilt the database of run K: every figure that it
-recorded in `runs/signoff.csv` equals run K's, and the abstract and timing
-models equal the committed ones. Setup and hold are met in every mode and
-corner with extracted parasitics and 5% OCV (+0.216 ns and +0.060 ns), DRC is
-clean with the kit's full deck, and no pin breaks a slew, capacitance or
-fanout limit (`runs/r16_release_1_0_1.rst`).
-
-The release run on the same build, `signoff run signoff/trk.toml --release`,
-gave
+`check_views`, `scan_shift_final`, `bist_power`, `current_density`). After
+run N had recorded its figures, the release run on the same build,
+`signoff run signoff/trk.toml --release`, gave in 730 s
 
     SIGNOFF PASS trk: 31 passed; not applicable: frozen, levels, faults
 
-so release 1.0.1 meets the release bars as well. At a release only the
-design's own testbench counts for the mutant score, and the release draw sets
-aside, by rule, mutants that change only a RAM's idle pins and draws others in
-their place. The testbench caught 26 of 30 (86.7%, bar 85%) and 17 of 20 in
-control logic, where release 1.0 caught 25 of 30. The new busy run catches the
-closing state of both BIST request handshakes at the ports
-(`runs/r05_mutants.rst`).
+Setup and hold are met in every mode and corner with extracted parasitics and
+5% OCV (+0.378 ns and +0.062 ns, against +0.216 ns and +0.060 ns in release
+1.0.1), DRC is clean with the kit's full deck, and no pin breaks a slew,
+capacitance or fanout limit. The spare cells took 0.4 points of utilization
+(61.6% to 62.0% final) and add 135 nW of typical leakage. The ECO's second
+round now repairs to setup and hold margins and its last round resizes cells
+to a setup margin on extracted wires, which won back and passed the margin
+that the spare cells first cost (run M, `runs/r17_spare_cells.rst`). The fault
+bench's BIST run passed on the final netlist of the working build of commit
+`b94f18c` (`make bist_final`), which is byte for byte run N's.
 
-Two points stay open. Sign-off's BIST power of 109.1 mW is an over-estimate:
-the kit Liberty's access conditions on the macros' BIST clock do not name
-`A_BIST_EN`, and the BIST enables and clock reach every buffer macro, so each
-is charged with the accesses of the one under test (16.48 mW in the macros,
-where the counted accesses draw 3.49 mW, 96.1 mW for the block). The grid
-passes its drop and current density at the higher figure
-(`runs/r13_grid_peak.rst`). The RTL comparison rests on 20,000 random cycles
-for 846 of 21,220 compare points.
+Two points stay open, as in release 1.0.1. Sign-off's BIST power of
+109.1 mW is an over-estimate: the kit Liberty's access conditions on the
+macros' BIST clock do not name `A_BIST_EN`, and the BIST enables and clock
+reach every buffer macro, so each is charged with the accesses of the one
+under test (96.1 mW for the block with the counted accesses, derived in the
+Specification, section 11.2, from run C of `runs/r13_grid_peak.rst`). The
+grid passes its drop and current density at the higher figure. The RTL comparison rests on 20,000 random cycles for 846
+of 21,220 compare points.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of the
-last run that measured it. Run L is `make signoff THREADS=8` from a clean
-checkout of commit `86845be` with an empty build folder
-(`runs/r16_release_1_0_1.rst`), and runs A to D are the power and drop runs of
+last run that measured it. Run N is `make signoff THREADS=8` from a clean
+checkout of commit `d038380` with an empty build folder, release 1.1
+(`runs/r17_spare_cells.rst`), and runs A to D are the power and drop runs of
 `runs/r13_grid_peak.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Adaptive taps (NTAPS) | planned 4, 3 to 6 | 3 (nearest 32,000 cells) | first synthesis, `runs/r01_first_synthesis.rst` |
-| Synthesized cells | about 32,000, at most 64,000 | 49,788 (46,784 logic cells by sign-off's count) | run L (size) |
-| Scan flops, chains | eight chains, one clock each | 6,303 flops in 8 chains, all shift on the final netlist | run L (`scan_shift_final`) |
-| Die outline | at most 3,090,000 um2, near 2:1 | 2,454.24 x 1,258.74 um = 3,089,250 um2 (core 2,393.76 x 1,198.26 um) | run L (goals) |
-| Utilization | 52% at the start, at most 70% | 61.6% final | run L (`check_final`) |
-| Throughput | 125 MS/s | 125.0 MS/s | run L (bench) |
-| Setup, every mode and corner | met | +0.216 ns (slow corner, func and bist) | run L (slack) |
-| Hold, every mode and corner | met | +0.060 ns (fast corner, shift) | run L (slack) |
-| Slew, capacitance, fanout | Liberty's limits | met in every mode and corner (28 of 28) | run L (electrical) |
-| Clocks | skew and latency limits | sample_clk latency 1.84 ns, skew 0.30 ns | run L (clocks) |
-| Bench, gate-level runs, coverage | every run passes, 90% lines and branches | 9 of 9 runs on RTL and on the synthesized and final netlists; 99.2% lines, 97.6% branches | run L |
-| BIST on the final netlist | faults reported | both injected faults reported, 28 passes checked at the pins | `make bist_final`, `runs/r15_bist_final_netlist.rst` |
-| Mutants | 85% of 30, 70% of 20 control | 96.7% (29 of 30) and 85% (17 of 20) with the fault bench (run L); 86.7% (26 of 30) and 85% (17 of 20) by the design's own testbench at the release | run L (mutants), release run of 1.0.1 |
-| Equivalence, RTL comparison | proved | pass (846 of 21,220 points on random cycles) | run L (equiv, rtl) |
-| Power, sustained workload | sets the grid's load | 110.4 mW (6.82 mW in macros, counted from their accesses) | run L (power) |
-| Power, BIST run | below the functional peak | 109.1 mW in sign-off (16.48 mW in macros, which charges every buffer macro with the one under test); 96.1 mW with the macros counted, below the workload; the sign-off figure is kept as an over-estimate | run L (`bist_power`), `runs/r13_grid_peak.rst` |
-| Static IR drop | 1.6% at the run's power | 0.44% (5.27 mV) workload, 0.45% (5.40 mV) BIST | run L (ir, `bist_power`) |
-| Current density | 70% of the LEF limit at 1.25 times the run's power | 54.1% worst for the workload and 54.0% for BIST (VDD, Metal1 cell pin), 50.0% on the grid (VSS, Metal1 rail); cut limits per via (SG13G2 Process Specification, section 2.15) | run L (`current_density`) |
-| DRC | clean, no waiver | 0 markers (full deck) | run L (drc) |
-| LVS, antennas, routing | clean | pass (0 router violations, 3.59 m of wire) | run L |
-| Hand-off views | equal to the rebuilt ones | LEF and slow and fast Liberty equal (rebuilt), pins, taps and port timing within 10 ps or 2% | run L (rebuilt, `check_views`) |
+| Synthesized cells | about 32,000, at most 64,000 | 49,788 (46,784 logic cells by sign-off's count) | run N (size) |
+| Scan flops, chains | eight chains, one clock each | 6,303 flops in 8 chains, all shift on the final netlist | run N (`scan_shift_final`) |
+| Spare cells | about 1% of the standard-cell area, in groups | 780 cells in 42 groups, 9,725 um2 (1.02%), nearest group at most 298.6 um from a logic cell | run N (`check_final`) |
+| Die outline | at most 3,090,000 um2, near 2:1 | 2,454.24 x 1,258.74 um = 3,089,250 um2 (core 2,393.76 x 1,198.26 um) | run N (goals) |
+| Utilization | 52% at the start, at most 70% | 62.0% final | run N (`check_final`) |
+| Throughput | 125 MS/s | 125.0 MS/s | run N (bench) |
+| Setup, every mode and corner | met | +0.378 ns (slow corner, func and bist) | run N (slack) |
+| Hold, every mode and corner | met | +0.062 ns (fast corner, every mode) | run N (slack) |
+| Slew, capacitance, fanout | Liberty's limits | met in every mode and corner (28 of 28) | run N (electrical) |
+| Clocks | skew and latency limits | sample_clk latency 1.85 ns, skew 0.32 ns | run N (clocks) |
+| Bench, gate-level runs, coverage | every run passes, 90% lines and branches | 9 of 9 runs on RTL and on the synthesized and final netlists; 99.2% lines, 97.6% branches | run N |
+| BIST on the final netlist | faults reported | both injected faults reported, 28 passes checked at the pins | `make bist_final` on the netlist of run N, `runs/r17_spare_cells.rst` |
+| Mutants | 85% of 30, 70% of 20 control | 96.7% (29 of 30) and 85% (17 of 20) with the fault bench (run N); 86.7% (26 of 30) and 85% (17 of 20) by the design's own testbench at the release | run N (mutants), release run of 1.1 |
+| Equivalence, RTL comparison | proved | pass (846 of 21,220 points on random cycles) | run N (equiv, rtl) |
+| Power, sustained workload | sets the grid's load | 110.5 mW (6.82 mW in macros, counted from their accesses), leakage 14.90 uW | run N (power) |
+| Power, BIST run | below the functional peak | 109.1 mW in sign-off (16.48 mW in macros, which charges every buffer macro with the one under test); 96.1 mW with the macros counted, below the workload; the sign-off figure is kept as an over-estimate | run N (`bist_power`), `runs/r13_grid_peak.rst` |
+| Static IR drop | 1.6% at the run's power | 0.43% (5.18 mV) workload, 0.43% (5.20 mV) BIST | run N (ir, `bist_power`) |
+| Current density | 70% of the LEF limit at 1.25 times the run's power | 53.8% worst for the workload and 45.6% for BIST (VSS, Metal1 cell pin), 47.4% on the grid (VSS, Metal1 rail); cut limits per via (SG13G2 Process Specification, section 2.15) | run N (`current_density`) |
+| DRC | clean, no waiver | 0 markers (full deck) | run N (drc) |
+| LVS, antennas, routing | clean | pass (0 router violations, 3.59 m of wire) | run N |
+| Hand-off views | equal to the rebuilt ones | LEF and slow and fast Liberty equal (rebuilt), pins, taps and port timing within 10 ps or 2% | run N (rebuilt, `check_views`) |
 
 Timing is flat: the block is one level, so sign-off's timing is the whole design's.
 
@@ -139,22 +114,55 @@ fault bench and the busy run after the freeze; the design did not change.
 ## Releases
 
 Each release is built by `make signoff` from a clean checkout of its commit,
-and the views of both are the same database. No tag marks them, so this
+and the views committed at that commit come from the same database. No tag marks them, so this
 section is their record.
 
 | Release | Commit | Run | Sign-off | Release bars |
 |---|---|---|---|---|
-| 1.1 | not yet | run M (`9e1c8b4`) | SIGNOFF FAIL on rebuilt | not run |
+| 1.1 | `d038380` | run N | SIGNOFF PASS | SIGNOFF PASS |
 | 1.0.1 | `86845be` | run L | SIGNOFF PASS | SIGNOFF PASS |
 | 1.0 | `0a9b63a` | run K | SIGNOFF PASS | SIGNOFF FAIL on mutants |
 
-### 1.1 (in progress)
+### 1.1
 
-Release 1.1 adds the spare cells of the Specification, section 10.5, through
-stage `3_3_spares` (`flow/spares.tcl`), the spare checks of
-`scripts/check_floorplan.tcl` with their failing case, the ECO's margin round
-and the last round's resizing. It is not released. Release 1.0.1 is still built by a clean checkout
-of commit `86845be`, whose `views/` hold its own timing models.
+Release 1.1 is commit `d038380`, the commit that run N built and checked. The
+later commits change documents, the picture and `runs/signoff.csv` only. It
+keeps the RTL and the floorplan of release 1.0.1 and adds the spare cells of
+the Specification, section 10.5, through stage `3_3_spares`
+(`flow/spares.tcl`), the spare checks of `scripts/check_floorplan.tcl` with
+their failing case (`tests/cases/spare_faults.tcl`), the list of every spare
+cell in `build/flow/results/6_final_spares.txt`, the ECO's margin round and
+the last round's resizing, and the metal-only ECO procedure of the
+integration notes, section 8. Run N, `make signoff THREADS=8` from a clean
+checkout with an empty build folder, gave in 8,008 s
+
+    SIGNOFF PASS trk: 30 passed; not applicable: frozen, levels, faults, record
+
+and the project's own checks passed. After run N had recorded its figures,
+`signoff run signoff/trk.toml --release` on the same build gave in 730 s
+
+    SIGNOFF PASS trk: 31 passed; not applicable: frozen, levels, faults
+
+The design's own testbench caught 26 of 30 mutants (86.7%) and 17 of 20 in
+control logic, as at release 1.0.1. The committed views are run N's: the
+abstract and both timing models equal the files that run N rebuilt. Their
+sizes and those of the other views of run N are below.
+
+| View | File | Size (bytes) |
+|---|---|---|
+| Layout | `trk.gds` | 72,471,218 |
+| Abstract | `trk.lef` (also `views/trk.lef`) | 120,598 |
+| Timing model, slow corner | `trk_slow.lib` (also `views/`) | 417,575 |
+| Timing model, fast corner | `trk_fast.lib` (also `views/`) | 417,583 |
+| Netlist | `trk.v` | 15,436,041 |
+| Netlist with supply pins | `trk_pg.v` | 19,535,485 |
+| Parasitics, slow corner | `trk_slow.spef` | 58,364,739 |
+| Parasitics, fast corner | `trk_fast.spef` | 58,612,051 |
+| Constraints by mode | `trk_func.sdc`, `trk_shift.sdc`, `trk_bist.sdc` | 242,085, 241,643, 242,015 |
+| Constraints of the timing models | `trk_model.sdc` | 199,669 |
+
+Release 1.0.1 is still built by a clean checkout of commit `86845be`, whose
+`views/` hold its own timing models.
 
 ### 1.0.1
 
@@ -175,6 +183,15 @@ and the project's own checks passed. After run L had recorded its figures,
 with the locked limits beside it, gave in 692 s
 
     SIGNOFF PASS trk: 31 passed; not applicable: frozen, levels, faults
+
+At a release only the design's own testbench counts for the mutant score, and
+the release draw sets aside, by rule, mutants that change only a RAM's idle
+pins and draws others in their place. The testbench caught 26 of 30 (86.7%,
+bar 85%) and 17 of 20 in control logic, where release 1.0 caught 25 of 30.
+The busy run catches the closing state of both BIST request handshakes at the
+ports (`runs/r05_mutants.rst`). The lock check of run L had nothing to compare
+in its checkout, which had no locked limits beside it, and passed in the
+release run.
 
 The views are those of release 1.0, rebuilt by run L. The abstract and the
 timing models equal the committed files (sign-off's rebuilt check), and every
@@ -251,9 +268,10 @@ and two more failing cases it took 996 s at commit `d804625`.
 
 builds the block to GDS: synthesis, floorplan, global placement, scan
 stitching, the spare cells (`flow/spares.tcl`), legal placement, clock tree,
-global and detailed routing, the routed ECO in three rounds (two repairs and a
-last round that buffers drivers near their slew or capacitance limit on
-extracted wires and repairs setup to 0.26 ns and hold to 0.085 ns), the DRC
+global and detailed routing, the routed ECO in three rounds on extracted
+wires (a repair, a repair to setup and hold margins of 0.26 ns and 0.085 ns,
+and a last round that buffers drivers near their slew or capacitance limit
+and resizes cells to the setup margin without adding a net), the DRC
 repair stage (`flow/drc_repair.sh`: the kit's deck
 on the routing layers, notch jogs squared off, other markers' nets routed
 again, and checked again), the final database with its GDS, and the hand-off
@@ -266,7 +284,10 @@ spare cells, and the list of every spare cell in
 layout's own timing), `scan_shift_final`, `bist_power` (the BIST run's power
 and static drop) and `current_density` (`scripts/current_density.py`, every
 grid segment and via of both runs' currents against the technology LEF's DC
-limits at 1.25 times the run's power). Run K took 129 minutes on eight threads, with detailed routing (33 minutes), the three ECO rounds (37 minutes) and the sign-off run's drc check (30 minutes) the longest steps, while other jobs shared the machine.
+limits at 1.25 times the run's power). Run N took 133 minutes on eight
+threads, with detailed routing (27 minutes), the three ECO rounds (44
+minutes) and the sign-off run's drc check (31 minutes) the longest steps,
+while a BIST simulation shared the machine.
 
 Other targets: `make synth`, `make place`, `make cts`, `make global_route`,
 `make route`, `make eco`, `make drc_repair`, `make final`, `make views`,
