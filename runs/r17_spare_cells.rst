@@ -200,6 +200,9 @@ bist_power and current_density, for the workload and for the BIST run.
     drop VDD, VSS (%)           0.427, 0.432    0.433, 0.409
     VSS  Metal1  cell pin  worst density    53.8%           45.6%
 
+``make views_commit`` on run N's build, with every stage up to date, copied
+files equal to the committed views, so git found no change.
+
 After its record had been committed (runs/signoff.csv), ``signoff run
 signoff/trk.toml --release -j 12`` on the same build gave, in 730 s:
 
