@@ -16,7 +16,14 @@ to DR-36 come from the review of the spare-cell plan (Specification, section
 plan, and worked three cases: an ECO that needs a flop and three gates in the
 AHB-Lite registers, a hold fix at a store macro, and a spare group next to a
 macro halo. DR-31 was also seen in sign-off's structure check on the placed
-database.
+database. DR-37 to DR-43 come from the review of the revision 2 ECO plan
+(Specification, section 10.6) and the Interface of revision 2, on the plan,
+the RTL patch, the ECO stage and the report of a trial run. That review
+worked a FORCE write against an event and a W1C clear, ``hresetn`` alone in
+mid-transfer with an access in the first cycle after it, back-to-back reads
+of 0x014 and ID, revision-1 software that writes 0x014, accesses of other
+sizes and areas, a scan shift through the new flops, the budgets of the new
+paths and equivalence for any content of the state flops.
 
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 | ID     | Failing case                                 | Severity | Fix, or reason for none                      | Covered by                           |
@@ -259,6 +266,47 @@ database.
 |        | does not describe, so the clearance in front |          | by global placement in the first free rows   |                                      |
 |        | of a macro could not be checked against the  |          | in front of each macro's data pins.          |                                      |
 |        | plan.                                        |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-37  | Two nets that the ECO must load, the ID      | High     | The ECO prefers, for each net it may choose, | frozen (layer/Metal5, layer/Via4);   |
+|        | select (``read_select[3]``) and the          |          | one without wires above Metal4, and reports  | ``eco_rev2.txt``; open in            |
+|        | ``hresetn`` net ``net9340``, carry Metal5    |          | the nets it must route that have them. The   | signoff/pending                      |
+|        | segments and Via4 cuts in release 1.1. Their |          | ID select has no other net, and no           |                                      |
+|        | wires are rerouted, so those shapes change,  |          | ``hresetn`` net without Metal5 wires has     |                                      |
+|        | against the claim that the Metal5 and Via4   |          | room for a load, so both stay, and the       |                                      |
+|        | masks are reused.                            |          | router also moves some clock trunks there.   |                                      |
+|        |                                              |          | The masks above Metal4 are listed as changed |                                      |
+|        |                                              |          | until the held wires are kept as special     |                                      |
+|        |                                              |          | nets while the ECO routes.                   |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-38  | The trial report put the new flops on clock  | Medium   | The rule stands, and section 10.6 cites the  | equiv (clocks), scan_shift_final on  |
+|        | leaves that also drive a tree's load         |          | report of the run that builds the revision,  | the ECO netlist                      |
+|        | inverter, which the stated rule (register    |          | made with it.                                |                                      |
+|        | clocks only) excludes, so the plan's places  |          |                                              |                                      |
+|        | did not follow from its script.              |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-39  | The hit path ran haddr → g33 → g32 → g39 →   | Medium   | Spares are taken longest path first: hit and | slack (func and bist, slow corner)   |
+|        | g29 → g39 → state flops, eight size-1 stages |          | its inverter nearest the state flops, then   |                                      |
+|        | on about 1.6 mm of wire, +0.19 ns estimated  |          | the forcing gates, then the decode towards   |                                      |
+|        | at the slow corner, less than the 0.30 ns    |          | the inputs. Section 10.6 gives the budgets.  |                                      |
+|        | clock skew.                                  |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-40  | Revision-1 software that writes 0x014 with   | Medium   | Interface, section 8 states the outcome and  | ahb (writes of 0xFFFFFFFF,           |
+|        | bit 0 set gets OKAY in revision 2 and        |          | that such software must write 0 there.       | 0xFFFFFFFE and 1 to IRQ_TEST)        |
+|        | asserts ``irq`` with IRQ_STATUS at 0, which  |          |                                              |                                      |
+|        | the Interface did not state.                 |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-41  | A FORCE write and a W1C clear of IRQ_STATUS  | Low      | Interface, sections 5 and 6.1 give the       | ahb (back-to-back FORCE and clear    |
+|        | on the same edge cannot happen, since each   |          | back-to-back cases with their edges.         | writes in both orders)               |
+|        | write has a data phase of its own.           |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-42  | The aoi21 and oai21 used as 2-input gates    | Low      | Section 10.6 says so and names the nets at   | electrical (fanout)                  |
+|        | load their joined input twice. In the trial  |          | the limit. The ECO checks every changed net  |                                      |
+|        | ``haddr[2]`` went from 6 to 8 loads and      |          | against the limit of 8.                      |                                      |
+|        | ``hwrite`` from 7 to 8, where the plan said  |          |                                              |                                      |
+|        | one load each.                               |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-43  | Groups g38 and g39 stand beside ``u_tap``,   | Low      | Section 10.6 names the groups as they are.   | ``eco_rev2.txt``                     |
+|        | not ``u_mbist``.                             |          |                                              |                                      |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 
 2 Checks

@@ -133,7 +133,8 @@ after it.
 |                  |                                    | sample-domain access in the first cycle is     |
 |                  |                                    | served.                                        |
 +------------------+------------------------------------+------------------------------------------------+
-| ``irq``          | 0                                  | 0 until an event is set and enabled            |
+| ``irq``          | 0                                  | 0 until an event is set and enabled, or FORCE  |
+|                  |                                    | is written 1                                   |
 +------------------+------------------------------------+------------------------------------------------+
 | TAP              | Test-Logic-Reset, ``tdo`` 0        | The controller acts on the first rising        |
 |                  |                                    | ``tck`` edge                                   |
@@ -177,7 +178,7 @@ given in the following table.
 +==============================================+======================================================+
 | IDLE or BUSY                                 | OKAY with no wait state                              |
 +----------------------------------------------+------------------------------------------------------+
-| hclk register (0x000 to 0x010)               | OKAY with no wait state                              |
+| hclk register (0x000 to 0x014)               | OKAY with no wait state                              |
 +----------------------------------------------+------------------------------------------------------+
 | Sample-domain register or store,             | ``hreadyout`` 0 until the handshake returns, then    |
 | SAMPLE_READY 1                               | OKAY or ERROR as the sample domain answers           |
@@ -202,7 +203,7 @@ coherent.
 4 Registers
 ===========
 
-The registers are listed in the following table. Addresses 0x000 to 0x010 are
+The registers are listed in the following table. Addresses 0x000 to 0x014 are
 hclk registers, and 0x100 to 0x154 are sample-domain registers reached through
 the handshake. The tap registers exist for k = 0 to NTAPS − 1 only, which is
 k = 0 to 2 at NTAPS = 3. The slots of k = 3 to 5 (0x158 to 0x16C) end with
@@ -212,7 +213,7 @@ and are ignored on write.
 +------------+-----------------+----------------+--------------+------------------------------------------------------------+
 | Address    | Name            | Access         | Reset        | Fields                                                     |
 +============+=================+================+==============+============================================================+
-| 0x000      | ID              | RO             | 0x54524B01   | [31:0] block identification                                |
+| 0x000      | ID              | RO             | 0x54524B02   | [31:0] block identification, revision in [7:0]             |
 +------------+-----------------+----------------+--------------+------------------------------------------------------------+
 | 0x004      | STATUS          | RO             | not reset    | [0] SAMPLE_READY, [1] BIST_BUSY, [2] BIST_DONE, [3]        |
 |            |                 |                |              | BIST_FAIL, [7:4] BIST_FAIL_MACRO                           |
@@ -223,6 +224,8 @@ and are ignored on write.
 +------------+-----------------+----------------+--------------+------------------------------------------------------------+
 | 0x010      | BIST_CTRL       | WO, reads as   | 0x00000000   | [0] START                                                  |
 |            |                 | STATUS         |              |                                                            |
++------------+-----------------+----------------+--------------+------------------------------------------------------------+
+| 0x014      | IRQ_TEST        | RW             | 0x00000000   | [0] FORCE                                                  |
 +------------+-----------------+----------------+--------------+------------------------------------------------------------+
 | 0x100      | CTRL            | RW             | 0x00000A00   | [0] ADAPT_EN, [7:4] LMS_SHIFT, [12:8] WIN_LOG2             |
 +------------+-----------------+----------------+--------------+------------------------------------------------------------+
@@ -283,6 +286,10 @@ are described in the following table.
 | BIST_CTRL        | START           | A write of 1 starts BIST (section 5) and a write of 0 does         |
 |                  |                 | nothing, both with OKAY and no wait state. While SAMPLE_READY is 0 |
 |                  |                 | any write ends with ERROR.                                         |
++------------------+-----------------+--------------------------------------------------------------------+
+| IRQ_TEST         | FORCE           | While 1, ``irq`` is asserted whatever IRQ_STATUS and IRQ_ENABLE    |
+|                  |                 | hold (section 6). It sets no IRQ_STATUS bit and creates no event.  |
+|                  |                 | Reset to 0 by ``hresetn`` only.                                    |
 +------------------+-----------------+--------------------------------------------------------------------+
 | CTRL             | ADAPT_EN        | Enables adaptation, subject to ADAPT_HOLD                          |
 +------------------+-----------------+--------------------------------------------------------------------+
@@ -450,6 +457,11 @@ following table.
 | W1C clear and a set of that bit in the   | The bit stays 1. This holds for IRQ_STATUS, RANGE_ERR    |
 | same cycle                               | and STORE_LOST.                                          |
 +------------------------------------------+----------------------------------------------------------+
+| FORCE write and an event on the same     | FORCE and IRQ_STATUS are independent. The event sets its |
+| edge, or a FORCE write and an            | bit and the clear clears its bits as they would alone,   |
+| IRQ_STATUS clear on consecutive edges    | and ``irq`` on each next edge is the OR of FORCE and the |
+|                                          | enabled status as they then stand (section 6.1)          |
++------------------------------------------+----------------------------------------------------------+
 | ``sample_rst_n`` during a set change     | The change is abandoned. Set LIVE_INDEX may be partly    |
 |                                          | written, which STORE_LOST (1 after reset) reports.       |
 +------------------------------------------+----------------------------------------------------------+
@@ -460,9 +472,10 @@ following table.
 6 Interrupt
 ===========
 
-``irq`` is the registered OR of IRQ_STATUS and IRQ_ENABLE, bit by bit. It rises
-on the ``hclk`` edge after an enabled bit is set and falls on the edge after the
-last enabled bit is cleared. The four events are:
+``irq`` is registered. On each ``hclk`` edge it takes the OR of IRQ_TEST.FORCE
+and of IRQ_STATUS and IRQ_ENABLE, ANDed bit by bit. It rises on the ``hclk``
+edge after an enabled bit is set and falls on the edge after the last enabled
+bit is cleared, unless FORCE holds it. The four events are:
 
 * WINDOW, at every window close, once EPS, FLOOR and WIN_VALID show that
   window,
@@ -478,6 +491,32 @@ burst of events gives one or two reports. An event sets its IRQ_STATUS bit
 within 16 ``hclk`` cycles at the nominal clock rates, including the wait
 behind a report of its kind. Events are discarded while ``hresetn`` is
 asserted.
+
+6.1 Interrupt test
+------------------
+
+IRQ_TEST lets chip integration drive ``irq`` at bring-up without creating an
+event. Let the rising ``hclk`` edge that ends the address phase of a write to
+IRQ_TEST be edge 0. The write data are taken on edge 1, which ends the data
+phase, and FORCE changes on that edge. ``irq`` follows on edge 2, so a write
+of FORCE 1 raises ``irq`` on edge 2 and a write of FORCE 0 lets it fall on
+edge 2 unless an enabled IRQ_STATUS bit holds it. This is the timing of a
+write to IRQ_ENABLE. A read of IRQ_TEST returns FORCE in bit 0.
+
+FORCE is separate from IRQ_STATUS. A write of FORCE whose data phase ends on
+the edge on which an event sets an IRQ_STATUS bit changes neither, and ``irq``
+on the next edge is the OR of both. A W1C write to IRQ_STATUS and a write of
+FORCE cannot end on the same edge, since each has a data phase of its own.
+With FORCE 1 and an enabled IRQ_STATUS bit set, a clear of that bit ending on
+edge 1 followed by a write of FORCE 0 ending on edge 2 lets ``irq`` fall on
+edge 3. In the other order, FORCE 0 on edge 1 and the clear on edge 2, it
+falls on edge 3 as well. Clearing every IRQ_STATUS bit does not lower ``irq``
+while FORCE is 1.
+
+``hresetn`` alone clears FORCE and ``irq`` at once and holds them at 0 while
+it is asserted. ``sample_rst_n`` and ``trst_n`` leave FORCE as it is. An
+access to IRQ_TEST in the first cycle after ``hresetn`` ends is served like
+any hclk register, with OKAY and no wait state.
 
 7 TAP
 =====
@@ -523,3 +562,25 @@ status through the tck synchronizers, up to three ``tck`` cycles late. A
 start requested in Update-DR crosses to the sample domain and is handled as
 in section 5. BIST_BUSY in this register is also 1 from that start until its
 handshake has closed (section 4.1).
+
+8 Revisions
+===========
+
+The revisions of the block are given in the following table. Software tells
+them apart by ID. The TAP identification code is the same in both.
+
+Revision-1 software gets an ERROR from 0x014 and so has no reason to write it.
+Software that writes it anyway, to probe for bus errors or to clear a range of
+registers, gets OKAY in revision 2, and a 1 in bit 0 then asserts ``irq``
+with IRQ_STATUS at 0 until FORCE is written 0 or ``hresetn`` is asserted. Such
+software must write 0 to IRQ_TEST on revision 2.
+
++----------+------------+----------+--------------------------------------------------------------+
+| Revision | ID         | Releases | Difference                                                   |
++==========+============+==========+==============================================================+
+| 1        | 0x54524B01 | 1.0 to   | First revision. An access to 0x014 ends with ERROR.          |
+|          |            | 1.1      |                                                              |
++----------+------------+----------+--------------------------------------------------------------+
+| 2        | 0x54524B02 | 1.2      | IRQ_TEST at 0x014 (sections 4 and 6.1). Every other          |
+|          |            |          | register, response and timing is that of revision 1.         |
++----------+------------+----------+--------------------------------------------------------------+

@@ -1016,6 +1016,132 @@ The spare cells take 0.4 points of utilization. In run M setup and hold lost
 round and the last round's resizing won both back in run N, which passed
 sign-off and the release bars.
 
+10.6 Revision 2
+---------------
+
+Revision 2 adds the register IRQ_TEST and changes ID (Mangosteen-TRK
+Interface, sections 4, 6.1 and 8). It is made as a metal-only ECO on release
+1.1's final database (run N), with the spare cells of section 10.5, so that
+the base layers and the masks above Metal4 are reused. Release 1.1's RTL,
+bench and scripts are unchanged and still build its database. The RTL, model
+and bench of revision 2 are patches in ``eco/rev2/``, and the ECO is the
+stage ``flow/eco_rev2.tcl``, which writes the revision's own final database.
+
+**Logic.** An IRQ_TEST access leaves the bus state machine as after an idle
+cycle and is carried by two new flags, so the registers of revision 1 keep
+their logic but for a term each. In the address phase,
+
+* hit = ``hsel`` · ``hready`` · ``htrans[1]`` · (``hsize`` = 0b010) ·
+  (``haddr`` = 0x014) · idle, where idle is state OKAY or ERROR_SECOND,
+* test_write ← hit · ``hwrite`` and test_read ← hit · ¬\ ``hwrite``,
+* each state bit, ``hresp`` and ``hreadyout`` take their idle-cycle value
+  when hit is 1, and their revision-1 next state otherwise.
+
+In the data phase FORCE ← test_write ? ``hwdata[0]`` : FORCE, and ``irq`` ←
+(revision-1 term) + FORCE. ``hrdata[0]`` is FORCE while test_read is 1, and
+the ID select no longer sets it. ``hrdata[1]`` gains the ID select. The RTL
+patch states the same registers and terms, so equivalence pairs every
+register of the ECO's netlist with one of the patched RTL's synthesis.
+
+**Registers of the netlist.** Synthesis recodes the bus state machine one-hot:
+``state[0]`` is OKAY (reset 1, so the flop holds its inverse), ``state[1]``
+ERROR_SECOND, ``state[2]`` ERROR_FIRST and ``state[3]`` WAIT. The ECO checks
+that ``state[1]`` is loaded from ``state[2]``, which holds for these two only.
+The read select is one-hot too. Its ID bit is the one in the fan-in of
+``hrdata[30]`` (ID bit 30 is 1) and not of ``hrdata[31]`` (bit 31 is 0).
+Every register whose next state changes is forced to a D of 0 by hit: the
+flops of OKAY and ``hreadyout`` hold their inverse, so a 0 there is the idle
+value 1. The forcing covers all four state bits, so the next state is the
+idle one for any content of the state flops, as synthesis of the patched RTL
+gives it.
+
+**Gates.** The new logic maps onto the spare kinds in the following table. A
+gate is the free spare of its kind nearest to the cells on its inputs and
+output. An aoi21 with both AND inputs joined serves as a nor2, and an oai21
+with both OR inputs joined as a nand2. The groups are the ones that the ECO
+run took (``build/rev2/flow/reports/eco_rev2.txt``): g33 and g32 beside
+``u_ahb_regs``, g29 and g28 on the grid, and g39 and g38 beside ``u_mbist``,
+all within 300 µm of the bus registers.
+
++------------------------------+-------------------------------------------+---------------+-----------------+
+| Signal                       | Function                                  | Kind          | Spares          |
++==============================+===========================================+===============+=================+
+| address and size terms       | NOR of ``hsize[2]``/``[0]``,              | 6 nor         | g33, g32        |
+|                              | ``haddr[1:0]``, ``[3]``/``[5]``,          |               |                 |
+|                              | ``[7:6]``, ``[9:8]``, ``[11:10]``         |               |                 |
++------------------------------+-------------------------------------------+---------------+-----------------+
+| idle                         | NAND of the OKAY flop and inverted        | inv, nand     | g33             |
+|                              | ERROR_SECOND                              |               |                 |
++------------------------------+-------------------------------------------+---------------+-----------------+
+| transfer and set bits        | NAND of ``hsel``/``hready``,              | 3 nand        | g33, g32        |
+|                              | ``htrans[1]``/``hsize[1]``,               |               |                 |
+|                              | ``haddr[2]``/``haddr[4]``                 |               |                 |
++------------------------------+-------------------------------------------+---------------+-----------------+
+| hit                          | NAND, NOR tree of the terms               | 5 nand, 4 nor | g32, g39, g29   |
++------------------------------+-------------------------------------------+---------------+-----------------+
+| hit inverted                 |                                           | inv           | g39             |
++------------------------------+-------------------------------------------+---------------+-----------------+
+| D of ``state[3:0]``,         | D AND NOT hit, as a NAND and an inverter  | 6 nand, 6 inv | g39, g38, g32,  |
+| ``hresp``, ``hreadyout``     | each                                      |               | g28, g33        |
++------------------------------+-------------------------------------------+---------------+-----------------+
+| test_write, test_read        | hit and ``hwrite``, hit and not           | inv, nor,     | g29, g32        |
+|                              | ``hwrite`` (a mux2 with hit on S and A0)  | mux2          |                 |
++------------------------------+-------------------------------------------+---------------+-----------------+
+| FORCE, test_write, test_read | Registers                                 | 3 flop        | g33, g32, g39   |
++------------------------------+-------------------------------------------+---------------+-----------------+
+| D of FORCE                   | Load enable                               | mux2          | g33             |
++------------------------------+-------------------------------------------+---------------+-----------------+
+| D of ``irq``                 | OR of the old D and FORCE                 | nor, inv      | g29             |
++------------------------------+-------------------------------------------+---------------+-----------------+
+| ``hrdata[0]``                | test_read ? FORCE : old                   | mux2          | g39             |
++------------------------------+-------------------------------------------+---------------+-----------------+
+| ``hrdata[1]``                | OR of the old bit and the ID select       | nor, inv      | g28             |
++------------------------------+-------------------------------------------+---------------+-----------------+
+| ID select into ``hrdata[0]`` | Tied low                                  | tie           | g33             |
++------------------------------+-------------------------------------------+---------------+-----------------+
+
+The ECO takes 46 spare cells: 3 flops, 3 mux2, 13 nor-type (8 nor2 and 5
+aoi21), 15 nand-type (10 nand2 and 5 oai21), 11 inverters and 1 tie cell.
+Left are 37 flops, 37 mux2, 40 xor2, 56 delay cells, 80 buffers, 69
+inverters, 70 nand2, 72 nor2, 35 aoi21, 35 oai21 and 203 tie cells.
+
+**Nets cut or loaded.** The ECO cuts the D pins of ``state[3:0]``,
+``hresp``, ``hreadyout`` and ``irq`` from their nets, which then feed the new
+gates, and the inputs of the output buffers of ``hrdata[0]`` and
+``hrdata[1]``. The ID select's input to the ``hrdata[0]`` logic moves to the
+tie cell. The buffered nets of ``hsel``, ``hready``, ``htrans[1]``,
+``hsize[2:0]``, ``haddr[11:0]``, ``hwrite`` and ``hwdata[0]``, the outputs of
+the state flops and of the ID select gain a load each. Every net that gains a
+load stays within Liberty's fanout limit of 8, which the ECO checks. Tie nets
+left without a load are removed.
+
+**New flops.** Each flop takes the nearest hclk clock leaf (a net that
+reaches ``hclk`` through buffers alone and feeds only register clocks), the
+nearest ``hresetn`` net and the nearest ``scan_en`` net, each with room for a
+load. Equivalence confirms the clock and the reset. Each flop is named like
+a synthesized register, its RTL name followed by ``$_`` and its name as a
+taken spare (``u_ahb_regs/irq_force$_eco_spare_g33_flop_0``), so that
+equivalence pairs it with the RTL's register and the floorplan check still
+counts it in its group. Each joins the hclk chain (chain 6) after its nearest
+member, never after a synchronizer's first stage and never at the end, so
+chain 6 grows from 138 to 141 flops and keeps its last flop.
+
+**Timing.** The new paths and their budgets at the slow corner are as follows.
+hit starts at the address inputs, 4.5 ns after the mean clock arrival, and
+ends at the D pins of the state flops, ``hresp``, ``hreadyout`` and the two
+flags, within the 10 ns period. ``hwdata[0]`` reaches FORCE's load mux
+with the same 4.5 ns budget. ``hrdata[0]`` and ``hrdata[1]`` gain a mux2 or
+a NOR and an inverter before their 4.5 ns output budget. ``irq`` stays a
+register output, whose D path gains a NOR and an inverter. The figures are
+sign-off's and are given in runs/r18_rev2_eco.rst.
+
+**Masks.** Cells, their places and the base layers do not change. New wires
+are routed on Metal2 to Metal4 only, so the masks of Metal1 to Metal4 and
+Via1 to Via3 change, and Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and
+TopVia2 are reused. The sign-off configuration ``signoff/trk_rev2.toml``
+holds the ECO to that with a ``[frozen]`` table against release 1.1's final
+database, and to no added, removed, moved or resized cell.
+
 11 Power grid
 =============
 
