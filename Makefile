@@ -195,9 +195,105 @@ $(STAMPS)/7_views.sum: $(STAMPS)/6_final.sum FORCE | $(STAMPS) $(LOGS)
 .PHONY: views views_commit
 views:        $(STAMPS)/7_views.sum
 
-views_commit: views
+views_commit: rev2_views
 	mkdir -p views
-	cp $(VIEWS)/trk.lef $(VIEWS)/trk_slow.lib $(VIEWS)/trk_fast.lib views/
+	cp $(REV2_VIEWS)/trk.lef $(REV2_VIEWS)/trk_slow.lib $(REV2_VIEWS)/trk_fast.lib views/
+
+# ----------------------------------------------------------------------------
+# Revision 2: metal-only ECO on release 1.1
+# ----------------------------------------------------------------------------
+
+# Release 1.1's sources stay as they are. Revision 2's RTL, model and bench
+# are patches in eco/rev2/, applied to a copy in build/rev2/src. Sign-off
+# reads the copy through build/rev2/design.json, whose paths count from the
+# project's root.
+REV2         := build/rev2
+REV2_SRC     := $(REV2)/src
+REV2_FLOW    := $(REV2)/flow
+REV2_RESULTS := $(REV2_FLOW)/results
+REV2_STAMPS  := $(REV2_FLOW)/stamps
+REV2_LOGS    := $(REV2_FLOW)/logs
+REV2_PATCHES := $(sort $(wildcard eco/rev2/*.patch))
+REV2_SOURCES := design.json $(RTL) model/trk_model.sv tb/trk_tb.sv tb/trk_fault_tb.sv flow/config.mk $(CONSTRAINTS)
+
+$(REV2_STAMPS) $(REV2_LOGS):
+	mkdir -p $@
+
+$(REV2_STAMPS)/%.sum: LOGS := $(REV2_LOGS)
+
+define REV2_DESIGN
+import json
+import sys
+
+source, prefix = sys.argv[1], sys.argv[2]
+design = json.load(open(source))
+design["files"] = [prefix + name for name in design["files"]]
+design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
+design["model"] = prefix + design["model"]
+print(json.dumps(design, indent=2))
+endef
+export REV2_DESIGN
+
+$(REV2_STAMPS)/0_source.sum: FORCE | $(REV2_STAMPS) $(REV2_LOGS)
+	$(call when_changed,0_source,$(REV2_SOURCES) $(REV2_PATCHES),$(REV2)/design.json,\
+	    rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC)/flow && \
+	    cp -r design.json rtl model tb constraints $(REV2_SRC)/ && cp flow/config.mk $(REV2_SRC)/flow/ && \
+	    for patch in $(REV2_PATCHES); do patch -d $(REV2_SRC) -p1 < $$patch; done && \
+	    python3 -c "$$REV2_DESIGN" $(REV2_SRC)/design.json $(REV2_SRC)/ > $(REV2)/design.json)
+
+# Synthesis of the patched RTL, which equivalence compares the ECO netlist with
+REV2_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(abspath $(REV2_SRC)/flow/config.mk) WORK_HOME=$(abspath $(REV2)/orfs) NUM_CORES=$(THREADS)
+REV2_ORFS_RESULTS := $(abspath $(REV2)/orfs)/results/ihp-sg13g2/trk/base
+
+$(REV2_STAMPS)/1_synth.sum: $(REV2_STAMPS)/0_source.sum FORCE | $(REV2_STAMPS) $(REV2_LOGS)
+	$(call when_changed,1_synth,$<,$(REV2_RESULTS)/1_synth.v,\
+	    $(REV2_ORFS) clean_synth && mkdir -p $(REV2_ORFS_RESULTS) $(REV2_RESULTS) && \
+	    cp $(REV2_SRC)/constraints/trk_mission.sdc $(REV2_ORFS_RESULTS)/ && \
+	    $(REV2_ORFS) synth && \
+	    cp $(REV2_ORFS_RESULTS)/1_2_yosys.v $(REV2_RESULTS)/1_synth.v)
+
+# The ECO reads release 1.1's final database and chain listing, takes spare
+# cells, routes the nets whose pins changed and writes the revision's final
+# database, DEF and netlists.
+$(REV2_STAMPS)/6_final.sum: $(STAMPS)/6_final.sum FORCE | $(REV2_STAMPS) $(REV2_LOGS)
+	$(call when_changed,6_final,$< flow/eco_rev2.tcl flow/extract.tcl flow/final_timing.tcl $(STAGE_COMMON),$(REV2_RESULTS)/6_final.gds,\
+	    FLOW_DIR=$(REV2_FLOW) ECO_BASE=$(RESULTS)/6_final.odb ECO_BASE_CHAINS=$(RESULTS)/scan_chains.txt \
+	        $(OPENROAD) flow/eco_rev2.tcl && \
+	    $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	        --output $(REV2_RESULTS)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(REV2_RESULTS) \
+	        --map-files $(PLATFORM_DIR)/sg13g2.map && \
+	    GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz -rd design_name=trk \
+	        -rd in_def=$$(realpath $(REV2_RESULTS))/6_final.def -rd in_files="$(STREAM_GDS)" \
+	        -rd seal_file= -rd out_file=$(REV2_RESULTS)/6_final.gds -rd tech_file=$(REV2_RESULTS)/klayout.lyt \
+	        -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && \
+	    FLOW_DIR=$(REV2_FLOW) EXTRACT_STAGE=6_final $(OPENROAD) flow/extract.tcl && \
+	    FLOW_DIR=$(REV2_FLOW) $(OPENROAD) flow/final_timing.tcl)
+
+REV2_VIEWS := $(REV2_FLOW)/views
+
+$(REV2_STAMPS)/7_views.sum: $(REV2_STAMPS)/6_final.sum FORCE | $(REV2_STAMPS) $(REV2_LOGS)
+	$(call when_changed,7_views,$< $(VIEW_INPUTS),$(REV2_VIEWS)/trk.lef,\
+	    rm -rf $(REV2_VIEWS) && mkdir -p $(REV2_VIEWS) && \
+	    cp $(REV2_RESULTS)/6_final.gds $(REV2_VIEWS)/trk.gds && \
+	    for spef in $(REV2_RESULTS)/6_final_*.spef; do cp $$spef $(REV2_VIEWS)/trk_$${spef##*/6_final_}; done && \
+	    export FLOW_DIR=$(REV2_FLOW) && \
+	    $(OPENROAD) flow/views_layout.tcl && \
+	    for mode in func shift bist; do VIEWS_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl; done && \
+	    for corner in slow fast; do VIEWS_CORNER=$$corner $(OPENROAD) flow/views_timing.tcl; done)
+
+# Slack of the paths that revision 2 added or rewired, on both final
+# databases (build/flow/reports/eco_paths.txt, build/rev2/flow/reports/)
+.PHONY: eco_paths
+eco_paths: final rev2_final
+	ECO_PATHS_REGISTERS=7 FLOW_DIR=$(FLOW) $(OPENROAD) scripts/eco_paths.tcl
+	FLOW_DIR=$(REV2_FLOW) $(OPENROAD) scripts/eco_paths.tcl
+
+.PHONY: rev2_source rev2_synth rev2_final rev2_views
+rev2_source: $(REV2_STAMPS)/0_source.sum
+rev2_synth:  $(REV2_STAMPS)/1_synth.sum
+rev2_final:  $(REV2_STAMPS)/6_final.sum
+rev2_views:  $(REV2_STAMPS)/7_views.sum
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -287,10 +383,14 @@ scan_shift_case: place
 
 # BIST run of the fault bench on the final netlist with the kit's cell and
 # macro models, and on a bench that drops its first fault, which must fail.
-# The netlist is read as it stands, so make final first: neither target may
-# start a flow stage.
-BIST_NETLIST ?= $(RESULTS)/6_final.v
+# The hand-off's final netlist is revision 2's, run with revision 2's bench;
+# release 1.1's takes BIST_NETLIST=build/flow/results/6_final.v
+# BENCH_SOURCE=. The netlist is read as it stands, so make rev2_final first:
+# neither target may start a flow stage.
+BIST_NETLIST ?= $(REV2_RESULTS)/6_final.v
+BENCH_SOURCE ?= $(REV2_SRC)
 BIST_BUILD   ?= build/bist_final
+export BENCH_SOURCE
 
 .PHONY: bist_final bist_final_case
 bist_final:
@@ -363,9 +463,12 @@ current_density:
 current_density_case:
 	tests/cases/current_density_overload.sh $(SIGNOFF_OUT) build/current_density_case $(GRID_LEFS)
 
-# What CI runs on every landing
+# What CI runs on every landing: release 1.1's design to placement, and
+# revision 2's RTL and bench
 ci:
 	signoff run signoff/trk.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci
+	$(MAKE) --no-print-directory rev2_source
+	signoff run signoff/trk_rev2.toml --only lock,design,bench -j 12 --out build/signoff/ci-rev2
 	$(MAKE) --no-print-directory xcheck xcheck_case bist_cases
 	$(MAKE) --no-print-directory check_floorplan check_floorplan_case early
 	signoff run signoff/trk.toml --only crossings,structure -D stage=3_4_place -j 12 --out build/signoff/ci-placed
@@ -405,20 +508,53 @@ check_views_case: check_views
 	grep "^FAIL  pin_edges" $(FLOW)/cases/check_views_altered.log
 	grep "^FAIL  timing_slow" $(FLOW)/cases/check_views_altered.log
 
-# The whole sign-off, then the project's own checks of the final layout.
-# Every step runs, and the target fails if any of them failed.
-signoff: views
+# Revision 2's own checks: the same scripts on the ECO's database, views,
+# chain listing and sign-off runs
+.PHONY: check_final_rev2 check_views_rev2 scan_shift_final_rev2 bist_power_rev2 current_density_rev2
+check_final_rev2: rev2_final
+	CHECK_DATABASE=$(REV2_RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+scan_shift_final_rev2: rev2_final
+	scripts/scan_shift.sh $(REV2_RESULTS)/6_final.odb $(REV2_FLOW)/reports/scan_chains.txt build/scan_final_rev2
+
+check_views_rev2: rev2_views
+	for corner in slow fast; do \
+	    FLOW_DIR=$(REV2_FLOW) CHECK_CORNER=$$corner $(OPENROAD) scripts/check_views_timing.tcl \
+	        > $(REV2_LOGS)/check_views_$$corner.log 2>&1 || { tail -20 $(REV2_LOGS)/check_views_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/check_views.py --views $(REV2_VIEWS) --reports $(REV2_FLOW)/reports
+
+REV2_REPORT       := build/signoff/trk_rev2/report.json
+REV2_BIST_REPORT  := build/signoff/bist_power_rev2/report.json
+
+bist_power_rev2:
+	test -f $(REV2_REPORT) || { echo "$(REV2_REPORT) is missing: run signoff on signoff/trk_rev2.toml first"; exit 1; }
+	signoff run signoff/trk_bist_power.toml --only power,ir -D stage=6_final -D results=$(REV2_RESULTS) \
+	    -D design=$(REV2)/design.json -j $(THREADS) --out build/signoff/bist_power_rev2
+	python3 -c "$$POWER_TABLE" $(REV2_REPORT) $(REV2_BIST_REPORT)
+
+current_density_rev2:
+	$(MAKE) --no-print-directory current_density DENSITY_RUNS="build/signoff/trk_rev2 build/signoff/bist_power_rev2"
+
+# The whole sign-off of release 1.1 and of revision 2, then the project's own
+# checks of both final layouts. Every step runs, and the target fails if any
+# of them failed.
+signoff: views rev2_views rev2_synth
 	status=0; \
 	signoff run signoff/trk.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	for check in check_final check_views scan_shift_final bist_power current_density; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	signoff run signoff/trk_rev2.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	for check in check_final_rev2 check_views_rev2 scan_shift_final_rev2 bist_power_rev2 current_density_rev2 eco_paths; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
 
-# Layout picture of the final database for the README
+# Layout picture of revision 2's final database for the README
 .PHONY: picture
-picture: final
-	openroad -python scripts/layout_picture.py $(RESULTS)/6_final.odb doc/layout_final.png 800
+picture: rev2_final
+	openroad -python scripts/layout_picture.py $(REV2_RESULTS)/6_final.odb doc/layout_final.png 800
 
 # Per-layer RC of the flow's estimates, fitted to the final layout's slow
 # extraction. Run it after a final layout whose wiring changed much, review

@@ -3,12 +3,14 @@
 # bist_final.sh  Fault bench BIST run on a layout netlist
 # ============================================================================
 # Usage: scripts/bist_final.sh NETLIST.v BUILD_DIR [TOP CASE_FILE]
+# Environment: BENCH_SOURCE, the folder of model/ and tb/ (default .)
 set -euo pipefail
 
 netlist=$1
 build=$2
 top=${3:-trk_fault_tb}
 case_file=${4:-}
+source=${BENCH_SOURCE:-.}
 mkdir -p "$build"
 [ -f "$netlist" ] || { echo "BIST FINAL FAIL: no netlist $netlist"; exit 1; }
 
@@ -26,7 +28,7 @@ verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-    "$netlist" model/trk_model.sv tb/trk_tb.sv tb/trk_fault_tb.sv $case_file \
+    "$netlist" "$source/model/trk_model.sv" "$source/tb/trk_tb.sv" "$source/tb/trk_fault_tb.sv" $case_file \
     > "$build/build.log" 2>&1 &&
 make -C "$build/obj" -f "V$top.mk" -j 2 OPT_FAST=-O0 OPT_SLOW=-O0 >> "$build/build.log" 2>&1 || {
     grep -i "error" "$build/build.log" | head -20

@@ -570,15 +570,17 @@ set spare_groups_planned {g 40 d 2}
 set spare_distance_limit 400.0
 set spare_focus_limit    150.0
 
-# A spare that an ECO takes is renamed from spare_ to eco_spare_. It still
-# counts in its group and stays fixed, but its pins are the ECO's.
+# A spare that an ECO takes is renamed from spare_ to eco_spare_, and a
+# flop that becomes a register carries that name after its register's and
+# $_. It still counts in its group and stays fixed, but its pins are the
+# ECO's.
 set spares {}
 set taken {}
 set logic {}
 foreach inst $cells {
     if {[string match spare_* [$inst getName]]} {
         lappend spares $inst
-    } elseif {[string match eco_spare_* [$inst getName]]} {
+    } elseif {[string match eco_spare_* [$inst getName]] || [string match {*$_eco_spare_*} [$inst getName]]} {
         lappend taken $inst
     } else {
         lappend logic $inst
@@ -590,7 +592,7 @@ set bad {}
 array unset group_cells
 foreach inst [concat $spares $taken] {
     set name [$inst getName]
-    if {![regexp {^(?:eco_)?spare_(([gd])[0-9]+)_([a-z0-9]+)_([0-9]+)$} $name -> group type kind index]} {
+    if {![regexp {^(?:.*\$_)?(?:eco_)?spare_(([gd])[0-9]+)_([a-z0-9]+)_([0-9]+)$} $name -> group type kind index]} {
         lappend bad "$name is not named spare_gNN_KIND_N or spare_dNN_KIND_N"
         continue
     }
@@ -855,7 +857,7 @@ foreach group [lsort [array names group_cells]] {
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $by_place]] {
         set inst [lindex $entry 2]
         set master [$inst getMaster]
-        regexp {^(?:eco_)?spare_[gd][0-9]+_([a-z0-9]+)_} [$inst getName] -> kind
+        regexp {^(?:.*\$_)?(?:eco_)?spare_[gd][0-9]+_([a-z0-9]+)_} [$inst getName] -> kind
         lassign [$inst getLocation] x y
         puts $report [format "%-6s %-8s %-24s %-22s %10.2f %10.2f %-3s" $group $kind [$inst getName] [$master getName] \
                           [um $x] [um $y] [$inst getOrient]]

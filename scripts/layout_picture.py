@@ -37,10 +37,14 @@ other = (140, 140, 160)
 macro = (90, 90, 90)
 
 # Spare cells are drawn on top in black, two pixels larger all round, so
-# that each group shows at this scale.
+# that each group shows at this scale. The ones that an ECO took are red and
+# larger still.
 spare = (0, 0, 0)
 spare_margin = 2
 spare_boxes = []
+taken = (220, 0, 0)
+taken_margin = 4
+taken_boxes = []
 
 # Area-weighted colour sums per pixel
 weight = numpy.zeros((height, width))
@@ -57,6 +61,9 @@ for inst in block.getInsts():
     y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
     if inst.getName().startswith("spare_"):
         spare_boxes.append((x0, x1, y0, y1))
+        continue
+    if inst.getName().startswith("eco_spare_") or "$_eco_spare_" in inst.getName():
+        taken_boxes.append((x0, x1, y0, y1))
         continue
     if master.isBlock():
         colour = macro
@@ -75,6 +82,8 @@ image = (255 * (1 - density) + mean * density).astype(numpy.uint8)
 
 for x0, x1, y0, y1 in spare_boxes:
     image[max(0, y0 - spare_margin):y1 + spare_margin, max(0, x0 - spare_margin):x1 + spare_margin] = spare
+for x0, x1, y0, y1 in taken_boxes:
+    image[max(0, y0 - taken_margin):y1 + taken_margin, max(0, x0 - taken_margin):x1 + taken_margin] = taken
 
 # Core outline
 for x in (0, width - 1):

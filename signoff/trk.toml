@@ -43,15 +43,9 @@ sdc  = ["constraints/trk_bist.sdc"]
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The committed abstract and timing models are generated: make views builds
-# them from the final database and make views_commit copies them to views/.
-[[rebuilt]]
-committed = "views/trk.lef"
-built     = "build/flow/views/trk.lef"
-
-[[rebuilt]]
-committed = "views/trk_*.lib"
-built     = "build/flow/views/trk_*.lib"
+# The committed abstract and timing models are revision 2's, which
+# signoff/trk_rev2.toml compares with the ones it rebuilds. Release 1.1's are
+# rebuilt by make views into build/flow/views, and committed at d038380.
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -7,15 +7,19 @@
 # again, so the design, files, scan holds and BIST mode are repeated here.
 
 include = "signoff/trk.limits.toml"
-design  = "design.json"
+design  = "$design"
 
+# Release 1.1 by default; revision 2 with -D design=build/rev2/design.json
+# -D results=build/rev2/flow/results
 [vars]
-stage = "6_final"
+stage   = "6_final"
+design  = "design.json"
+results = "build/flow/results"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/$stage.odb"
-gds   = "build/flow/results/6_final.gds"
+synth = "$results/1_synth.v"
+odb   = "$results/$stage.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
