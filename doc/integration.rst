@@ -36,8 +36,14 @@ driving cell, so the chip's own drivers count once. The SRAM arcs come from
 the kit's views. The macros' fast view is characterized at −55 °C and serves
 the fast corner of the standard cells.
 
-The committed abstract and timing models in ``views/`` are those of release
-1.1, written from the final database of run N, ``make signoff`` from a clean
+The committed abstract and timing models in ``views/`` are those of revision
+2 (section 8.1), written from the final database of run O, the working build
+of its metal-only ECO, which is not signed off yet (runs/r18_rev2_eco.rst).
+Its abstract equals release 1.1's, and its timing models differ from them in
+the AHB-Lite arcs that the ECO lengthened (``hready`` setup 2.87 ns against
+1.55 ns at the slow corner, for example). ``make views`` rebuilds release
+1.1's views into ``build/flow/views``. The abstract and timing models of
+release 1.1 are in ``views/`` of commit ``d038380``, written from the final database of run N, ``make signoff`` from a clean
 checkout of commit ``d038380`` with the spare cells, which passed sign-off
 and the release bars (runs/r17_spare_cells.rst). The flow's final timing of
 that database has a worst setup slack of +0.372 ns at the slow corner and a
@@ -326,8 +332,9 @@ filled up to its tag's distance.
 --------
 
 The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, and no chain
-mixes clocks. Their lengths in the final netlist are given in the following
-table (``build/flow/reports/scan_chains.txt``).
+mixes clocks. Their lengths in revision 2's final netlist are given in the
+following table (``build/rev2/flow/reports/scan_chains.txt``). In release 1.1
+chain 6 has 138 flops. Revision 2 adds its three new flops to it.
 
 +-----------+------------------+---------+
 | Chain     | Clock            | Flops   |
@@ -336,12 +343,12 @@ table (``build/flow/reports/scan_chains.txt``).
 +-----------+------------------+---------+
 | 5         | ``sample_clk``   | 1,011   |
 +-----------+------------------+---------+
-| 6         | ``hclk``         | 138     |
+| 6         | ``hclk``         | 141     |
 +-----------+------------------+---------+
 | 7         | ``tck``          | 79      |
 +-----------+------------------+---------+
 
-The 6,303 scan flops are shifted with ``test_mode`` and ``scan_en`` both at 1
+The 6,306 scan flops (6,303 in release 1.1) are shifted with ``test_mode`` and ``scan_en`` both at 1
 and every clock at its shift period of 40 ns. The three clocks shift together,
 so a load of the longest chain takes 1,015 cycles (40.6 µs). ``scan_en`` is
 also the test enable of every clock gate, and the chain outputs are low
@@ -638,13 +645,34 @@ changed RTL gives the register, so equivalence against the changed RTL must
 pass, and the scan shift is run again on the new netlist. The chain lengths
 in section 5.1 then grow by one for each flop taken.
 
+8.1 Revision 2
+--------------
+
+Revision 2 was made this way on release 1.1's final database
+(``flow/eco_rev2.tcl``, Specification, section 10.6). It adds IRQ_TEST at
+0x014 and reads 0x54524B02 from ID. Software tells the revisions apart by ID,
+and software of revision 1 must write 0 to IRQ_TEST on revision 2 if it
+writes that address at all (Interface, section 8). The ECO took 46 spare
+cells in seven groups (g28, g29, g32, g33, g35, g38 and g39) and left 734, of
+them 37 flops, 37 mux2, 40 xor2, 56 delay cells, 80 buffers, 69 inverters,
+70 nand2, 72 nor2, 35 aoi21, 35 oai21 and 203 tie cells. Groups g33 and g32
+beside the AHB-Lite registers and g39 beside the TAP have little logic left,
+so a later change there takes cells from g34, g35 and the grid. The three new
+flops carry their RTL names followed by ``$_`` and their spare names
+(``u_ahb_regs/irq_force$_eco_spare_g32_flop_0``), which equivalence needs.
+Their clock is an hclk leaf, their reset ``hresetn`` and their scan enable
+``scan_en``, and they sit in chain 6, which now has 141 flops. Cells, places
+and pins are release 1.1's. The masks of Metal1 to Metal5 and Via1 to Via4
+change; the top metals and their vias do not (runs/r18_rev2_eco.rst).
+
 9 Open items
 ============
 
 The block passed sign-off at its targets and the release bars in run N and
 its release run, release 1.1 (runs/r17_spare_cells.rst), as release 1.0.1 did
-in run L (runs/r16_release_1_0_1.rst). The items that
-remain open at the hand-off are listed in the following table.
+in run L (runs/r16_release_1_0_1.rst). Revision 2 has not passed sign-off.
+The items that remain open at the hand-off are listed in the following
+table.
 
 +------------------------+--------------------------------------------------------+-------------------------+
 | Item                   | State                                                  | Record                  |
@@ -659,4 +687,11 @@ remain open at the hand-off are listed in the following table.
 +------------------------+--------------------------------------------------------+-------------------------+
 | RTL comparison         | 846 of 21,220 compare points rest on 20,000 random     | runs/r17, section 5     |
 |                        | cycles, not on a proof.                                |                         |
++------------------------+--------------------------------------------------------+-------------------------+
+| Revision 2 masks       | The ECO changed 10 shapes of Metal5 and Via4, so those | runs/r18, section 3     |
+|                        | masks are not reused as planned.                       |                         |
++------------------------+--------------------------------------------------------+-------------------------+
+| Revision 2 sign-off    | The working build failed sign-off on the frozen layers | runs/r18, section 4;    |
+|                        | and figures and has no recorded row; no clean-checkout | signoff/pending         |
+|                        | run or release run has been made.                      |                         |
 +------------------------+--------------------------------------------------------+-------------------------+

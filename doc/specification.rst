@@ -1055,47 +1055,51 @@ value 1. The forcing covers all four state bits, so the next state is the
 idle one for any content of the state flops, as synthesis of the patched RTL
 gives it.
 
-**Gates.** The new logic maps onto the spare kinds in the following table. A
-gate is the free spare of its kind nearest to the cells on its inputs and
-output. An aoi21 with both AND inputs joined serves as a nor2, and an oai21
-with both OR inputs joined as a nand2. The groups are the ones that the ECO
-run took (``build/rev2/flow/reports/eco_rev2.txt``): g33 and g32 beside
-``u_ahb_regs``, g29 and g28 on the grid, and g39 and g38 beside ``u_mbist``,
-all within 300 µm of the bus registers.
+**Gates.** The new logic maps onto the spare kinds in the following table.
+Every gate from the bus inputs to the state flops is on one path of eight
+stages, so these gates are taken first, each the free spare of its kind
+nearest one point between the state flops and the bus input buffers, in the
+order of the path from its end. The other gates are taken nearest the cells
+on their nets. An aoi21 with both AND inputs joined serves as a nor2, and an
+oai21 with both OR inputs joined as a nand2. The groups are the ones that run
+O took (``build/rev2/flow/reports/eco_rev2.txt``, runs/r18_rev2_eco.rst):
+g33 and g32 beside ``u_ahb_regs``, g39 and g38 beside ``u_tap``, and g29,
+g28 and g35 on the grid, all within 300 µm of the bus registers.
 
 +------------------------------+-------------------------------------------+---------------+-----------------+
 | Signal                       | Function                                  | Kind          | Spares          |
 +==============================+===========================================+===============+=================+
-| address and size terms       | NOR of ``hsize[2]``/``[0]``,              | 6 nor         | g33, g32        |
+| address and size terms       | NOR of ``hsize[2]``/``[0]``,              | 6 nor         | g39, g32, g38   |
 |                              | ``haddr[1:0]``, ``[3]``/``[5]``,          |               |                 |
 |                              | ``[7:6]``, ``[9:8]``, ``[11:10]``         |               |                 |
 +------------------------------+-------------------------------------------+---------------+-----------------+
-| idle                         | NAND of the OKAY flop and inverted        | inv, nand     | g33             |
+| idle                         | NAND of the OKAY flop and inverted        | inv, nand     | g38, g39        |
 |                              | ERROR_SECOND                              |               |                 |
 +------------------------------+-------------------------------------------+---------------+-----------------+
-| transfer and set bits        | NAND of ``hsel``/``hready``,              | 3 nand        | g33, g32        |
+| transfer and set bits        | NAND of ``hsel``/``hready``,              | 3 nand        | g39, g29        |
 |                              | ``htrans[1]``/``hsize[1]``,               |               |                 |
 |                              | ``haddr[2]``/``haddr[4]``                 |               |                 |
 +------------------------------+-------------------------------------------+---------------+-----------------+
-| hit                          | NAND, NOR tree of the terms               | 5 nand, 4 nor | g32, g39, g29   |
+| hit                          | NAND, NOR tree of the terms               | 5 nand, 4 nor | g33, g32, g29,  |
+|                              |                                           |               | g39, g38        |
 +------------------------------+-------------------------------------------+---------------+-----------------+
-| hit inverted                 |                                           | inv           | g39             |
+| hit inverted                 |                                           | inv           | g33             |
 +------------------------------+-------------------------------------------+---------------+-----------------+
-| D of ``state[3:0]``,         | D AND NOT hit, as a NAND and an inverter  | 6 nand, 6 inv | g39, g38, g32,  |
-| ``hresp``, ``hreadyout``     | each                                      |               | g28, g33        |
+| D of ``state[3:0]``,         | D AND NOT hit, as a NAND and an inverter  | 6 nand, 6 inv | g33, g32, g29,  |
+| ``hresp``, ``hreadyout``     | each                                      |               | g39             |
 +------------------------------+-------------------------------------------+---------------+-----------------+
-| test_write, test_read        | hit and ``hwrite``, hit and not           | inv, nor,     | g29, g32        |
+| test_write, test_read        | hit and ``hwrite``, hit and not           | inv, nor,     | g29, g33        |
 |                              | ``hwrite`` (a mux2 with hit on S and A0)  | mux2          |                 |
 +------------------------------+-------------------------------------------+---------------+-----------------+
-| FORCE, test_write, test_read | Registers                                 | 3 flop        | g33, g32, g39   |
+| FORCE, test_write, test_read | Registers                                 | 3 flop        | g32, g33, g29   |
 +------------------------------+-------------------------------------------+---------------+-----------------+
-| D of FORCE                   | Load enable                               | mux2          | g33             |
+| D of FORCE                   | Load enable                               | mux2          | g32             |
 +------------------------------+-------------------------------------------+---------------+-----------------+
-| D of ``irq``                 | OR of the old D and FORCE                 | nor, inv      | g29             |
+| D of ``irq``                 | OR of the old D and FORCE                 | nor, inv      | g28, g38        |
 +------------------------------+-------------------------------------------+---------------+-----------------+
 | ``hrdata[0]``                | test_read ? FORCE : old                   | mux2          | g39             |
 +------------------------------+-------------------------------------------+---------------+-----------------+
-| ``hrdata[1]``                | OR of the old bit and the ID select       | nor, inv      | g28             |
+| ``hrdata[1]``                | OR of the old bit and the ID select       | nor, inv      | g29, g35        |
 +------------------------------+-------------------------------------------+---------------+-----------------+
 | ID select into ``hrdata[0]`` | Tied low                                  | tie           | g33             |
 +------------------------------+-------------------------------------------+---------------+-----------------+
@@ -1111,14 +1115,15 @@ gates, and the inputs of the output buffers of ``hrdata[0]`` and
 ``hrdata[1]``. The ID select's input to the ``hrdata[0]`` logic moves to the
 tie cell. The buffered nets of ``hsel``, ``hready``, ``htrans[1]``,
 ``hsize[2:0]``, ``haddr[11:0]``, ``hwrite`` and ``hwdata[0]``, the outputs of
-the state flops and of the ID select gain a load each. Every net that gains a
-load stays within Liberty's fanout limit of 8, which the ECO checks. Tie nets
-left without a load are removed.
+the state flops and of the ID select gain a load, two where an aoi21 or
+oai21 joins two inputs. ``haddr[2]`` (6 to 8) and ``hwrite`` (7 to 8)
+reach Liberty's fanout limit of 8, and the ECO checks every changed net
+against it. Tie nets left without a load are removed.
 
 **New flops.** Each flop takes the nearest hclk clock leaf (a net that
 reaches ``hclk`` through buffers alone and feeds only register clocks), the
 nearest ``hresetn`` net and the nearest ``scan_en`` net, each with room for a
-load. Equivalence confirms the clock and the reset. Each flop is named like
+load and, where one has room, without wires above Metal4. Equivalence confirms the clock and the reset. Each flop is named like
 a synthesized register, its RTL name followed by ``$_`` and its name as a
 taken spare (``u_ahb_regs/irq_force$_eco_spare_g33_flop_0``), so that
 equivalence pairs it with the RTL's register and the floorplan check still
@@ -1126,21 +1131,30 @@ counts it in its group. Each joins the hclk chain (chain 6) after its nearest
 member, never after a synchronizer's first stage and never at the end, so
 chain 6 grows from 138 to 141 flops and keeps its last flop.
 
-**Timing.** The new paths and their budgets at the slow corner are as follows.
-hit starts at the address inputs, 4.5 ns after the mean clock arrival, and
-ends at the D pins of the state flops, ``hresp``, ``hreadyout`` and the two
-flags, within the 10 ns period. ``hwdata[0]`` reaches FORCE's load mux
-with the same 4.5 ns budget. ``hrdata[0]`` and ``hrdata[1]`` gain a mux2 or
-a NOR and an inverter before their 4.5 ns output budget. ``irq`` stays a
-register output, whose D path gains a NOR and an inverter. The figures are
-sign-off's and are given in runs/r18_rev2_eco.rst.
+**Timing.** hit starts at the address inputs, 4.5 ns after the mean clock
+arrival, and ends at the D pins of the state flops, ``hresp``, ``hreadyout``
+and the two flags. With 0.3 ns of uncertainty and about 0.4 ns of setup at
+the flop, 4.8 ns of the 10 ns period are left for the input buffer and eight
+gates, 0.6 ns a stage with its wire. A size-1 gate at the slow corner takes
+0.2 to 0.4 ns with a short wire and about 1 ns with 400 µm, so the path fits
+only with its gates within about 200 µm of each other, which is why they are
+taken first and near one point. ``hwdata[0]`` reaches FORCE's load mux with
+the same budget through one gate. ``hrdata[0]`` and ``hrdata[1]`` gain a
+mux2, or a NOR and an inverter, before their 4.5 ns output budget, and
+``irq`` stays a register output whose D path gains a NOR and an inverter.
+The slack of each of these paths is given in runs/r18_rev2_eco.rst: the
+worst is +0.733 ns, ``haddr[5]`` to ``state[1]``.
 
 **Masks.** Cells, their places and the base layers do not change. New wires
-are routed on Metal2 to Metal4 only, so the masks of Metal1 to Metal4 and
-Via1 to Via3 change, and Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and
-TopVia2 are reused. The sign-off configuration ``signoff/trk_rev2.toml``
-holds the ECO to that with a ``[frozen]`` table against release 1.1's final
-database, and to no added, removed, moved or resized cell.
+are given guides on Metal2 to Metal4 only, so that the masks of Metal1 to
+Metal4 and Via1 to Via3 change, and Metal5, TopMetal1, TopMetal2, Via4,
+TopVia1 and TopVia2 are reused. The sign-off configuration
+``signoff/trk_rev2.toml`` holds the ECO to that with a ``[frozen]`` table
+against release 1.1's final database, and to no added, removed, moved or
+resized cell. In run O the detailed router still changed 10 shapes on Metal5
+and Via4, so those two masks change too until a way is found to keep the
+router from moving wires that it was not asked to route (runs/r18_rev2_eco.rst,
+section 3).
 
 11 Power grid
 =============

@@ -1,0 +1,234 @@
+r18 Revision 2, metal-only ECO
+==============================
+
+Revision 2 adds the register IRQ_TEST at 0x014 and changes ID to 0x54524B02
+(Interface, sections 4, 6.1 and 8). It is made with spare cells on release
+1.1's final database, the database of run N (r17), by the stage
+``flow/eco_rev2.tcl``, which ``make rev2_final`` runs into ``build/rev2``.
+The RTL and bench changes are ``eco/rev2/rtl.patch`` and
+``eco/rev2/tb.patch``, applied by ``make rev2_source`` to a copy in
+``build/rev2/src``. Its sign-off configuration is ``signoff/trk_rev2.toml``.
+The plan (Specification, section 10.6) was reviewed before the database was
+used, and the findings are DR-37 to DR-43 of the design review.
+
+Run O is the working build of the ECO described below, on the release 1.1
+database of run N rebuilt unchanged in the working build folder, signed off
+with ``signoff run signoff/trk_rev2.toml -j 12`` (no ``--record``). No
+``make signoff`` from a clean checkout has been run on revision 2 yet.
+
+1 Equivalence
+-------------
+
+The first ECO took 41 spare cells, kept the taken flops' names
+``eco_spare_gNN_flop_0``, decoded idle as neither ERROR_FIRST nor WAIT, and
+made the ID bit 0 with an xor2. Sign-off's equivalence against the patched
+RTL's synthesis failed:
+
+::
+
+    FAIL  equiv        4 of 6 items passed, 92 s
+            fail outputs: 1 of 228 outputs differ from the synthesised netlist: hrdata[0]
+            fail registers: 5 of 6303 registers' next states differ from the synthesised netlist:
+                 u_ahb_regs.hreadyout, u_ahb_regs.hresp, u_ahb_regs.state[0], u_ahb_regs.state[2], u_ahb_regs.irq
+            note: 3 registers of the synthesised netlist have no partner: u_ahb_regs.irq_force, ...
+
+Equivalence pairs registers by name and compares next states for any
+content of the other registers, not only the one-hot codes of the recoded
+state machines. Four changes made it pass, each tried on an unrouted copy
+of the ECO (20 to 50 s a trial):
+
+* Each taken flop is named like a synthesized register, its RTL name, then
+  ``$_`` and its name as a taken spare
+  (``u_ahb_regs/irq_force$_eco_spare_g32_flop_0``). A name of
+  ``u_ahb_regs/irq_force$eco_spare_g33_flop_0`` was not paired.
+* idle is OKAY or ERROR_SECOND, as the patched RTL's synthesis decodes it.
+* The ID select's input to the ``hrdata[0]`` logic is tied low by a tie cell
+  that the ECO freed. That is the RTL's new function exactly, since the old
+  bit 0 is the ID select ORed with the other terms. The xor2 differed where
+  more than one read select bit is set.
+* The RTL patch forces the state machine to OKAY on an IRQ_TEST access,
+  after its case statement, and the ECO forces all four state bits. Forcing
+  only the idle branch, as the first patch did, left the WAIT state's
+  terms, which the gates cannot separate.
+
+::
+
+    PASS  equiv        6 of 6 items passed, 20 s
+
+2 Spare choice and timing
+-------------------------
+
+Three ways of taking the spares were routed and timed with the flow's
+constraints (``build/rev2/flow/reports/6_final_timing.txt``).
+
++--------------------------------------------------+----------------+---------------+-----------------------+
+| Spares taken                                     | hclk setup, ns | Antenna nets  | Metal5 and Via4       |
+|                                                  | (flow)         | (sign-off)    | changes (frozen)      |
++==================================================+================+===============+=======================+
+| In netlist order, each nearest its inputs        | +0.005         | 2 (ratio 242, | 14                    |
+|                                                  |                | 218 of 200)   |                       |
++--------------------------------------------------+----------------+---------------+-----------------------+
+| From the path's end, each nearest its placed     | −0.639         | 1 (flow)      | not run               |
+| neighbours                                       |                |               |                       |
++--------------------------------------------------+----------------+---------------+-----------------------+
+| From the path's end, nearest the centre of the   | +0.733         | 0             | 10                    |
+| state flops and the bus input buffers (run O)    |                |               |                       |
++--------------------------------------------------+----------------+---------------+-----------------------+
+
+The first put the forcing gates of ``hresp`` and ``hreadyout`` in groups
+g38 and g28, 280 µm from their flops, and their nets broke the antenna
+ratio. The second left the decode's last gates for groups g39 and g35:
+
+::
+
+    haddr[10] (in) 5.022  input3489/X 5.317  eco_spare_g39_aoi21_0/Y 6.481  eco_spare_g35_nand2_0/Y 7.396
+    ...  u_ahb_regs/test_write$_eco_spare_g33_flop_0/D 10.270   slack -0.639 (VIOLATED)
+
+The third takes every gate of the path from the bus inputs to the state
+flops nearest one point between them, in the order of the path from its
+end. Its worst new path is ``haddr[5]`` to ``state[1]``, +0.733 ns. The
+slack of every path that the ECO made or rewired is given below
+(``make eco_paths``, the flow's constraints on extracted parasitics, slow
+corner setup and fast corner hold). Release 1.1 has no flags.
+
++----------------------------------+--------------+--------------+--------------+--------------+
+| Endpoint                         | Setup, run N | Setup, run O | Hold, run N  | Hold, run O  |
++==================================+==============+==============+==============+==============+
+| ``state[0]`` (OKAY)              | +2.445       | +1.180       | +0.301       | +0.403       |
++----------------------------------+--------------+--------------+--------------+--------------+
+| ``state[1]`` (ERROR_SECOND)      | +8.932       | +0.733       | +0.171       | +0.356       |
++----------------------------------+--------------+--------------+--------------+--------------+
+| ``state[2]`` (ERROR_FIRST)       | +2.660       | +0.735       | +0.241       | +0.455       |
++----------------------------------+--------------+--------------+--------------+--------------+
+| ``state[3]`` (WAIT)              | +2.419       | +0.931       | +0.272       | +0.473       |
++----------------------------------+--------------+--------------+--------------+--------------+
+| ``hresp``                        | +2.681       | +0.781       | +0.228       | +0.465       |
++----------------------------------+--------------+--------------+--------------+--------------+
+| ``hreadyout``                    | +2.467       | +0.833       | +0.262       | +0.416       |
++----------------------------------+--------------+--------------+--------------+--------------+
+| test_write                       |              | +0.852       |              | +0.360       |
++----------------------------------+--------------+--------------+--------------+--------------+
+| test_read                        |              | +1.467       |              | +0.386       |
++----------------------------------+--------------+--------------+--------------+--------------+
+| FORCE                            |              | +4.327       |              | +0.183       |
++----------------------------------+--------------+--------------+--------------+--------------+
+| ``irq``                          | +8.379       | +7.071       | +0.274       | +0.389       |
++----------------------------------+--------------+--------------+--------------+--------------+
+| ``hrdata[0]`` (port)             | +3.282       | +2.824       | +0.289       | +0.331       |
++----------------------------------+--------------+--------------+--------------+--------------+
+| ``hrdata[1]`` (port)             | +3.017       | +1.719       | +0.484       | +0.484       |
++----------------------------------+--------------+--------------+--------------+--------------+
+
+3 Masks
+-------
+
+Cells, places, pins and outline are release 1.1's, and TopMetal1, TopMetal2,
+TopVia1 and TopVia2 keep every shape. Metal5 and Via4 do not:
+
+::
+
+    FAIL  frozen       9 of 11 items passed, 254 s
+            fail layer/Metal5: 10 changes: clknet_0_hclk (Via4_YX new at 1502.4 1131.06),
+                 clknet_4_14__leaf_tck (Via4_YX new at 1452 1152.06), clock_split_310442 (Via4_YX new at
+                 1655.52 1076.46), eco_rev2_hrdata1 (Via4_YX new at 1617.12 993.3), eco_rev2_hresp_d
+                 (Via4_YX new at 1576.8 1173.48) and 5 more
+            note: placement: frozen.except allows 46 changes
+    figures: cells_added=46 cells_removed=55 cells_resized=0 cells_moved=0 nets_rerouted=144
+
+The ECO routes 100 nets whose pins changed. Global routing gives them guides
+on Metal2 to Metal4 only, but the detailed router, which must be given the
+range up to TopMetal1 because the other nets' guides reach it (DRT-0155),
+still takes some ECO nets up to Metal5 and moves the wires of nets that it
+was not asked to route, clock trunks among them. Two nets that the change
+must load, the ID select and the ``hresetn`` net ``net9340``, had Metal5
+segments in release 1.1. Three attempts to keep the masks above Metal4 were
+made:
+
+* Guides on Metal2 to Metal4 with the router's full range, spares in
+  netlist order: 14 changes, among them the trunk ``clknet_0_hclk``.
+* The same with spares taken near the path and clock leaves that feed only
+  register clocks (run O): 10 changes.
+* The router held to Metal2 to Metal4, first with every other net's guides
+  cleared (64 router violations from the eighth iteration on, stopped), then
+  with every other net held as fixed special wires of its own shapes during
+  the route (59,627 nets held, 15 mm of new wire, 27 violations at the 60th
+  iteration, stopped).
+
+Run O's 10 changes stand in ``signoff/pending``. The cells_added and
+cells_removed figures count the 46 taken spares, which are renamed as the
+Specification, section 10.5, requires; the frozen placement and base layers
+pass with the renamed spares excepted. nets_rerouted counts 44 nets that the
+router moved on its own beside the 100.
+
+4 Sign-off and own checks of run O
+----------------------------------
+
+::
+
+    SIGNOFF FAIL trk_rev2 (not signed off): 29 passed; failed: frozen, goals, record; not applicable: levels, faults
+            fail cells_added: 46 (at most 0)
+            fail cells_removed: 55 (at most 0)
+            fail nets_rerouted: 144 (at most 88)
+            error run: runs/signoff.csv has no row for trk_rev2: run once with --record, and commit it
+
+The run had the nets_rerouted goal at 88, the count of an earlier spare
+choice; the configuration now holds it to the plan's 100. Every other check
+passed: bench (14 of 14), coverage (99.4% lines, 98.8% branches), mutants
+(96.7% and 85%), gate simulation on the synthesized and final netlists,
+equivalence, RTL comparison, structure, crossings, timing in every mode and
+corner (setup +0.378 ns, hold +0.062 ns, both on ``sample_clk`` paths that
+the ECO does not touch), electrical (28 of 28), placement, grid, routing (0
+router violations), antenna, power (110.47 mW), IR drop (0.43%), DRC with the
+kit's full deck (0) and LVS, and the rebuilt views. The project's own checks
+of the ECO's database:
+
+::
+
+    PASS  spare_kinds  42 groups (d 2 g 40), 734 free and 46 taken cells, contents as planned
+    PASS  scan_chains  8 chains, one clock each: ... scan_in[6]:141 scan_in[7]:79
+    SCAN chain 6: 141 flops, stream returned after 140 cycles
+    SCAN PASS
+    CHECK VIEWS PASS
+
+5 Before and after
+------------------
+
+The following table compares run N (release 1.1) with run O (revision 2).
+
++-------------------------------------------+----------------+----------------+
+| Figure                                    | Run N          | Run O          |
++===========================================+================+================+
+| Setup WNS, slow corner (ns)               | +0.378         | +0.378         |
++-------------------------------------------+----------------+----------------+
+| Hold WNS, fast corner (ns)                | +0.062         | +0.062         |
++-------------------------------------------+----------------+----------------+
+| Setup WNS, shift mode, slow corner (ns)   | +6.122         | +5.532         |
++-------------------------------------------+----------------+----------------+
+| Worst new path, setup, flow (ns)          |                | +0.733         |
++-------------------------------------------+----------------+----------------+
+| Spare cells used / left                   | 0 / 780        | 46 / 734       |
++-------------------------------------------+----------------+----------------+
+| Nets routed by the ECO / rerouted         |                | 100 / 144      |
++-------------------------------------------+----------------+----------------+
+| Masks changed                             |                | Metal1 to      |
+|                                           |                | Metal5, Via1   |
+|                                           |                | to Via4        |
++-------------------------------------------+----------------+----------------+
+| Wire length (m)                           | 3.594          | 3.606          |
++-------------------------------------------+----------------+----------------+
+| Power, workload (mW)                      | 110.45         | 110.47         |
++-------------------------------------------+----------------+----------------+
+| Leakage, typical (µW)                     | 14.90          | 14.90          |
++-------------------------------------------+----------------+----------------+
+| IR drop, workload                         | 0.43%          | 0.43%          |
++-------------------------------------------+----------------+----------------+
+| Scan chain 6 (flops)                      | 138            | 141            |
++-------------------------------------------+----------------+----------------+
+
+6 Open
+------
+
+The Metal5 and Via4 changes and the frozen figures stand in
+``signoff/pending`` with their causes. Revision 2 has not been built by
+``make signoff`` from a clean checkout, so it has no ``--record`` row and no
+release run.

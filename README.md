@@ -16,11 +16,12 @@ placed, wired and tested by BIST, because the specification defines the store
 as four macros and keeps NTAPS a parameter up to 6, whose packing uses all four
 (Specification, section 8).
 
-![Released layout, coloured by unit, spare cells in black](doc/layout_final.png)
+![Revision 2 layout, coloured by unit, free spare cells in black, the spare cells that the ECO took in red](doc/layout_final.png)
 
-The picture is the final database of run N, `make signoff` from a clean
-checkout of commit `d038380` for release 1.1 (`make picture`,
-`scripts/layout_picture.py`). The delay buffer's
+The picture is revision 2's final database, run O, the metal-only ECO on
+release 1.1's database (`make picture`, `scripts/layout_picture.py`). The
+red marks are the seven spare groups whose cells the ECO took, near the
+AHB-Lite registers at the north edge. The delay buffer's
 ten SRAMs stand on the west half of the south and north edges. Store macros 0
 and 1 form a row at mid-height that faces south, split by a 100 um channel,
 and macros 2 and 3 sit on the south and north edges at the east. The delay
@@ -33,6 +34,28 @@ registers, BIST and the TAP, and two delay groups in front of the store row's
 pins.
 
 ## Status
+
+Revision 2 adds the register IRQ_TEST (0x014), which forces `irq` for
+bring-up, and reads 0x54524B02 from ID (Interface, sections 4, 6.1 and 8). It
+is a metal-only ECO on release 1.1's final database: the stage
+`flow/eco_rev2.tcl` takes 46 spare cells, connects them, and routes the 100
+nets whose pins changed. The RTL and bench changes are patches in
+`eco/rev2/`, and release 1.1's sources are unchanged, so `make` still builds
+its database. The plan and its review are in the Specification, section 10.6,
+and the design review (DR-37 to DR-43). Revision 2 is not signed off. Its
+working build, run O (`runs/r18_rev2_eco.rst`), gave
+
+    SIGNOFF FAIL trk_rev2 (not signed off): 29 passed; failed: frozen, goals, record; not applicable: levels, faults
+
+with equivalence against the patched RTL, the bench, gate simulation, timing
+(worst new path +0.733 ns, block +0.378 ns setup and +0.062 ns hold), DRC,
+LVS and power passed, and its own checks passed (`check_final`,
+`scan_shift_final` with chain 6 at 141 flops, `check_views`). What failed
+stands in `signoff/pending`: the detailed router changed 10 shapes of
+Metal5 and Via4, so those masks are not reused as planned (three attempts to
+hold them are recorded), the frozen figures count the 46 renamed spares as
+added and removed cells, and the configuration has no recorded row yet.
+Revision 2 has not been built by `make signoff` from a clean checkout.
 
 Release 1.1 adds spare cells for metal-only ECOs: 40 logic groups and two
 delay groups (780 cells, 1.02% of the standard-cell area, Specification,
@@ -119,6 +142,7 @@ section is their record.
 
 | Release | Commit | Run | Sign-off | Release bars |
 |---|---|---|---|---|
+| 1.2 (revision 2), not released | working build | run O | SIGNOFF FAIL (frozen, goals, record) | not run |
 | 1.1 | `d038380` | run N | SIGNOFF PASS | SIGNOFF PASS |
 | 1.0.1 | `86845be` | run L | SIGNOFF PASS | SIGNOFF PASS |
 | 1.0 | `0a9b63a` | run K | SIGNOFF PASS | SIGNOFF FAIL on mutants |
@@ -144,9 +168,11 @@ and the project's own checks passed. After run N had recorded its figures,
     SIGNOFF PASS trk: 31 passed; not applicable: frozen, levels, faults
 
 The design's own testbench caught 26 of 30 mutants (86.7%) and 17 of 20 in
-control logic, as at release 1.0.1. The committed views are run N's: the
-abstract and both timing models equal the files that run N rebuilt. Their
-sizes and those of the other views of run N are below.
+control logic, as at release 1.0.1. The views committed at `d038380` are run
+N's: the abstract and both timing models equal the files that run N rebuilt.
+Their sizes and those of the other views of run N are below. The views now
+committed in `views/` are revision 2's (run O), and `make views` still
+rebuilds release 1.1's into `build/flow/views`.
 
 | View | File | Size (bytes) |
 |---|---|---|
@@ -264,6 +290,10 @@ of which 11.5 minutes went to gcc at `-Os` on one 19 MB C++ file of the
 `bist_cases` bench, now compiled at `-O0` in split files. With the busy run
 and two more failing cases it took 996 s at commit `d804625`.
 
+`make ci` also applies the revision 2 patches (`make rev2_source`) and runs
+the sign-off checks of the lock, design and bench of
+`signoff/trk_rev2.toml` on the patched RTL.
+
     make signoff
 
 builds the block to GDS: synthesis, floorplan, global placement, scan
@@ -284,16 +314,24 @@ spare cells, and the list of every spare cell in
 layout's own timing), `scan_shift_final`, `bist_power` (the BIST run's power
 and static drop) and `current_density` (`scripts/current_density.py`, every
 grid segment and via of both runs' currents against the technology LEF's DC
-limits at 1.25 times the run's power). Run N took 133 minutes on eight
+limits at 1.25 times the run's power). It then builds revision 2 from that
+database (`make rev2_source rev2_synth rev2_final rev2_views`: the patched
+sources, their synthesis for equivalence, the ECO with its GDS, extraction
+and timing, and the views) and runs `signoff run signoff/trk_rev2.toml
+--record` with the same own checks on the ECO's database
+(`check_final_rev2`, `check_views_rev2`, `scan_shift_final_rev2`,
+`bist_power_rev2`, `current_density_rev2`) and `eco_paths`, the slack of every
+path that the ECO made or rewired. Run N took 133 minutes on eight
 threads, with detailed routing (27 minutes), the three ECO rounds (44
 minutes) and the sign-off run's drc check (31 minutes) the longest steps,
 while a BIST simulation shared the machine.
 
 Other targets: `make synth`, `make place`, `make cts`, `make global_route`,
 `make route`, `make eco`, `make drc_repair`, `make final`, `make views`,
-`make views_commit` (copies the rebuilt abstract and timing models into
-`views/`), `make picture`, `make bist_final` (the fault bench's bist run on the
-final netlist), `make layer_rc LAYER_RC_SOURCE=...` (fits the flow's wire RC by
+`make views_commit` (copies revision 2's rebuilt abstract and timing models
+into `views/`), `make picture`, `make bist_final` (the fault bench's bist run
+on revision 2's final netlist with revision 2's bench; release 1.1's with
+`BIST_NETLIST=build/flow/results/6_final.v BENCH_SOURCE=.`), `make layer_rc LAYER_RC_SOURCE=...` (fits the flow's wire RC by
 layer to the final layout's extraction) and the failing cases
 `make check_views_case`, `make current_density_case`. `FLOW` and `THREADS` on
 make's command line move the build folder (default `build/flow`) and the
@@ -311,7 +349,8 @@ any time.
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
 | `scripts/` | The project's own checks, the DRC marker reader and the layout picture |
 | `signoff/` | Sign-off configuration, locked limits and the BIST power run |
-| `views/` | Abstract (LEF) and slow and fast timing models (Liberty) of the released database, generated by `make views` |
+| `views/` | Abstract (LEF) and slow and fast timing models (Liberty) of revision 2's database, generated by `make rev2_views` |
+| `eco/rev2/` | RTL and bench patches of revision 2, applied by `make rev2_source` to a copy in `build/rev2/src` |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Inputs that the project's own checks must fail on |
