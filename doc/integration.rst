@@ -632,11 +632,12 @@ nets, connects them as the fix needs and renames each from ``spare_`` to
 are. dont_touch is set again on the taken cells and on every tie net that
 still has loads. ``odb::dbWire_destroy`` then clears the wires of each net
 whose pins changed, and ``global_route -end_incremental`` and
-``detailed_route`` route them again. The result is written as
-``6_1_fill.odb`` with its SDC, from which the GDS, the extraction and the
-reports are made again. Sign-off's ``frozen`` check with
-``keep = ["placement", "base_layers"]`` against the released
-database shows that only metal and via layers changed.
+``detailed_route`` route them again. The result is written as a final
+database of its own (``build/rev2/flow/results/6_final.odb`` for revision 2),
+from which the GDS, the extraction, the reports and the views are made
+again. Sign-off's ``frozen`` check with ``keep = ["placement",
+"base_layers"]`` against the released database shows that only metal and via
+layers changed, and its ``layers`` list names the masks that must be kept.
 
 A spare flop taken as a register joins the scan chain of its clock between
 the nearest flop of that chain and its successor, as the Specification,

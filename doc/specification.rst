@@ -962,7 +962,9 @@ ECO's legalization move no fixed cell.
 and from their tie nets, makes its connections, and sets dont_touch again on
 those cells and on every tie net that still has loads. Each spare cell that it
 takes is renamed from ``spare_`` to ``eco_spare_``, keeping the rest of its
-name, and stays FIRM where it is. The floorplan check then counts it in its
+name, and stays FIRM where it is. A flop taken as a register then carries its
+register's RTL name before that name, joined by ``$_`` as in the synthesized
+registers, so that equivalence pairs it (section 10.6). The floorplan check then counts it in its
 group but holds only cells named ``spare_`` to tied inputs and open outputs,
 and sign-off's structure allowance names only ``spare_*``, so a floating input
 left on a cell that an ECO used is still found.

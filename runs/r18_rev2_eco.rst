@@ -172,7 +172,16 @@ router moved on its own beside the 100.
             error run: runs/signoff.csv has no row for trk_rev2: run once with --record, and commit it
 
 The run had the nets_rerouted goal at 88, the count of an earlier spare
-choice; the configuration now holds it to the plan's 100. Every other check
+choice; the configuration now holds it to the plan's 100. A second run on the
+same database with ``--record`` wrote run O's figures to runs/signoff.csv
+(18 rows for trk_rev2, release 1.1's rows unchanged):
+
+::
+
+    SIGNOFF FAIL trk_rev2 (not signed off): 29 passed; failed: record; open: frozen, goals; not applicable: levels, faults
+            fail pending/*: nothing fails under the pending row trk_rev2:record: remove the row
+
+and the pending row of the record was removed. Every other check
 passed: bench (14 of 14), coverage (99.4% lines, 98.8% branches), mutants
 (96.7% and 85%), gate simulation on the synthesized and final netlists,
 equivalence, RTL comparison, structure, crossings, timing in every mode and
@@ -189,6 +198,28 @@ of the ECO's database:
     SCAN chain 6: 141 flops, stream returned after 140 cycles
     SCAN PASS
     CHECK VIEWS PASS
+                                workload            BIST
+    power_mw                         110.475         109.155
+    macro_power_mw                     6.820          16.478
+    53.8% VSS    Metal1     cell pin     39442    0.1399    0.2600   53.8%  0.26 um   (1367.925, 604.957)
+    CURRENT DENSITY PASS
+
+``make bist_final``, the fault bench's BIST run on revision 2's final
+netlist with revision 2's bench, passed in 4,633 s (build 1,580 s, run
+3,053 s):
+
+::
+
+    [511236.3 ns] BIST ran about 61576 cycles
+    [1302048.4 ns] 1072 register reads and 0 windows checked against the model
+    BENCH PASS
+
+``check_final_rev2`` passed all 21 items, ``scan_shift_final_rev2`` shifted
+every chain, ``check_views_rev2`` passed, ``bist_power_rev2`` gave 109.15 mW
+and 0.43% (5.20 mV) of drop for BIST, and ``current_density_rev2`` passed
+with 53.8% for the workload and 45.6% for BIST, as in run N. They were run on
+run O's database after its sign-off run, by the same make targets that
+``make signoff`` runs.
 
 5 Before and after
 ------------------
@@ -220,12 +251,22 @@ The following table compares run N (release 1.1) with run O (revision 2).
 +-------------------------------------------+----------------+----------------+
 | Leakage, typical (µW)                     | 14.90          | 14.90          |
 +-------------------------------------------+----------------+----------------+
-| IR drop, workload                         | 0.43%          | 0.43%          |
+| IR drop, workload / BIST                  | 0.43% / 0.43%  | 0.43% / 0.43%  |
++-------------------------------------------+----------------+----------------+
+| Current density, workload / BIST          | 53.8% / 45.6%  | 53.8% / 45.6%  |
 +-------------------------------------------+----------------+----------------+
 | Scan chain 6 (flops)                      | 138            | 141            |
 +-------------------------------------------+----------------+----------------+
 
-6 Open
+6 CI
+----
+
+``make ci`` now also applies the patches and runs the lock, design and bench
+checks of ``signoff/trk_rev2.toml`` on the patched RTL (bench 87 s). From a
+clean clone of 32e5764 with an empty HOME and build folder it passed in
+1,169 s, while the BIST simulation above shared the machine.
+
+7 Open
 ------
 
 The Metal5 and Via4 changes and the frozen figures stand in

@@ -17,3 +17,21 @@ trk,setup_slack_ns,0.377801
 trk,synth_cells,49788
 trk,timed_endpoints,52168
 trk,wire_length_um,3.59432e+06
+trk_rev2,bench_bist_end_ns,509896
+trk_rev2,bench_bist_start_ns,18295.5
+trk_rev2,bench_steady_end_ns,124446
+trk_rev2,bench_steady_start_ns,67115.5
+trk_rev2,bench_throughput_msps,125
+trk_rev2,cell_area_um2,953150
+trk_rev2,core_area_um2,2.86835e+06
+trk_rev2,die_area_um2,3.08925e+06
+trk_rev2,excepted_endpoints,654
+trk_rev2,exceptions,24
+trk_rev2,hold_slack_ns,0.062359
+trk_rev2,max_delays_ns,8
+trk_rev2,period_ns,8
+trk_rev2,power_mw,110.475
+trk_rev2,setup_slack_ns,0.377911
+trk_rev2,synth_cells,49543
+trk_rev2,timed_endpoints,52195
+trk_rev2,wire_length_um,3.60602e+06

@@ -50,12 +50,14 @@ working build, run O (`runs/r18_rev2_eco.rst`), gave
 with equivalence against the patched RTL, the bench, gate simulation, timing
 (worst new path +0.733 ns, block +0.378 ns setup and +0.062 ns hold), DRC,
 LVS and power passed, and its own checks passed (`check_final`,
-`scan_shift_final` with chain 6 at 141 flops, `check_views`). What failed
+`scan_shift_final` with chain 6 at 141 flops, `check_views`, `bist_power`,
+`current_density`), as did the fault bench's BIST run on its final netlist
+(`make bist_final`). What failed
 stands in `signoff/pending`: the detailed router changed 10 shapes of
 Metal5 and Via4, so those masks are not reused as planned (three attempts to
 hold them are recorded), the frozen figures count the 46 renamed spares as
-added and removed cells, and the configuration has no recorded row yet.
-Revision 2 has not been built by `make signoff` from a clean checkout.
+added and removed cells, and run O's figures are now recorded in `runs/signoff.csv`. Revision 2 has
+not been built by `make signoff` from a clean checkout.
 
 Release 1.1 adds spare cells for metal-only ECOs: 40 logic groups and two
 delay groups (780 cells, 1.02% of the standard-cell area, Specification,
@@ -292,7 +294,9 @@ and two more failing cases it took 996 s at commit `d804625`.
 
 `make ci` also applies the revision 2 patches (`make rev2_source`) and runs
 the sign-off checks of the lock, design and bench of
-`signoff/trk_rev2.toml` on the patched RTL.
+`signoff/trk_rev2.toml` on the patched RTL. With them it took 1,169 s at
+commit `32e5764`, from a clean clone with an empty HOME and build folder,
+while one BIST simulation shared the machine.
 
     make signoff
 
