@@ -13,7 +13,8 @@ used, and the findings are DR-37 to DR-43 of the design review.
 
 Run O is the working build of the ECO described below, on the release 1.1
 database of run N rebuilt unchanged in the working build folder, signed off
-with ``signoff run signoff/trk_rev2.toml -j 12`` (no ``--record``). No
+with ``signoff run signoff/trk_rev2.toml -j 12``, then again with
+``--record`` and once more to compare with the recorded figures. No
 ``make signoff`` from a clean checkout has been run on revision 2 yet.
 
 1 Equivalence
@@ -181,8 +182,15 @@ same database with ``--record`` wrote run O's figures to runs/signoff.csv
     SIGNOFF FAIL trk_rev2 (not signed off): 29 passed; failed: record; open: frozen, goals; not applicable: levels, faults
             fail pending/*: nothing fails under the pending row trk_rev2:record: remove the row
 
-and the pending row of the record was removed. Every other check
-passed: bench (14 of 14), coverage (99.4% lines, 98.8% branches), mutants
+and the pending row of the record was removed. A third run on the same
+database, without ``--record``, compared its figures with those rows:
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN trk_rev2 (not signed off): 30 passed; open: frozen, goals; not applicable: levels, faults
+
+In each run every other check passed: bench (14 of 14), coverage (99.4% lines, 98.8% branches), mutants
 (96.7% and 85%), gate simulation on the synthesized and final netlists,
 equivalence, RTL comparison, structure, crossings, timing in every mode and
 corner (setup +0.378 ns, hold +0.062 ns, both on ``sample_clk`` paths that
@@ -271,5 +279,5 @@ clean clone of 32e5764 with an empty HOME and build folder it passed in
 
 The Metal5 and Via4 changes and the frozen figures stand in
 ``signoff/pending`` with their causes. Revision 2 has not been built by
-``make signoff`` from a clean checkout, so it has no ``--record`` row and no
-release run.
+``make signoff`` from a clean checkout, so its recorded figures are run O's
+and it has no release run.

@@ -43,9 +43,10 @@ nets whose pins changed. The RTL and bench changes are patches in
 `eco/rev2/`, and release 1.1's sources are unchanged, so `make` still builds
 its database. The plan and its review are in the Specification, section 10.6,
 and the design review (DR-37 to DR-43). Revision 2 is not signed off. Its
-working build, run O (`runs/r18_rev2_eco.rst`), gave
+working build, run O (`runs/r18_rev2_eco.rst`), gave, once its figures were
+recorded,
 
-    SIGNOFF FAIL trk_rev2 (not signed off): 29 passed; failed: frozen, goals, record; not applicable: levels, faults
+    SIGNOFF OPEN trk_rev2 (not signed off): 30 passed; open: frozen, goals; not applicable: levels, faults
 
 with equivalence against the patched RTL, the bench, gate simulation, timing
 (worst new path +0.733 ns, block +0.378 ns setup and +0.062 ns hold), DRC,
@@ -53,7 +54,7 @@ LVS and power passed, and its own checks passed (`check_final`,
 `scan_shift_final` with chain 6 at 141 flops, `check_views`, `bist_power`,
 `current_density`), as did the fault bench's BIST run on its final netlist
 (`make bist_final`). What failed
-stands in `signoff/pending`: the detailed router changed 10 shapes of
+is open in `signoff/pending`: the detailed router changed 10 shapes of
 Metal5 and Via4, so those masks are not reused as planned (three attempts to
 hold them are recorded), the frozen figures count the 46 renamed spares as
 added and removed cells, and run O's figures are now recorded in `runs/signoff.csv`. Revision 2 has
@@ -144,7 +145,7 @@ section is their record.
 
 | Release | Commit | Run | Sign-off | Release bars |
 |---|---|---|---|---|
-| 1.2 (revision 2), not released | working build | run O | SIGNOFF FAIL (frozen, goals, record) | not run |
+| 1.2 (revision 2), not released | working build of `c558ac1` | run O | SIGNOFF OPEN (frozen, goals) | not run |
 | 1.1 | `d038380` | run N | SIGNOFF PASS | SIGNOFF PASS |
 | 1.0.1 | `86845be` | run L | SIGNOFF PASS | SIGNOFF PASS |
 | 1.0 | `0a9b63a` | run K | SIGNOFF PASS | SIGNOFF FAIL on mutants |
