@@ -289,6 +289,14 @@ eco_paths: final rev2_final
 	ECO_PATHS_REGISTERS=7 FLOW_DIR=$(FLOW) $(OPENROAD) scripts/eco_paths.tcl
 	FLOW_DIR=$(REV2_FLOW) $(OPENROAD) scripts/eco_paths.tcl
 
+# Before-and-after table of release 1.1's and revision 2's sign-off runs
+# (worst slack by mode and corner, layout, power and frozen figures), from
+# the report.json files of the last `make signoff`
+.PHONY: eco_compare
+eco_compare:
+	python3 scripts/eco_compare.py build/signoff/trk/report.json build/signoff/trk_rev2/report.json \
+	    -o $(REV2_FLOW)/reports/eco_compare.rst
+
 .PHONY: rev2_source rev2_synth rev2_final rev2_views
 rev2_source: $(REV2_STAMPS)/0_source.sum
 rev2_synth:  $(REV2_STAMPS)/1_synth.sum

@@ -155,6 +155,30 @@ made:
   the route (59,627 nets held, 15 mm of new wire, 27 violations at the 60th
   iteration, stopped).
 
+A fourth attempt, after run O, held the other nets as routed (not fixed)
+special wires of their own shapes in the ECO's session, with the router on
+Metal2 to Metal4 (scratch runs of ``flow/eco_rev2.tcl`` with a changed
+routing section, 4 threads; not committed):
+
+* Every other net held (59,627): 35 violations after three iterations, 32
+  of them Metal2 shorts. The router's report places them on the taken
+  spares' input pins, where a held Metal2 wire of another net crosses the
+  pin, for example ``clknet_5_23__leaf_hclk`` against ``eco_rev2_word_n`` at
+  (1687.58, 1080.10) and ``clknet_5_14__leaf_hclk`` against
+  ``eco_rev2_hreadyout_keep_n`` at (1498.46, 1124.20). A new net must land
+  a Via1 on the pin, so some Metal2 neighbours have to move, and a held
+  neighbour cannot.
+* Only the nets with shapes on Via4 or above held (3,716), the others free
+  with their guides: 5,587 spacing violations over the whole die after the
+  first iteration (Metal2 2,032, Metal3 3,167), between nets that the ECO
+  did not touch, for example ``bus_in[183]`` and ``bus_in[58]`` at the west
+  edge. Clearing the free nets' guides gave 5,815, and cutting only their
+  guides above Metal4 stopped the router with DRT-0218 (guides not
+  connected). Stopped.
+
+The route in a separate session from the DEF, with the held nets written as
+special nets and the new wiring spliced back, was not tried.
+
 Run O's 10 changes stand in ``signoff/pending``. The cells_added and
 cells_removed figures count the 46 taken spares, which are renamed as the
 Specification, section 10.5, requires; the frozen placement and base layers
