@@ -37,8 +37,10 @@ the kit's views. The macros' fast view is characterized at −55 °C and serves
 the fast corner of the standard cells.
 
 The committed abstract and timing models in ``views/`` are those of revision
-2 (section 8.1), written from the final database of run O, the working build
-of its metal-only ECO, which is not signed off yet (runs/r18_rev2_eco.rst).
+2, release 1.2 (section 8.1), written from the final database of run P,
+``make signoff`` from a clean checkout of commit ``3a9d137``, which rebuilt
+run O's database unchanged; revision 2 is not signed off (section 9,
+runs/r18_rev2_eco.rst).
 Its abstract equals release 1.1's, and its timing models differ from them in
 the AHB-Lite arcs that the ECO lengthened (``hready`` setup 2.87 ns against
 1.55 ns at the slow corner, for example). ``make views`` rebuilds release
@@ -671,7 +673,9 @@ change; the top metals and their vias do not (runs/r18_rev2_eco.rst).
 
 The block passed sign-off at its targets and the release bars in run N and
 its release run, release 1.1 (runs/r17_spare_cells.rst), as release 1.0.1 did
-in run L (runs/r16_release_1_0_1.rst). Revision 2 has not passed sign-off.
+in run L (runs/r16_release_1_0_1.rst). Revision 2, release 1.2, has not
+passed sign-off: run P gave SIGNOFF OPEN and its release run SIGNOFF FAIL on
+the frozen and goals checks (runs/r18_rev2_eco.rst, sections 5 and 6).
 The items that remain open at the hand-off are listed in the following
 table.
 
@@ -692,7 +696,8 @@ table.
 | Revision 2 masks       | The ECO changed 10 shapes of Metal5 and Via4, so those | runs/r18, section 3     |
 |                        | masks are not reused as planned.                       |                         |
 +------------------------+--------------------------------------------------------+-------------------------+
-| Revision 2 sign-off    | The working build failed sign-off on the frozen layers | runs/r18, section 4;    |
-|                        | and figures and has no recorded row; no clean-checkout | signoff/pending         |
-|                        | run or release run has been made.                      |                         |
+| Revision 2 sign-off    | Run P (clean checkout) gave SIGNOFF OPEN and its       | runs/r18, sections 5    |
+|                        | release run SIGNOFF FAIL on frozen (Metal5, Via4) and  | and 6; signoff/pending  |
+|                        | goals (46 renamed spares counted as added, 55 as       |                         |
+|                        | removed; 144 nets rerouted against 100).               |                         |
 +------------------------+--------------------------------------------------------+-------------------------+

@@ -14,8 +14,10 @@ used, and the findings are DR-37 to DR-43 of the design review.
 Run O is the working build of the ECO described below, on the release 1.1
 database of run N rebuilt unchanged in the working build folder, signed off
 with ``signoff run signoff/trk_rev2.toml -j 12``, then again with
-``--record`` and once more to compare with the recorded figures. No
-``make signoff`` from a clean checkout has been run on revision 2 yet.
+``--record`` and once more to compare with the recorded figures. Run P is
+``make signoff`` from a clean checkout of commit ``3a9d137``, which built
+both databases and ran both configurations and every own check (section 5),
+followed by the release run on its build (section 6).
 
 1 Equivalence
 -------------
@@ -253,23 +255,170 @@ with 53.8% for the workload and 45.6% for BIST, as in run N. They were run on
 run O's database after its sign-off run, by the same make targets that
 ``make signoff`` runs.
 
-5 Before and after
+5 Run P: ``make signoff`` from a clean checkout
+-----------------------------------------------
+
+Run P is ``make signoff THREADS=8`` from a clean clone of commit
+``3a9d137`` whose build folder was a link to an empty folder. It built
+release 1.1's database, then revision 2 (patched sources, synthesis of the
+patched RTL, the ECO stage, GDS, extraction, timing and views), and ran
+sign-off on both configurations with ``--record`` and every own check of
+both. It ended with exit status 0 in 12,551 s. Sign-off's lines:
+
+::
+
+    SIGNOFF PASS trk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN trk_rev2 (not signed off): 29 passed; open: frozen, goals; not applicable: levels, faults, record
+
+``trk`` has no ``[[rebuilt]]`` since the committed views are revision 2's;
+``check_views`` compares release 1.1's rebuilt views with its database, and
+passed. ``record`` is not applicable in a ``--record`` run; both runs wrote
+figures equal to the committed rows, so ``runs/signoff.csv`` did not change.
+The trk_rev2 run's checks and figures are those of run O in section 4
+(equivalence 6 of 6, bench 14 of 14, gate simulation 18 of 18, slack 63 of
+63 with setup +0.378 ns and hold +0.062 ns, DRC 0 in 2,035 s, LVS, power
+110.47 mW, IR drop 0.43%), and the frozen and goals items fail with the same
+figures (10 changes on Metal5 and on Via4; cells_added 46, cells_removed 55,
+nets_rerouted 144), each under its row in ``signoff/pending``.
+
+The project's own checks passed on both databases:
+
+::
+
+    release 1.1   check_final: 21 items, spare_kinds 780 free and 0 taken cells
+                  check_views PASS, scan_shift_final SCAN PASS (chain 6: 138)
+                  bist_power 109.13 mW, current_density PASS (53.8% workload, 45.6% BIST)
+    revision 2    check_final_rev2: 21 items, spare_kinds 734 free and 46 taken cells
+                  check_views_rev2 PASS, scan_shift_final_rev2 SCAN PASS (chain 6: 141 flops,
+                      stream returned after 140 cycles)
+                  bist_power_rev2 109.15 mW, current_density_rev2 PASS (53.8% workload, 45.6% BIST)
+                  eco_paths: the slacks of section 2, unchanged
+
+Run P's revision 2 database is run O's: ``6_final.v``, ``6_final.def`` and
+``scan_chains.txt`` are equal byte for byte, and the SPEF files differ only
+in their date line. ``make bist_final`` (section 4) was therefore run on the
+same netlist and was not run again. The views that ``make rev2_views``
+rebuilt equal the committed ones (sign-off's ``rebuilt``: 3 of 3).
+
+6 Release run
+-------------
+
+On run P's build, ``signoff run signoff/trk_rev2.toml --release -j 12`` gave
+in 742 s
+
+::
+
+    FAIL  frozen       9 of 11 items passed, 245 s
+            fail layer/Metal5: 10 changes: clknet_0_hclk (Via4_YX new at 1502.4 1131.06), ... and 5 more [open: ...]
+            fail layer/Via4: 10 changes: ... [open: ...]
+            note: placement: frozen.except allows 46 changes
+    PASS  mutants      2 of 2 items passed, 599 s
+            note: all: set aside by rule, without proof, and redrawn: 5, 13, 20. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: control: set aside by rule, without proof, and redrawn: 95, 109. ...
+    PASS  drc          3 of 3 items passed, 729 s
+    FAIL  goals        4 of 7 items passed, 0 s
+            fail cells_added: 46 (at most 0) [open: ...]
+            fail cells_removed: 55 (at most 0) [open: ...]
+            fail nets_rerouted: 144 (at most 100) [open: ...]
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL trk_rev2 (not signed off): 30 passed; failed: frozen, goals; not applicable: levels, faults
+
+Under ``--release`` a row of ``signoff/pending`` no longer makes an item
+open, so frozen and goals fail with the figures of run P. Every other check
+passed, DRC with the kit's full deck, the record (20 of 20 figures within 2%
+of run P's rows) and the release draw of mutants among them: the design's own
+testbench caught 26 of 30 (86.7%, bar 85%) and 17 of 20 in control logic
+(85%, bar 70%), as at release 1.1. The survivors are those of release 1.1
+(``fail_macro[2]`` stuck at 0, the buffer BIST read enable stuck at 1, a store
+BIST select bit stuck at 1, the inverted store macro clock) and three in
+control logic. Revision 2 is therefore handed off as release 1.2 without
+sign-off, with the frozen and goals items open (section 9).
+
+7 Before and after
 ------------------
 
-The following table compares run N (release 1.1) with run O (revision 2).
+Worst slack by mode and corner and the layout, power and frozen figures,
+written by ``make eco_compare`` from run P's release 1.1 report and the
+release run's revision 2 report, both on run P's build:
+
+.. Generated by scripts/eco_compare.py from build/signoff/trk/report.json (trk)
+.. and build/signoff/trk_rev2/report.json (trk_rev2); do not edit.
+
+Worst slack in ns, trk before and trk_rev2 after:
+
++-------+-----------------+--------------+-------------+-------------+------------+
+| Mode  | Corner          | Setup before | Setup after | Hold before | Hold after |
++=======+=================+==============+=============+=============+============+
+| func  | slow_1p08V_125C | +0.378       | +0.378      | +0.212      | +0.212     |
++-------+-----------------+--------------+-------------+-------------+------------+
+| func  | typ_1p20V_25C   | +2.332       | +2.332      | +0.119      | +0.119     |
++-------+-----------------+--------------+-------------+-------------+------------+
+| func  | fast_1p32V_m40C | +2.851       | +2.851      | +0.062      | +0.062     |
++-------+-----------------+--------------+-------------+-------------+------------+
+| shift | slow_1p08V_125C | +6.122       | +5.532      | +0.212      | +0.212     |
++-------+-----------------+--------------+-------------+-------------+------------+
+| shift | typ_1p20V_25C   | +6.900       | +6.536      | +0.119      | +0.119     |
++-------+-----------------+--------------+-------------+-------------+------------+
+| shift | fast_1p32V_m40C | +7.310       | +7.087      | +0.062      | +0.062     |
++-------+-----------------+--------------+-------------+-------------+------------+
+| bist  | slow_1p08V_125C | +0.378       | +0.378      | +0.309      | +0.309     |
++-------+-----------------+--------------+-------------+-------------+------------+
+| bist  | typ_1p20V_25C   | +2.332       | +2.332      | +0.148      | +0.148     |
++-------+-----------------+--------------+-------------+-------------+------------+
+| bist  | fast_1p32V_m40C | +2.851       | +2.851      | +0.062      | +0.062     |
++-------+-----------------+--------------+-------------+-------------+------------+
+
++------------------------+--------+----------+
+| Figure                 | trk    | trk_rev2 |
++========================+========+==========+
+| Wire length (m)        | 3.594  | 3.606    |
++------------------------+--------+----------+
+| Metal5 wire length (m) | 1.0938 | 1.0941   |
++------------------------+--------+----------+
+| Vias                   | 405878 | 406256   |
++------------------------+--------+----------+
+| Router violations      | 0      | 0        |
++------------------------+--------+----------+
+| DRC markers            | 0      | 0        |
++------------------------+--------+----------+
+| Utilization (%)        | 62.02  | 62.02    |
++------------------------+--------+----------+
+| Registers              | 6303   | 6306     |
++------------------------+--------+----------+
+| Power, workload (mW)   | 110.45 | 110.47   |
++------------------------+--------+----------+
+| Leakage, typical (uW)  | 14.90  | 14.90    |
++------------------------+--------+----------+
+| IR drop, workload (%)  | 0.432  | 0.432    |
++------------------------+--------+----------+
+| Clock skew (ns)        | 0.321  | 0.321    |
++------------------------+--------+----------+
+| cells_added            |        | 46       |
++------------------------+--------+----------+
+| cells_removed          |        | 55       |
++------------------------+--------+----------+
+| cells_resized          |        | 0        |
++------------------------+--------+----------+
+| cells_moved            |        | 0        |
++------------------------+--------+----------+
+| nets_rerouted          |        | 144      |
++------------------------+--------+----------+
+
+
+The slack of each new or rewired path is in section 2. Further figures:
 
 +-------------------------------------------+----------------+----------------+
-| Figure                                    | Run N          | Run O          |
+| Figure                                    | Run N / P, 1.1 | Run P, rev. 2  |
 +===========================================+================+================+
-| Setup WNS, slow corner (ns)               | +0.378         | +0.378         |
-+-------------------------------------------+----------------+----------------+
-| Hold WNS, fast corner (ns)                | +0.062         | +0.062         |
-+-------------------------------------------+----------------+----------------+
-| Setup WNS, shift mode, slow corner (ns)   | +6.122         | +5.532         |
-+-------------------------------------------+----------------+----------------+
 | Worst new path, setup, flow (ns)          |                | +0.733         |
 +-------------------------------------------+----------------+----------------+
 | Spare cells used / left                   | 0 / 780        | 46 / 734       |
++-------------------------------------------+----------------+----------------+
+| Spares used by kind                       |                | 3 flop, 3 mux2,|
+|                                           |                | 8 nor2, 5      |
+|                                           |                | aoi21, 10      |
+|                                           |                | nand2, 5 oai21,|
+|                                           |                | 11 inv, 1 tie  |
 +-------------------------------------------+----------------+----------------+
 | Nets routed by the ECO / rerouted         |                | 100 / 144      |
 +-------------------------------------------+----------------+----------------+
@@ -277,31 +426,37 @@ The following table compares run N (release 1.1) with run O (revision 2).
 |                                           |                | Metal5, Via1   |
 |                                           |                | to Via4        |
 +-------------------------------------------+----------------+----------------+
-| Wire length (m)                           | 3.594          | 3.606          |
+| Masks kept                                |                | TopMetal1,     |
+|                                           |                | TopMetal2,     |
+|                                           |                | TopVia1,       |
+|                                           |                | TopVia2, and   |
+|                                           |                | the base layers|
 +-------------------------------------------+----------------+----------------+
-| Power, workload (mW)                      | 110.45         | 110.47         |
-+-------------------------------------------+----------------+----------------+
-| Leakage, typical (µW)                     | 14.90          | 14.90          |
-+-------------------------------------------+----------------+----------------+
-| IR drop, workload / BIST                  | 0.43% / 0.43%  | 0.43% / 0.43%  |
+| IR drop, BIST                             | 0.43%          | 0.43%          |
 +-------------------------------------------+----------------+----------------+
 | Current density, workload / BIST          | 53.8% / 45.6%  | 53.8% / 45.6%  |
 +-------------------------------------------+----------------+----------------+
 | Scan chain 6 (flops)                      | 138            | 141            |
 +-------------------------------------------+----------------+----------------+
 
-6 CI
+8 CI
 ----
 
-``make ci`` now also applies the patches and runs the lock, design and bench
-checks of ``signoff/trk_rev2.toml`` on the patched RTL (bench 87 s). From a
-clean clone of 32e5764 with an empty HOME and build folder it passed in
-1,169 s, while the BIST simulation above shared the machine.
+``make ci`` also applies the patches and runs the lock, design and bench
+checks of ``signoff/trk_rev2.toml`` on the patched RTL (bench 87 s). From
+clean clones with an empty HOME and build folder it passed in 1,169 s at
+32e5764, while the BIST simulation of section 4 shared the machine, and in
+1,064 s at 3a9d137 on an otherwise idle machine. CI_FINAL
 
-7 Open
+9 Open
 ------
 
-The Metal5 and Via4 changes and the frozen figures stand in
-``signoff/pending`` with their causes. Revision 2 has not been built by
-``make signoff`` from a clean checkout, so its recorded figures are run O's
-and it has no release run.
+* Revision 2 is not signed off: run P gave SIGNOFF OPEN, and the release
+  run SIGNOFF FAIL on frozen and goals. The rows of ``signoff/pending``
+  hold the causes: 10 shapes changed on Metal5 and on Via4 (four attempts
+  to hold them, section 3; the route in a separate session from the DEF
+  with the new wiring spliced back was not tried), cells_added 46 and
+  cells_removed 55 (the renamed spares, and 9 names that differ only by
+  escapes), nets_rerouted 144 against the plan's 100.
+* The RTL comparison rests on random cycles for 845 of 21,229 points, as
+  in release 1.1.

@@ -18,8 +18,8 @@ as four macros and keeps NTAPS a parameter up to 6, whose packing uses all four
 
 ![Revision 2 layout, coloured by unit, free spare cells in black, the spare cells that the ECO took in red](doc/layout_final.png)
 
-The picture is revision 2's final database, run O, the metal-only ECO on
-release 1.1's database (`make picture`, `scripts/layout_picture.py`). The
+The picture is revision 2's final database, run O (which run P rebuilt
+unchanged), the metal-only ECO on release 1.1's database (`make picture`, `scripts/layout_picture.py`). The
 red marks are the seven spare groups whose cells the ECO took, near the
 AHB-Lite registers at the north edge. The delay buffer's
 ten SRAMs stand on the west half of the south and north edges. Store macros 0
@@ -42,23 +42,34 @@ is a metal-only ECO on release 1.1's final database: the stage
 nets whose pins changed. The RTL and bench changes are patches in
 `eco/rev2/`, and release 1.1's sources are unchanged, so `make` still builds
 its database. The plan and its review are in the Specification, section 10.6,
-and the design review (DR-37 to DR-43). Revision 2 is not signed off. Its
-working build, run O (`runs/r18_rev2_eco.rst`), gave, once its figures were
-recorded,
+and the design review (DR-37 to DR-43). Revision 2 is released as 1.2
+without sign-off. Run P, `make signoff THREADS=8` from a clean checkout of
+commit `3a9d137` with an empty build folder, built release 1.1 and revision
+2 and signed off both in 12,551 s (`runs/r18_rev2_eco.rst`):
 
-    SIGNOFF OPEN trk_rev2 (not signed off): 30 passed; open: frozen, goals; not applicable: levels, faults
+    SIGNOFF PASS trk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN trk_rev2 (not signed off): 29 passed; open: frozen, goals; not applicable: levels, faults, record
 
-with equivalence against the patched RTL, the bench, gate simulation, timing
-(worst new path +0.733 ns, block +0.378 ns setup and +0.062 ns hold), DRC,
-LVS and power passed, and its own checks passed (`check_final`,
-`scan_shift_final` with chain 6 at 141 flops, `check_views`, `bist_power`,
-`current_density`), as did the fault bench's BIST run on its final netlist
-(`make bist_final`). What failed
-is open in `signoff/pending`: the detailed router changed 10 shapes of
-Metal5 and Via4, so those masks are not reused as planned (three attempts to
-hold them are recorded), the frozen figures count the 46 renamed spares as
-added and removed cells, and run O's figures are now recorded in `runs/signoff.csv`. Revision 2 has
-not been built by `make signoff` from a clean checkout.
+and the project's own checks of both databases passed (`check_final`,
+`check_views`, `scan_shift_final` with chain 6 at 141 flops in revision 2,
+`bist_power`, `current_density`, and `eco_paths`). The release run on the same
+build, `signoff run signoff/trk_rev2.toml --release`, gave in 742 s
+
+    SIGNOFF FAIL trk_rev2 (not signed off): 30 passed; failed: frozen, goals; not applicable: levels, faults
+
+Equivalence against the patched RTL, the bench, gate simulation, timing
+(worst new path +0.733 ns, block +0.378 ns setup and +0.062 ns hold in every
+mode and corner, as in release 1.1), DRC, LVS, power, the record and the
+release draw of mutants (26 of 30 and 17 of 20 by the design's own
+testbench) passed, as did the fault bench's BIST run on revision 2's final
+netlist (`make bist_final`, run O, whose netlist run P's equals byte for
+byte). What failed is open in `signoff/pending`: the detailed router changed
+10 shapes of Metal5 and of Via4, so those masks are not reused as planned
+(four attempts to hold them are recorded), the frozen figures count the 46
+renamed spares as added and removed cells, and the router rerouted 144 nets
+against the 100 whose pins the ECO changed. TopMetal1, TopMetal2, TopVia1,
+TopVia2 and every base layer keep their shapes, and no cell was added,
+moved or resized.
 
 Release 1.1 adds spare cells for metal-only ECOs: 40 logic groups and two
 delay groups (780 cells, 1.02% of the standard-cell area, Specification,
@@ -145,10 +156,52 @@ section is their record.
 
 | Release | Commit | Run | Sign-off | Release bars |
 |---|---|---|---|---|
-| 1.2 (revision 2), not released | working build of `c558ac1` | run O | SIGNOFF OPEN (frozen, goals) | not run |
+| 1.2 (revision 2) | `3a9d137` | run P | SIGNOFF OPEN (frozen, goals) | SIGNOFF FAIL on frozen and goals |
 | 1.1 | `d038380` | run N | SIGNOFF PASS | SIGNOFF PASS |
 | 1.0.1 | `86845be` | run L | SIGNOFF PASS | SIGNOFF PASS |
 | 1.0 | `0a9b63a` | run K | SIGNOFF PASS | SIGNOFF FAIL on mutants |
+
+### 1.2
+
+Release 1.2 is revision 2, commit `3a9d137`, the commit that run P built and
+checked; the later commits change documents, run records, the pending rows'
+text and report scripts only. It keeps release 1.1's RTL, tests, flow scripts
+and database, and adds IRQ_TEST and the new ID (Interface, sections 4, 6.1
+and 8) as a metal-only ECO: the patches in `eco/rev2/`, the stage
+`flow/eco_rev2.tcl` on release 1.1's final database, and the configuration
+`signoff/trk_rev2.toml` with its `[frozen]` table and goals. `make signoff`
+builds both releases and signs off both configurations. Run P gave
+SIGNOFF PASS for release 1.1 and SIGNOFF OPEN for revision 2, and the release
+run SIGNOFF FAIL on frozen and goals (Status above). It is handed off
+without sign-off, with those items open in `signoff/pending`: 10 changed
+shapes on Metal5 and on Via4, the renamed spares counted as added and
+removed cells (46 and 55), and 144 nets rerouted against 100. It used 46
+spare cells (3 flop, 3 mux2, 8 nor2, 5 aoi21, 10 nand2, 5 oai21, 11 inv, 1
+tie) in groups g28, g29, g32, g33, g35, g38 and g39, and leaves 734. Against
+the targets table (run N), revision 2's sign-off figures differ in these:
+6,306 scan flops (chain 6 has 141), 49,543 cells in the synthesis of the
+patched RTL that equivalence compares with, 99.4% lines and 98.8% branches
+covered by revision 2's bench, 3.606 m of wire, and the shift mode's setup
+slack (+5.532 ns against +6.122 ns). Setup and hold in the other modes,
+power, drop, current density, utilization and DRC are as in the table; the
+comparison by mode and corner is in `runs/r18_rev2_eco.rst`, section 7.
+
+The views are built by `make rev2_views` into `build/rev2/flow/views/`, and
+the abstract and both timing models committed in `views/` equal run P's
+(sign-off's rebuilt check). The sizes below are run P's.
+
+| View | File | Size (bytes) |
+|---|---|---|
+| Layout | `trk.gds` | 72,534,360 |
+| Abstract | `trk.lef` (also `views/trk.lef`) | 120,598 |
+| Timing model, slow corner | `trk_slow.lib` (also `views/`) | 417,575 |
+| Timing model, fast corner | `trk_fast.lib` (also `views/`) | 417,583 |
+| Netlist | `trk.v` | 15,438,098 |
+| Netlist with supply pins | `trk_pg.v` | 19,537,488 |
+| Parasitics, slow corner | `trk_slow.spef` | 58,438,573 |
+| Parasitics, fast corner | `trk_fast.spef` | 58,686,057 |
+| Constraints by mode | `trk_func.sdc`, `trk_shift.sdc`, `trk_bist.sdc` | 240,225, 239,783, 240,155 |
+| Constraints of the timing models | `trk_model.sdc` | 197,809 |
 
 ### 1.1
 
@@ -174,8 +227,9 @@ The design's own testbench caught 26 of 30 mutants (86.7%) and 17 of 20 in
 control logic, as at release 1.0.1. The views committed at `d038380` are run
 N's: the abstract and both timing models equal the files that run N rebuilt.
 Their sizes and those of the other views of run N are below. The views now
-committed in `views/` are revision 2's (run O), and `make views` still
-rebuilds release 1.1's into `build/flow/views`.
+committed in `views/` are revision 2's (run P), and `make views` still
+rebuilds release 1.1's into `build/flow/views`, from this commit as from
+`d038380`.
 
 | View | File | Size (bytes) |
 |---|---|---|
@@ -326,10 +380,13 @@ and timing, and the views) and runs `signoff run signoff/trk_rev2.toml
 --record` with the same own checks on the ECO's database
 (`check_final_rev2`, `check_views_rev2`, `scan_shift_final_rev2`,
 `bist_power_rev2`, `current_density_rev2`) and `eco_paths`, the slack of every
-path that the ECO made or rewired. Run N took 133 minutes on eight
-threads, with detailed routing (27 minutes), the three ECO rounds (44
-minutes) and the sign-off run's drc check (31 minutes) the longest steps,
-while a BIST simulation shared the machine.
+path that the ECO made or rewired. Run P, with both releases, took 209
+minutes on eight threads (run N, release 1.1 alone, 133 minutes), with
+detailed routing (30 minutes), the three ECO rounds of release 1.1 (53
+minutes) and the drc check of each sign-off run (35 and 34 minutes) the
+longest steps. After it, `make eco_compare` writes the table of worst slack by mode
+and corner and of the layout, power and frozen figures of both sign-off
+runs (`scripts/eco_compare.py`, into `build/rev2/flow/reports/`).
 
 Other targets: `make synth`, `make place`, `make cts`, `make global_route`,
 `make route`, `make eco`, `make drc_repair`, `make final`, `make views`,
