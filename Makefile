@@ -256,10 +256,13 @@ $(REV2_STAMPS)/1_synth.sum: $(REV2_STAMPS)/0_source.sum FORCE | $(REV2_STAMPS) $
 # The ECO reads release 1.1's final database and chain listing, takes spare
 # cells, routes the nets whose pins changed and writes the revision's final
 # database, DEF and netlists.
+ECO_REV2_INPUTS := flow/eco_rev2.sh flow/eco_rev2.tcl flow/eco_rev2_def.py flow/eco_rev2_route.tcl \
+                   flow/eco_rev2_final.tcl flow/macro_blockages.tcl
+
 $(REV2_STAMPS)/6_final.sum: $(STAMPS)/6_final.sum FORCE | $(REV2_STAMPS) $(REV2_LOGS)
-	$(call when_changed,6_final,$< flow/eco_rev2.tcl flow/extract.tcl flow/final_timing.tcl $(STAGE_COMMON),$(REV2_RESULTS)/6_final.gds,\
+	$(call when_changed,6_final,$< $(ECO_REV2_INPUTS) flow/extract.tcl flow/final_timing.tcl $(STAGE_COMMON),$(REV2_RESULTS)/6_final.gds,\
 	    FLOW_DIR=$(REV2_FLOW) ECO_BASE=$(RESULTS)/6_final.odb ECO_BASE_CHAINS=$(RESULTS)/scan_chains.txt \
-	        $(OPENROAD) flow/eco_rev2.tcl && \
+	        ECO_BASE_DEF=$(RESULTS)/6_final.def OPENROAD="$(OPENROAD)" flow/eco_rev2.sh && \
 	    $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	        --output $(REV2_RESULTS)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(REV2_RESULTS) \
 	        --map-files $(PLATFORM_DIR)/sg13g2.map && \
@@ -289,13 +292,32 @@ eco_paths: final rev2_final
 	ECO_PATHS_REGISTERS=7 FLOW_DIR=$(FLOW) $(OPENROAD) scripts/eco_paths.tcl
 	FLOW_DIR=$(REV2_FLOW) $(OPENROAD) scripts/eco_paths.tcl
 
+# Instance names, masters, places and orientations of release 1.1's and
+# revision 2's final databases as odb returns them, byte for byte: only the
+# taken spares may be renamed. eco_names_fault runs it on a copy of revision
+# 2's database with one name changed, and passes only if the check fails.
+.PHONY: eco_names eco_names_fault
+eco_names: final rev2_final
+	python3 scripts/eco_names.py $(RESULTS)/6_final.odb $(REV2_RESULTS)/6_final.odb \
+	    --report $(REV2_FLOW)/reports/eco_names.txt
+eco_names_fault: rev2_final
+	ECO_NAMES_DB=$(REV2_RESULTS)/6_final.odb ECO_NAMES_FAULT=$(REV2_FLOW)/eco_names_fault.odb \
+	    $(OPENROAD) scripts/eco_names_fault.tcl
+	if python3 scripts/eco_names.py $(RESULTS)/6_final.odb $(REV2_FLOW)/eco_names_fault.odb \
+	        --report $(REV2_FLOW)/reports/eco_names_fault.txt; then \
+	    echo "eco_names passed a database with a changed name"; exit 1; fi
+	grep -q "^DIFFERS" $(REV2_FLOW)/reports/eco_names_fault.txt
+	rm -f $(REV2_FLOW)/eco_names_fault.odb
+	@echo "eco_names_fault: the check failed on the changed name, as it must"
+
 # Before-and-after table of release 1.1's and revision 2's sign-off runs
 # (worst slack by mode and corner, layout, power and frozen figures), from
-# the report.json files of the last `make signoff`
+# the report.json files of the last `make signoff`; ECO_COMPARE_PREVIOUS=REPORT adds an earlier
+# run's column where its figures differ
 .PHONY: eco_compare
 eco_compare:
 	python3 scripts/eco_compare.py build/signoff/trk/report.json build/signoff/trk_rev2/report.json \
-	    -o $(REV2_FLOW)/reports/eco_compare.rst
+	    $(if $(ECO_COMPARE_PREVIOUS),--previous $(ECO_COMPARE_PREVIOUS)) -o $(REV2_FLOW)/reports/eco_compare.rst
 
 .PHONY: rev2_source rev2_synth rev2_final rev2_views
 rev2_source: $(REV2_STAMPS)/0_source.sum
@@ -554,7 +576,7 @@ signoff: views rev2_views rev2_synth
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	signoff run signoff/trk_rev2.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	for check in check_final_rev2 check_views_rev2 scan_shift_final_rev2 bist_power_rev2 current_density_rev2 eco_paths; do \
+	for check in check_final_rev2 check_views_rev2 scan_shift_final_rev2 bist_power_rev2 current_density_rev2 eco_paths eco_names eco_names_fault; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -23,7 +23,10 @@ worked a FORCE write against an event and a W1C clear, ``hresetn`` alone in
 mid-transfer with an access in the first cycle after it, back-to-back reads
 of 0x014 and ID, revision-1 software that writes 0x014, accesses of other
 sizes and areas, a scan shift through the new flops, the budgets of the new
-paths and equivalence for any content of the state flops.
+paths and equivalence for any content of the state flops. DR-44 to DR-48
+are findings of the revision 2 route that holds the masks above Metal4
+(runs/r19_rev2_masks.rst), each from a report, a check or a router marker
+named there.
 
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 | ID     | Failing case                                 | Severity | Fix, or reason for none                      | Covered by                           |
@@ -307,6 +310,42 @@ paths and equivalence for any content of the state flops.
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 | DR-43  | Groups g38 and g39 stand beside ``u_tap``,   | Low      | Section 10.6 names the groups as they are.   | ``eco_rev2.txt``                     |
 |        | not ``u_mbist``.                             |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-44  | The goals held cells_added and cells_removed | Medium   | Both goals are held to the plan's 46 renamed | goals (cells_added, cells_removed),  |
+|        | at 0, which the plan cannot meet: the        |          | spares, with the reason beside them in       | frozen (placement, base_layers)      |
+|        | figures compare instance names, and the plan |          | signoff/trk_rev2.toml; that no cell is       |                                      |
+|        | renames every spare that it takes (the flops |          | added, removed or moved stays with [frozen]  |                                      |
+|        | to their registers' names, which equivalence |          | placement and base_layers.                   |                                      |
+|        | needs).                                      |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-45  | cells_removed counts names that both         | Medium   | A tool row in signoff/pending shows one name | eco_names, eco_names_fault           |
+|        | databases hold byte for byte: the frozen     |          | in both forms. make eco_names compares every |                                      |
+|        | check reads release 1.1's database as it     |          | instance's name, master and place as odb     |                                      |
+|        | stands and revision 2's through its layout   |          | returns them; eco_names_fault shows it       |                                      |
+|        | export, which drops the backslash of the 117 |          | failing on a copy with one name changed.     |                                      |
+|        | names with an escaped slash.                 |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-46  | Held wires of other nets cross the taken     | High     | The ECO finds by query every such wire       | eco_rev2_rounds.txt (0 violations),  |
+|        | spares' pins on Metal1 and Metal2, so a new  |          | within a Metal2 spacing of a taken spare's   | frozen (layers), drc                 |
+|        | net cannot land its Via1 and pad (32 Metal2  |          | signal pins, frees those nets (27) and       |                                      |
+|        | shorts in the fourth mask attempt).          |          | routes them with the changed nets; a held    |                                      |
+|        |                                              |          | net that a route leaves in violation with a  |                                      |
+|        |                                              |          | routed net is freed for the next round (6    |                                      |
+|        |                                              |          | more).                                       |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-47  | A spare whose pins lie under a net with      | High     | Such spares are passed over (12 listed in    | equiv, frozen (layer/Metal5,         |
+|        | shapes on Via4 or above cannot be taken      |          | eco_rev2.txt). hrdata[1] takes the ID        | layer/Via4)                          |
+|        | without changing those masks, and the ID     |          | select's inverse from the inverter that it   |                                      |
+|        | select and net9340 (Metal5) were loaded.     |          | drives; the flops' reset comes from any      |                                      |
+|        |                                              |          | hresetn tree net without such shapes; the ID |                                      |
+|        |                                              |          | select keeps its wiring less the branch to   |                                      |
+|        |                                              |          | the pin it loses.                            |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-48  | Two routed nets broke the antenna ratio on   | Medium   | Nets over the ratio after the route are      | antenna, eco_rev2_antennas.txt       |
+|        | Metal3 (eco_rev2_irq_d 225, net3490 249 of   |          | routed again on Metal2 and Metal3 in a pass  |                                      |
+|        | 200): the router reached their drivers       |          | of their own, from the first pass's DEF with |                                      |
+|        | through Metal4, and the global router's      |          | every other net held; the stage stops if any |                                      |
+|        | jumper repair saw neither.                   |          | net stays over the ratio.                    |                                      |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 
 2 Checks

@@ -1027,7 +1027,8 @@ Interface, sections 4, 6.1 and 8). It is made as a metal-only ECO on release
 the base layers and the masks above Metal4 are reused. Release 1.1's RTL,
 bench and scripts are unchanged and still build its database. The RTL, model
 and bench of revision 2 are patches in ``eco/rev2/``, and the ECO is the
-stage ``flow/eco_rev2.tcl``, which writes the revision's own final database.
+stage ``flow/eco_rev2.sh`` with the scripts that it calls, which writes the
+revision's own final database.
 
 **Logic.** An IRQ_TEST access leaves the bus state machine as after an idle
 cycle and is carried by two new flags, so the registers of revision 1 keep
@@ -1041,7 +1042,8 @@ their logic but for a term each. In the address phase,
 
 In the data phase FORCE ← test_write ? ``hwdata[0]`` : FORCE, and ``irq`` ←
 (revision-1 term) + FORCE. ``hrdata[0]`` is FORCE while test_read is 1, and
-the ID select no longer sets it. ``hrdata[1]`` gains the ID select. The RTL
+the ID select no longer sets it. ``hrdata[1]`` gains the ID select, taken
+inverted from the inverter that the ID select already drives. The RTL
 patch states the same registers and terms, so equivalence pairs every
 register of the ECO's netlist with one of the patched RTL's synthesis.
 
@@ -1101,15 +1103,19 @@ g28 and g35 on the grid, all within 300 µm of the bus registers.
 +------------------------------+-------------------------------------------+---------------+-----------------+
 | ``hrdata[0]``                | test_read ? FORCE : old                   | mux2          | g39             |
 +------------------------------+-------------------------------------------+---------------+-----------------+
-| ``hrdata[1]``                | OR of the old bit and the ID select       | nor, inv      | g29, g35        |
+| ``hrdata[1]``                | NAND of the old bit inverted and the ID   | nand, inv     | g28             |
+|                              | select's inverse                          |               |                 |
 +------------------------------+-------------------------------------------+---------------+-----------------+
 | ID select into ``hrdata[0]`` | Tied low                                  | tie           | g33             |
 +------------------------------+-------------------------------------------+---------------+-----------------+
 
-The ECO takes 46 spare cells: 3 flops, 3 mux2, 13 nor-type (8 nor2 and 5
-aoi21), 15 nand-type (10 nand2 and 5 oai21), 11 inverters and 1 tie cell.
+The ECO takes 46 spare cells: 3 flops, 3 mux2, 12 nor-type (7 nor2 and 5
+aoi21), 16 nand-type (10 nand2 and 6 oai21), 11 inverters and 1 tie cell.
 Left are 37 flops, 37 mux2, 40 xor2, 56 delay cells, 80 buffers, 69
-inverters, 70 nand2, 72 nor2, 35 aoi21, 35 oai21 and 203 tie cells.
+inverters, 70 nand2, 73 nor2, 35 aoi21, 34 oai21 and 203 tie cells. A spare
+is never taken where a net with shapes on Via4 or above lies on its pins
+(below, Masks); of the kinds that the ECO uses, 12 spares are so passed over,
+and ``eco_rev2.txt`` names them with those nets.
 
 **Nets cut or loaded.** The ECO cuts the D pins of ``state[3:0]``,
 ``hresp``, ``hreadyout`` and ``irq`` from their nets, which then feed the new
@@ -1117,15 +1123,20 @@ gates, and the inputs of the output buffers of ``hrdata[0]`` and
 ``hrdata[1]``. The ID select's input to the ``hrdata[0]`` logic moves to the
 tie cell. The buffered nets of ``hsel``, ``hready``, ``htrans[1]``,
 ``hsize[2:0]``, ``haddr[11:0]``, ``hwrite`` and ``hwdata[0]``, the outputs of
-the state flops and of the ID select gain a load, two where an aoi21 or
-oai21 joins two inputs. ``haddr[2]`` (6 to 8) and ``hwrite`` (7 to 8)
+the state flops and the ID select's inverse (``u_ahb_regs/_162_``, the
+output of the inverter ``u_ahb_regs/_383_`` that the ID select drives) gain
+a load, two where an aoi21 or oai21 joins two inputs. The ID select itself
+gains none: its net carries Metal5 in release 1.1. ``haddr[2]`` (6 to 8) and ``hwrite`` (7 to 8)
 reach Liberty's fanout limit of 8, and the ECO checks every changed net
 against it. Tie nets left without a load are removed.
 
 **New flops.** Each flop takes the nearest hclk clock leaf (a net that
-reaches ``hclk`` through buffers alone and feeds only register clocks), the
-nearest ``hresetn`` net and the nearest ``scan_en`` net, each with room for a
-load and, where one has room, without wires above Metal4. Equivalence confirms the clock and the reset. Each flop is named like
+reaches ``hclk`` through buffers alone and feeds only register clocks) and
+the nearest ``scan_en`` net of the hclk chain's members, and the nearest net
+of ``hresetn``'s buffer tree, each with room for a load and none with shapes
+on Via4 or above. test_write and test_read take the reset net
+``u_ahb_regs/net9337`` and FORCE takes ``net3501``, so ``net9340``, which
+carries Metal5, gains no load. Equivalence confirms the clock and the reset. Each flop is named like
 a synthesized register, its RTL name followed by ``$_`` and its name as a
 taken spare (``u_ahb_regs/irq_force$_eco_spare_g33_flop_0``), so that
 equivalence pairs it with the RTL's register and the floorplan check still
@@ -1147,16 +1158,57 @@ mux2, or a NOR and an inverter, before their 4.5 ns output budget, and
 The slack of each of these paths is given in runs/r18_rev2_eco.rst: the
 worst is +0.733 ns, ``haddr[5]`` to ``state[1]``.
 
-**Masks.** Cells, their places and the base layers do not change. New wires
-are given guides on Metal2 to Metal4 only, so that the masks of Metal1 to
-Metal4 and Via1 to Via3 change, and Metal5, TopMetal1, TopMetal2, Via4,
-TopVia1 and TopVia2 are reused. The sign-off configuration
-``signoff/trk_rev2.toml`` holds the ECO to that with a ``[frozen]`` table
-against release 1.1's final database, and to no added, removed, moved or
-resized cell. In run O the detailed router still changed 10 shapes on Metal5
-and Via4, so those two masks change too until a way is found to keep the
-router from moving wires that it was not asked to route (runs/r18_rev2_eco.rst,
-section 3).
+**Masks.** Cells, their places and the base layers do not change, and
+neither do Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2: only
+the masks of Metal1 to Metal4 and Via1 to Via3 change. The stage holds every
+other net's wiring as it is in release 1.1. ``flow/eco_rev2.tcl`` joins the
+spares on release 1.1's database and writes the connected DEF with the
+plan's nets unrouted. ``flow/eco_rev2_def.py cut`` takes out of the ID
+select's wiring the branch to the pin that it loses (the Via1 and Via2 on
+``u_ahb_regs/_426_/B1``, their Metal2 patch and the 14.4 µm Metal3 run to
+the junction), which gives the patched DEF. ``flow/eco_rev2_route.tcl``
+reads that DEF in a scratch session, makes every other net special with its
+routed shapes as special wires, and routes the plan's nets on Metal2 to
+Metal4, with their pins reached on Metal1; ``flow/eco_rev2_def.py splice``
+takes only their wiring back into the patched DEF and checks that every
+other net's wiring and every component equal release 1.1's, but for the
+renamed spares. ``flow/eco_rev2_final.tcl`` reads the spliced DEF into the
+revision's final database.
+
+The nets that the plan routes, named before the route:
+
+* the 100 nets whose pins change, listed in ``eco_rev2.txt``;
+* 27 nets freed from the taken spares' pins: every net whose wiring on
+  Metal1, Via1 or Metal2 lies on a taken spare's signal pin or within a
+  Metal2 spacing (0.21 µm) of it, since a new net must land its Via1 and
+  pad there: ``net3802``, ``u_ahb_regs/_283_``, ``net9083``,
+  ``u_ahb_regs/fail_macro_sync[3]``, ``clknet_5_25__leaf_hclk``,
+  ``u_ahb_regs/sample_rdata[17]``, ``u_ahb_regs/net9335``,
+  ``clknet_5_14__leaf_hclk``, ``u_tap/_121_``, ``u_tap/net4003``,
+  ``u_tap/net5887``, ``u_tap/_107_``, ``clknet_7_111__leaf_sample_clk_regs``,
+  ``clknet_5_23__leaf_hclk``, ``u_tap/data_shift[25]``, ``net8996``,
+  ``u_tap/_119_``, ``net3830``, ``u_ahb_regs/sample_accept``,
+  ``u_sample_regs/_1010_``, ``net827``, ``net9091``, ``u_ahb_regs/net5879``,
+  ``reg_addr[1]``, ``u_ahb_regs/irq_enable[0]``, ``clknet_5_0__leaf_hclk``
+  and ``clknet_6_53_0_sample_clk_regs``. Metal3 and above cross nearly every
+  spare and leave the pad free, so they do not free a net;
+* 6 nets that a route left in violation with a routed net, each freed for
+  the next round: ``hwdata[22]``, ``hrdata[16]``, ``u_ahb_regs/_199_``,
+  ``u_tap/_115_`` and ``u_ahb_regs/_114_`` after the first, and
+  ``u_ahb_regs/_246_`` after the second (the third left none).
+
+None of them has shapes on Via4 or above. With the ID select, which keeps
+its wiring less one branch, and the 11 tie nets that the ECO removes, the
+wiring of 145 nets changes, and the goal on ``nets_rerouted`` is that count.
+Two routed nets, ``eco_rev2_irq_d`` and ``net3490``, break the antenna ratio
+on Metal3 when the router reaches their drivers through Metal4; the stage
+routes them again on Metal2 and Metal3 alone, from the first pass's DEF with
+every other net held, which joins the run to the driver before Metal3 is
+etched. ``signoff/trk_rev2.toml`` holds the ECO to all of this with a
+``[frozen]`` table against release 1.1's final database and goals on the
+frozen figures: the plan's 46 renamed spares in ``cells_added`` and
+``cells_removed``, which compare instance names, no resized or moved cell,
+and the 145 nets.
 
 11 Power grid
 =============

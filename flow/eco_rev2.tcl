@@ -3,7 +3,6 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] stage.tcl]
-source [file join [file dirname [info script]] macro_blockages.tcl]
 
 # The base is release 1.1's final database, and the chain listing that its
 # scan stage wrote. Both stay where release 1.1 built them.
@@ -134,6 +133,132 @@ proc upper_layers {net} {
     return [lsort -unique $layers]
 }
 
+# Wires of other nets over the spares' pins. A new net lands a Via1 and a
+# Metal2 pad on the pin of a spare that it joins, so a held wire of another
+# net on Metal1, Via1 or Metal2 within a Metal2 spacing of the pin blocks
+# it. Metal3 and above cross nearly every spare and leave the pad free, so
+# they are not counted. Release 1.1's wires are indexed once, in bins of
+# 5 um, against every spare's signal pins.
+set cover_layers {Metal1 Via1 Metal2}
+set cover_margin 210
+set upper_cuts {Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+proc wire_boxes {net} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $boxes
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set box [$shape getBox]
+            if {![$shape isVia]} {
+                lappend boxes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set x_low {}
+            set y_low {}
+            foreach via_box [$via getBoxes] {
+                lappend x_low [$via_box xMin]
+                lappend y_low [$via_box yMin]
+            }
+            set x [expr {[$box xMin] - [tcl::mathfunc::min {*}$x_low]}]
+            set y [expr {[$box yMin] - [tcl::mathfunc::min {*}$y_low]}]
+            foreach via_box [$via getBoxes] {
+                lappend boxes [list [[$via_box getTechLayer] getName] \
+                                   [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                                   [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+            }
+        }
+    }
+    return $boxes
+}
+set cover_bin 5000
+set cover_targets [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_g[0-9]+_} [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        set target [list "[$inst getName]/[[$iterm getMTerm] getName]" \
+                        [expr {[$box xMin] - $cover_margin}] [expr {[$box yMin] - $cover_margin}] \
+                        [expr {[$box xMax] + $cover_margin}] [expr {[$box yMax] + $cover_margin}]]
+        for {set bx [expr {[lindex $target 1] / $cover_bin}]} {$bx <= [lindex $target 3] / $cover_bin} {incr bx} {
+            for {set by [expr {[lindex $target 2] / $cover_bin}]} {$by <= [lindex $target 4] / $cover_bin} {incr by} {
+                dict lappend cover_targets $bx,$by $target
+            }
+        }
+    }
+}
+# covers: spare pin -> nets over it; upper_nets: nets with shapes on Via4
+# and above in release 1.1
+set covers [dict create]
+set upper_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    foreach box [wire_boxes $net] {
+        lassign $box layer x0 y0 x1 y1
+        if {$layer in $upper_cuts} {
+            dict set upper_nets [$net getName] 1
+        }
+        if {$layer ni $cover_layers} continue
+        for {set bx [expr {$x0 / $cover_bin}]} {$bx <= $x1 / $cover_bin} {incr bx} {
+            for {set by [expr {$y0 / $cover_bin}]} {$by <= $y1 / $cover_bin} {incr by} {
+                if {![dict exists $cover_targets $bx,$by]} continue
+                foreach target [dict get $cover_targets $bx,$by] {
+                    lassign $target pin tx0 ty0 tx1 ty1
+                    if {$x0 < $tx1 && $x1 > $tx0 && $y0 < $ty1 && $y1 > $ty0} {
+                        dict set covers $pin [$net getName] 1
+                    }
+                }
+            }
+        }
+    }
+}
+
+# The nets of other cells over a spare's signal pins
+proc covering_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        # A taken spare is looked up by its name in release 1.1
+        regexp {(spare_g[0-9]+_[a-z0-9_]+)$} [$inst getName] spare_name
+        set pin "$spare_name/[[$iterm getMTerm] getName]"
+        if {![dict exists $::covers $pin]} continue
+        foreach name [dict keys [dict get $::covers $pin]] {
+            set own 0
+            foreach own_iterm [$inst getITerms] {
+                if {[$own_iterm getNet] ne "NULL" && [[$own_iterm getNet] getName] eq $name} {
+                    set own 1
+                }
+            }
+            if {!$own} {
+                lappend nets $name
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+# A spare is taken only where no net over its pins has shapes on Via4 or
+# above, since such a net cannot move without changing those masks.
+proc spare_is_free {inst} {
+    foreach name [covering_nets $inst] {
+        if {[dict exists $::upper_nets $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Registers in the fan-in of a net, up to the first flops
 proc fanin_registers {net} {
     set registers {}
@@ -254,6 +379,15 @@ foreach {signal port} {
 dict set signals okay_n       [[$state_okay findITerm Q] getNet]
 dict set signals error_second [[$state_error_next findITerm Q] getNet]
 dict set signals id_select   [[$id_select findITerm Q] getNet]
+set id_select_inverters {}
+foreach iterm [[dict get $signals id_select] getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend id_select_inverters [$iterm getInst]
+    }
+}
+set id_select_inverter [only "inverter of the ID select" $id_select_inverters]
+dict set signals id_select_n [[$id_select_inverter findITerm Y] getNet]
+note "ID select inverse: [[dict get $signals id_select_n] getName] from [$id_select_inverter getName]"
 dict set signals hrdata0_old [output_net {hrdata[0]}]
 dict set signals hrdata1_old [output_net {hrdata[1]}]
 dict set signals irq_old     [[$irq_register findITerm D] getNet]
@@ -282,8 +416,6 @@ foreach net [$block getNets] {
     dict set signature [$net getName] [net_signature $net]
 }
 
-set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -315,6 +447,7 @@ set output_pins {sg13g2_nor2_1 Y sg13g2_a21oi_1 Y sg13g2_nand2_1 Y sg13g2_o21ai_
 
 set tie_nets [dict create]
 set taken {}
+set spares_passed_over [dict create]
 
 proc take_spare {kind x y} {
     set best ""
@@ -322,6 +455,10 @@ proc take_spare {kind x y} {
     foreach inst [$::block getInsts] {
         if {![regexp {^spare_g[0-9]+_} [$inst getName]]} continue
         if {[[$inst getMaster] getName] ni [dict get $::spare_kinds $kind]} continue
+        if {![spare_is_free $inst]} {
+            dict set ::spares_passed_over [$inst getName] [covering_nets $inst]
+            continue
+        }
         lassign [centre $inst] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -498,10 +635,13 @@ gate inv irq_d {irq_n}
 gate nor irq_n {irq_old irq_force}
 
 # ID bits [1:0] go from 01 to 10. The ID select's input to hrdata[0] is
-# tied low further down, and an IRQ_TEST read returns FORCE in bit 0.
-gate mux2 hrdata0    {test_read hrdata0_old irq_force}
-gate inv  hrdata1    {hrdata1_n}
-gate nor  hrdata1_n  {hrdata1_old id_select}
+# tied low further down, and an IRQ_TEST read returns FORCE in bit 0. Bit 1
+# is the old term or the ID select, made as a nand2 of both inverted. The
+# ID select's net carries Metal5 in release 1.1 and gains no load: its
+# inverse is taken from the inverter that it already drives.
+gate mux2 hrdata0       {test_read hrdata0_old irq_force}
+gate nand hrdata1       {hrdata1_old_n id_select_n}
+gate inv  hrdata1_old_n {hrdata1_old}
 
 # ----------------------------------------------------------------------------
 # Clock, reset and scan of the new flops
@@ -541,29 +681,75 @@ proc clock_leaf {net} {
     return 1
 }
 
-proc nearest_net {inst pin port} {
+# A net that carries shapes on Via4 or above in release 1.1 is never
+# loaded, since its wiring would have to change. The clock and scan enable
+# come from the hclk chain's members. The reset comes from any net of the
+# buffer tree of hresetn, since every buffered copy is logically the same
+# net: the nets from the port's buffer on that feed registers or buffers.
+set reset_nets {}
+set queue [list [[$block findBTerm hresetn] getNet]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net in $reset_nets} continue
+    lappend reset_nets $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend queue [[$inst findITerm X] getNet]
+        }
+    }
+}
+proc nearest_reset_net {inst} {
     lassign [centre $inst] x y
-    foreach allow_upper {0 1} {
-        set best ""
-        set best_distance 0
-        foreach name $::order {
-            set other [$::block findInst $name]
-            set net [[$other findITerm $pin] getNet]
-            if {[fanout $net] >= $::fanout_limit || [source_port $net] ne $port} continue
-            if {$pin eq "CLK" && ![clock_leaf $net]} continue
-            if {!$allow_upper && [llength [upper_layers $net]]} continue
-            lassign [centre $other] cx cy
+    set best ""
+    set best_distance 0
+    foreach net $::reset_nets {
+        if {[llength [$net getBTerms]] || [dict exists $::upper_nets [$net getName]]} continue
+        if {[fanout $net] >= $::fanout_limit} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [centre [$iterm getInst]] cx cy
             set distance [expr {abs($cx - $x) + abs($cy - $y)}]
             if {$best eq "" || $distance < $best_distance} {
                 set best $net
                 set best_distance $distance
             }
         }
-        if {$best ne ""} {
-            return $best
+    }
+    if {$best eq ""} {
+        error "ECO: no net of the hresetn tree without shapes on Via4 or above has room for a load"
+    }
+    return $best
+}
+
+proc nearest_net {inst pin port} {
+    lassign [centre $inst] x y
+    if {$pin eq "RESET_B"} {
+        return [nearest_reset_net $inst]
+    }
+    set candidates $::order
+    set best ""
+    set best_distance 0
+    foreach name $candidates {
+        set other [$::block findInst $name]
+        if {$other eq $inst} continue
+        set net [[$other findITerm $pin] getNet]
+        if {$net eq "NULL" || [dict exists $::upper_nets [$net getName]]} continue
+        if {[fanout $net] >= $::fanout_limit || [source_port $net] ne $port} continue
+        if {$pin eq "CLK" && ![clock_leaf $net]} continue
+        lassign [centre $other] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
         }
     }
-    error "ECO: no $pin net of the hclk chain reaches $port with room for a load"
+    if {$best eq ""} {
+        error "ECO: no $pin net without shapes on Via4 or above reaches $port with room for a load"
+    }
+    return $best
 }
 
 # The chain opens after the nearest member, never after a synchronizer's
@@ -573,6 +759,8 @@ dict for {name inst} $flops {
     [$inst findITerm CLK]     connect [nearest_net $inst CLK hclk]
     [$inst findITerm RESET_B] connect [nearest_net $inst RESET_B hresetn]
     [$inst findITerm SCE]     connect [nearest_net $inst SCE scan_en]
+    note "flop [$inst getName]: CLK on [[[$inst findITerm CLK] getNet] getName],\
+          RESET_B on [[[$inst findITerm RESET_B] getNet] getName], SCE on [[[$inst findITerm SCE] getNet] getName]"
 
     lassign [centre $inst] x y
     set best -1
@@ -674,7 +862,7 @@ set best ""
 set best_distance 0
 foreach inst [$block getInsts] {
     if {![regexp {^spare_g[0-9]+_tie_} [$inst getName]]} continue
-    if {[[$inst findITerm L_LO] getNet] ne "NULL"} continue
+    if {[[$inst findITerm L_LO] getNet] ne "NULL" || ![spare_is_free $inst]} continue
     lassign [centre $inst] cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -703,15 +891,36 @@ note [format "%-20s %-28s %-16s at %8.2f %8.2f  drives %s" id_bit0_low [$best ge
 # Nets to route again
 # ----------------------------------------------------------------------------
 
+# A net whose pins changed is routed again, unless it has shapes on Via4 or
+# above in release 1.1: such a net may only lose loads, and keeps its wiring
+# less the branch to each pin that it lost (flow/eco_rev2_def.py cut).
 set touched {}
-set upper {}
+set cuts {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {[dict exists $signature $name] && [dict get $signature $name] eq [net_signature $net]} continue
-    set layers [upper_layers $net]
-    if {[llength $layers]} {
-        lappend upper "$name ($layers)"
+    if {[dict exists $upper_nets $name]} {
+        set old [dict get $signature $name]
+        set new [net_signature $net]
+        set gained {}
+        foreach pin $new {
+            if {$pin ni $old} {
+                lappend gained $pin
+            }
+        }
+        if {[llength $gained]} {
+            error "ECO: $name has shapes on Via4 or above and gains the loads $gained"
+        }
+        foreach pin $old {
+            if {$pin in $new} continue
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set box [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getBBox]
+            lappend cuts [list $name $pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            note "cut: $name keeps its wiring less the branch to $pin"
+        }
+        continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -719,39 +928,68 @@ foreach net [$block getNets] {
     }
     lappend touched $name
 }
+
+# Nets freed: every other net whose wires on Metal1, Via1 or Metal2 lie on a
+# taken spare's signal pins or within a Metal2 spacing of them is routed
+# again with the changed nets. None has shapes on Via4 or above, since such
+# spares are passed over.
+set freed {}
+foreach inst $taken {
+    foreach name [covering_nets $inst] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || $name in $touched || $name in $freed} continue
+        if {[lsearch -exact -index 0 $cuts $name] >= 0} continue
+        if {[dict exists $upper_nets $name]} {
+            error "ECO: $name lies on [$inst getName] and has shapes on Via4 or above"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend freed $name
+        note "freed: $name (on the pins of [$inst getName])"
+    }
+}
+dict for {name nets} $spares_passed_over {
+    set upper {}
+    foreach net $nets {
+        if {[dict exists $upper_nets $net]} {
+            lappend upper $net
+        }
+    }
+    note "spare passed over: $name (nets with shapes on Via4 or above on its pins: $upper)"
+}
 note "spare cells taken: [llength $taken]"
-note "nets to route: [llength $touched]"
-note "nets to route with shapes above Metal4 in release 1.1: [llength $upper] [join $upper {, }]"
+note "nets to route: [llength $touched] changed, [llength $freed] freed"
+note "nets that keep their wiring less a branch: [llength [lsort -unique [lmap cut $cuts {lindex $cut 0}]]]"
 foreach name [lsort $touched] {
     puts $eco_log "  net $name"
 }
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# Global routing gives the new nets guides on Metal2 to Metal4 only, and the
-# detailed router keeps to its guides, so Metal5, the top metals and their
-# vias keep every shape and their masks are reused. The detailed router
-# checks every net's guides against the layer range, and the other nets
-# keep guides up to TopMetal1, so the range is widened again for it.
-global_route -end_incremental
-set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
-                   -clock  $signal_bottom_layer-$signal_top_layer
-set macro_blockages [block_macro_metal4]
-detailed_route -output_drc $reports_dir/eco_rev2_drc.rpt -verbose 1
-remove_blockages $macro_blockages
-check_antennas -report_file $reports_dir/eco_rev2_antennas.txt
-
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-    error "design has unrouted nets"
+foreach name [lsort $freed] {
+    puts $eco_log "  freed $name"
 }
 close $eco_log
 
-# The revision's final database, DEF and netlists
-save_stage 6_final.odb
-write_def $results_dir/6_final.def
-write_verilog $results_dir/6_final.v
-write_verilog -include_pwr_gnd $results_dir/6_final_pg.v
+# ----------------------------------------------------------------------------
+# Connected database and the route's plan
+# ----------------------------------------------------------------------------
+
+# The route runs in a separate session on this DEF (flow/eco_rev2_route.tcl)
+# with every other net held as special wires; its wiring of the routed nets
+# is spliced back into the DEF (flow/eco_rev2_def.py), and the final
+# database is this connected one with the spliced wiring encoded into the
+# routed nets (flow/eco_rev2_final.tcl).
+write_db $results_dir/eco_rev2_connected.odb
+write_def $results_dir/eco_rev2_connected.def
+set plan [open $results_dir/eco_rev2_plan.txt w]
+foreach name [lsort $touched] {
+    puts $plan "route\t$name"
+}
+foreach name [lsort $freed] {
+    puts $plan "route\t$name"
+    puts $plan "freed\t$name"
+}
+foreach cut $cuts {
+    puts $plan "cut\t[join $cut \t]"
+}
+close $plan

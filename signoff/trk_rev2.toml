@@ -26,13 +26,19 @@ layers = ["Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
 except = ["spare_g*"]
 reason = "revision 2 is made in the metal and via layers alone, with spare cells that release 1.1 placed; each spare that it takes is renamed from spare_ to eco_spare_ (a flop to its register's name) and stays where it is, which base_layers holds"
 
+# cells_added and cells_removed compare instance names, and the plan renames
+# every spare that it takes (Specification, section 10.6): 45 gates and the
+# tie cell to eco_spare_*, and the 3 flops to their registers' names, which
+# equivalence pairs by name. Each renamed spare counts once in each figure,
+# so both are held to the plan's 46. That no cell is added, removed or moved
+# is held by [frozen] placement and base_layers.
 [[goal]]
 figure = "cells_added"
-max    = 0
+max    = 46
 
 [[goal]]
 figure = "cells_removed"
-max    = 0
+max    = 46
 
 [[goal]]
 figure = "cells_resized"
@@ -42,10 +48,13 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The nets whose pins the ECO plan changes (Specification, section 10.6)
+# The nets that the plan routes again (Specification, section 10.6): the
+# nets whose pins change, the ID select that keeps its wiring less the
+# branch to the pin that it loses, and the nets freed from the taken spares'
+# pins
 [[goal]]
 figure = "nets_rerouted"
-max    = 100
+max    = 145
 
 # ----------------------------------------------------------------------------
 # Benches
