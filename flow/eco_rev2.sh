@@ -32,13 +32,15 @@ reports=$FLOW_DIR/reports
 rounds=${ECO_ROUTE_ROUNDS:-4}
 mkdir -p "$results" "$reports"
 
-$OPENROAD "$here/eco_rev2.tcl"
+python3 "$here/eco_rev2_def.py" patches "$ECO_BASE_DEF" "$results/eco_rev2_base_patches.tcl"
+ECO_BASE_PATCHES=$results/eco_rev2_base_patches.tcl $OPENROAD "$here/eco_rev2.tcl"
 python3 "$here/eco_rev2_def.py" cut "$results/eco_rev2_connected.def" "$results/eco_rev2_plan.txt" \
     "$results/eco_rev2_patched.def" | tee "$reports/eco_rev2_cut.txt"
 
 free=$results/eco_rev2_free.txt
 : > "$free"
 : > "$reports/eco_rev2_rounds.txt"
+python3 "$here/eco_rev2_def.py" patches "$results/eco_rev2_patched.def" "$results/eco_rev2_route_patches.tcl"
 round=1
 while true; do
     ECO_FREE=$free $OPENROAD "$here/eco_rev2_route.tcl" > "$reports/eco_rev2_route_$round.log"
@@ -62,6 +64,7 @@ done
 
 passes=("$results/eco_rev2_route.def" "$results/eco_rev2_route_nets.txt")
 if [ -s "$results/eco_rev2_route_antenna_nets.txt" ]; then
+    python3 "$here/eco_rev2_def.py" patches "$results/eco_rev2_route.def" "$results/eco_rev2_antenna_patches.tcl"
     ECO_ANTENNA_NETS=$results/eco_rev2_route_antenna_nets.txt $OPENROAD "$here/eco_rev2_route.tcl" \
         > "$reports/eco_rev2_antenna.log"
     grep -E '^ECO route' "$reports/eco_rev2_antenna.log" || true

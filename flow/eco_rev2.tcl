@@ -181,6 +181,14 @@ proc wire_boxes {net} {
     }
     return $boxes
 }
+# The wire path iterator leaves out the RECT patches (the pads that meet the
+# minimum area at a via); they come from release 1.1's DEF
+# (flow/eco_rev2_def.py patches) and count like the other shapes.
+set base_patches [dict create]
+proc eco_patch {name layer x0 y0 x1 y1} {
+    dict lappend ::base_patches $name [list $layer $x0 $y0 $x1 $y1]
+}
+source $::env(ECO_BASE_PATCHES)
 set cover_bin 5000
 set cover_targets [dict create]
 foreach inst [$block getInsts] {
@@ -204,7 +212,11 @@ set covers [dict create]
 set upper_nets [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    foreach box [wire_boxes $net] {
+    set boxes [wire_boxes $net]
+    if {[dict exists $base_patches [$net getName]]} {
+        lappend boxes {*}[dict get $base_patches [$net getName]]
+    }
+    foreach box $boxes {
         lassign $box layer x0 y0 x1 y1
         if {$layer in $upper_cuts} {
             dict set upper_nets [$net getName] 1

@@ -123,10 +123,27 @@ proc hold_net {net} {
     }
     odb::dbWire_destroy $wire
     $net setSpecial
+    dict set ::held_swires [$net getName] $swire
+}
+
+# The wire path iterator leaves out the wires' RECT patches (the pads that
+# meet the minimum area at a via), so they come from the DEF that this
+# session read (flow/eco_rev2_def.py patches) and join the held net's
+# special wires. A patch of a net that is routed here is dropped with its
+# wire.
+proc eco_patch {name layer x0 y0 x1 y1} {
+    if {![dict exists $::held_swires $name]} {
+        return
+    }
+    odb::dbSBox_create [dict get $::held_swires $name] [$::tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+    incr ::patched
 }
 
 set held 0
 set routed 0
+set patched 0
+set held_swires [dict create]
+set tech [$block getTech]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     if {[dict exists $routes [$net getName]]} {
@@ -143,7 +160,8 @@ foreach net [$block getNets] {
 if {$routed != [dict size $routes]} {
     error "ECO route: the plan names [dict size $routes] nets, the DEF holds $routed of them"
 }
-puts "ECO route: $routed nets to route, $held nets held as special wires"
+source $results_dir/eco_rev2_${pass}_patches.tcl
+puts "ECO route: $routed nets to route, $held nets held as special wires with $patched patches"
 
 set route_bottom Metal2
 set_routing_layers -signal $route_bottom-$route_top -clock $route_bottom-$route_top
