@@ -23,7 +23,7 @@ worked a FORCE write against an event and a W1C clear, ``hresetn`` alone in
 mid-transfer with an access in the first cycle after it, back-to-back reads
 of 0x014 and ID, revision-1 software that writes 0x014, accesses of other
 sizes and areas, a scan shift through the new flops, the budgets of the new
-paths and equivalence for any content of the state flops. DR-44 to DR-48
+paths and equivalence for any content of the state flops. DR-44 to DR-49
 are findings of the revision 2 route that holds the masks above Metal4
 (runs/r19_rev2_masks.rst), each from a report, a check or a router marker
 named there.
@@ -346,6 +346,13 @@ named there.
 |        | 200): the router reached their drivers       |          | of their own, from the first pass's DEF with |                                      |
 |        | through Metal4, and the global router's      |          | every other net held; the stage stops if any |                                      |
 |        | jumper repair saw neither.                   |          | net stays over the ratio.                    |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-49  | The scratch session held the other nets      | High     | Every patch of the DEF that a session reads  | routing, drc, lvs                    |
+|        | without their RECT patches, which OpenROAD's |          | joins the held net's special wires           |                                      |
+|        | wire path iterator leaves out; routed nets   |          | (eco_rev2_def.py patches), and the pin query |                                      |
+|        | then came within 0.21 µm of them (16 M2.b    |          | counts them.                                 |                                      |
+|        | markers in sign-off's DRC and routing check) |          |                                              |                                      |
+|        | and one shorted on Metal2 (LVS).             |          |                                              |                                      |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 
 2 Checks

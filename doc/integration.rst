@@ -37,13 +37,12 @@ the kit's views. The macros' fast view is characterized at −55 °C and serves
 the fast corner of the standard cells.
 
 The committed abstract and timing models in ``views/`` are those of revision
-2, release 1.2 (section 8.1), written from the final database of run P,
-``make signoff`` from a clean checkout of commit ``3a9d137``, which rebuilt
-run O's database unchanged; revision 2 is not signed off (section 9,
-runs/r18_rev2_eco.rst).
+2, release 1.2.1 (section 8.1), written from the final database of run Q,
+``make signoff`` of commit ``0a8abcb`` in a clean clone; revision 2 is not
+signed off (section 9, runs/r19_rev2_masks.rst).
 Its abstract equals release 1.1's, and its timing models differ from them in
-the AHB-Lite arcs that the ECO lengthened (``hready`` setup 2.87 ns against
-1.55 ns at the slow corner, for example). ``make views`` rebuilds release
+the AHB-Lite arcs that the ECO lengthened (the ``hready`` setup among
+them). ``make views`` rebuilds release
 1.1's views into ``build/flow/views``. The abstract and timing models of
 release 1.1 are in ``views/`` of commit ``d038380``, written from the final database of run N, ``make signoff`` from a clean
 checkout of commit ``d038380`` with the spare cells, which passed sign-off
@@ -626,20 +625,27 @@ a structure check at the top needs the same allowance as the block's
 sign-off, which names ``spare_*`` for open outputs and tied inputs.
 
 A metal-only ECO on the final database is made as a scripted stage of its
-own. It reads ``6_final.odb`` and the final parasitics, keeps the fillers,
-and runs ``global_route -start_incremental``. It lifts dont_touch from the spare cells
-that it takes and from their tie nets, disconnects their inputs from the tie
-nets, connects them as the fix needs and renames each from ``spare_`` to
-``eco_spare_``. Every cell keeps its place, so the base layers stay as they
-are. dont_touch is set again on the taken cells and on every tie net that
-still has loads. ``odb::dbWire_destroy`` then clears the wires of each net
-whose pins changed, and ``global_route -end_incremental`` and
-``detailed_route`` route them again. The result is written as a final
-database of its own (``build/rev2/flow/results/6_final.odb`` for revision 2),
-from which the GDS, the extraction, the reports and the views are made
-again. Sign-off's ``frozen`` check with ``keep = ["placement",
-"base_layers"]`` against the released database shows that only metal and via
-layers changed, and its ``layers`` list names the masks that must be kept.
+own, as revision 2's ``flow/eco_rev2.sh`` is. It reads ``6_final.odb``,
+lifts dont_touch from the spare cells that it takes and from their tie nets,
+disconnects their inputs from the tie nets, connects them as the fix needs
+and renames each from ``spare_`` to ``eco_spare_``. Every cell keeps its
+place, so the base layers stay as they are, and dont_touch is set again on
+the taken cells and on every tie net that still has loads. It then clears
+the wires of each net whose pins changed, and of each other net whose wires
+on Metal1, Via1 or Metal2 lie on a taken spare's pins, and routes them in a
+scratch session read from the DEF, where every other net is held as
+special wires of its own shapes and patches, so that the router can move
+nothing else. A net with shapes on Via4 or above is never loaded or routed
+again, and a spare under such a net is not taken, so the masks above Metal4
+are reused. The routed wiring is spliced into the DEF and encoded into the
+connected database, which keeps its module hierarchy; a database read from
+DEF loses it, and the flow's parasitics then do not annotate. The result is
+written as a final database of its own
+(``build/rev2/flow/results/6_final.odb`` for revision 2), from which the
+GDS, the extraction, the reports and the views are made again. Sign-off's
+``frozen`` check with ``keep = ["placement", "base_layers"]`` against the
+released database shows that only metal and via layers changed, and its
+``layers`` list names the masks that must be kept.
 
 A spare flop taken as a register joins the scan chain of its clock between
 the nearest flop of that chain and its successor, as the Specification,
@@ -652,30 +658,48 @@ in section 5.1 then grow by one for each flop taken.
 --------------
 
 Revision 2 was made this way on release 1.1's final database
-(``flow/eco_rev2.tcl``, Specification, section 10.6). It adds IRQ_TEST at
+(``flow/eco_rev2.sh``, Specification, section 10.6). It adds IRQ_TEST at
 0x014 and reads 0x54524B02 from ID. Software tells the revisions apart by ID,
 and software of revision 1 must write 0 to IRQ_TEST on revision 2 if it
-writes that address at all (Interface, section 8). The ECO took 46 spare
-cells in seven groups (g28, g29, g32, g33, g35, g38 and g39) and left 734, of
-them 37 flops, 37 mux2, 40 xor2, 56 delay cells, 80 buffers, 69 inverters,
-70 nand2, 72 nor2, 35 aoi21, 35 oai21 and 203 tie cells. Groups g33 and g32
-beside the AHB-Lite registers and g39 beside the TAP have little logic left,
-so a later change there takes cells from g34, g35 and the grid. The three new
-flops carry their RTL names followed by ``$_`` and their spare names
-(``u_ahb_regs/irq_force$_eco_spare_g32_flop_0``), which equivalence needs.
-Their clock is an hclk leaf, their reset ``hresetn`` and their scan enable
-``scan_en``, and they sit in chain 6, which now has 141 flops. Cells, places
-and pins are release 1.1's. The masks of Metal1 to Metal5 and Via1 to Via4
-change; the top metals and their vias do not (runs/r18_rev2_eco.rst).
+writes that address at all (Interface, section 8). Release 1.2.1 is revision
+2 as routed now, with every mask above Metal4 kept (runs/r19_rev2_masks.rst).
+Its ECO took 46 spare cells in six groups (g28, g29, g32, g33, g38 and g39)
+and left 734, of them 37 flops, 37 mux2, 40 xor2, 56 delay cells, 80
+buffers, 69 inverters, 70 nand2, 73 nor2, 35 aoi21, 34 oai21 and 203 tie
+cells. Groups g33 and g32 beside the AHB-Lite registers and g39 beside the
+TAP have little logic left, so a later change there takes cells from g34,
+g35 and the grid. The three new flops carry their RTL names followed by
+``$_`` and their spare names (``u_ahb_regs/irq_force$_eco_spare_g32_flop_0``),
+which equivalence needs. Their clock is an hclk leaf, their reset a net of
+the ``hresetn`` buffer tree (``u_ahb_regs/net9337``, and ``net3501`` for
+FORCE) and their scan enable ``scan_en``, and they sit in chain 6, which now
+has 141 flops. Cells, places and pins are release 1.1's, and so are the
+masks of Metal5, the top metals and Via4 to TopVia2; the masks of Metal1 to
+Metal4 and Via1 to Via3 change.
+
+Besides the 100 nets whose pins changed, the ECO routed 33 nets of release
+1.1 again on Metal2 to Metal4, because their wires lay on a taken spare's
+pins or met a new wire: 27 found by query (six clock leaves among them,
+``clknet_5_0__leaf_hclk``, ``clknet_5_14__leaf_hclk``,
+``clknet_5_23__leaf_hclk``, ``clknet_5_25__leaf_hclk``,
+``clknet_7_111__leaf_sample_clk_regs`` and
+``clknet_6_53_0_sample_clk_regs``) and 6 after a route (``hwdata[22]``,
+``hrdata[16]``, ``u_ahb_regs/_199_``, ``u_tap/_115_``, ``u_ahb_regs/_114_``
+and ``u_ahb_regs/_246_``); the Specification, section 10.6, names all of
+them. The ID select keeps its wiring less the branch to the pin that it lost,
+and 11 tie nets left without loads are removed. Every other net keeps release
+1.1's wiring. A later metal-only change starts from this database and this
+stage.
 
 9 Open items
 ============
 
 The block passed sign-off at its targets and the release bars in run N and
 its release run, release 1.1 (runs/r17_spare_cells.rst), as release 1.0.1 did
-in run L (runs/r16_release_1_0_1.rst). Revision 2, release 1.2, has not
-passed sign-off: run P gave SIGNOFF OPEN and its release run SIGNOFF FAIL on
-the frozen and goals checks (runs/r18_rev2_eco.rst, sections 5 and 6).
+in run L (runs/r16_release_1_0_1.rst). Revision 2, release 1.2.1, has not
+passed sign-off: run Q gave SIGNOFF OPEN, with one goal open under a
+``tool:`` row, and its release run SIGNOFF FAIL on that goal alone (runs/r19_rev2_masks.rst,
+sections 5 and 6).
 The items that remain open at the hand-off are listed in the following
 table.
 
@@ -693,11 +717,13 @@ table.
 | RTL comparison         | 846 of 21,220 compare points rest on 20,000 random     | runs/r17, section 5     |
 |                        | cycles, not on a proof.                                |                         |
 +------------------------+--------------------------------------------------------+-------------------------+
-| Revision 2 masks       | The ECO changed 10 shapes of Metal5 and Via4, so those | runs/r18, section 3     |
-|                        | masks are not reused as planned.                       |                         |
+| Revision 2 sign-off    | Run Q (clean clone) gave SIGNOFF OPEN: cells_removed   | runs/r19, sections 1,   |
+|                        | reads 56 against the plan's 46 renamed spares, a fault | 5 and 6; signoff/pending|
+|                        | of the frozen check's listings (``tool:`` row; ``make  |                         |
+|                        | eco_names`` stands in). Every frozen item passes: the  |                         |
+|                        | masks above Metal4 are reused.                         |                         |
 +------------------------+--------------------------------------------------------+-------------------------+
-| Revision 2 sign-off    | Run P (clean checkout) gave SIGNOFF OPEN and its       | runs/r18, sections 5    |
-|                        | release run SIGNOFF FAIL on frozen (Metal5, Via4) and  | and 6; signoff/pending  |
-|                        | goals (46 renamed spares counted as added, 55 as       |                         |
-|                        | removed; 144 nets rerouted against 100).               |                         |
+| Revision 2 slack       | The worst new path has +0.379 ns in the flow's timing  | runs/r19, section 4     |
+|                        | (+0.733 ns in release 1.2), its wires held to Metal2   |                         |
+|                        | to Metal4.                                             |                         |
 +------------------------+--------------------------------------------------------+-------------------------+

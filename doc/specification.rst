@@ -1065,10 +1065,11 @@ stages, so these gates are taken first, each the free spare of its kind
 nearest one point between the state flops and the bus input buffers, in the
 order of the path from its end. The other gates are taken nearest the cells
 on their nets. An aoi21 with both AND inputs joined serves as a nor2, and an
-oai21 with both OR inputs joined as a nand2. The groups are the ones that run
-O took (``build/rev2/flow/reports/eco_rev2.txt``, runs/r18_rev2_eco.rst):
-g33 and g32 beside ``u_ahb_regs``, g39 and g38 beside ``u_tap``, and g29,
-g28 and g35 on the grid, all within 300 µm of the bus registers.
+oai21 with both OR inputs joined as a nand2. The groups are the ones that
+release 1.2.1's ECO takes (``build/rev2/flow/reports/eco_rev2.txt``,
+runs/r19_rev2_masks.rst): g33 and g32 beside ``u_ahb_regs``, g39 and g38
+beside ``u_tap``, and g29 and g28 on the grid, all within 300 µm of the bus
+registers. Release 1.2 also took an inverter in g35 for ``hrdata[1]``.
 
 +------------------------------+-------------------------------------------+---------------+-----------------+
 | Signal                       | Function                                  | Kind          | Spares          |
@@ -1153,10 +1154,12 @@ gates, 0.6 ns a stage with its wire. A size-1 gate at the slow corner takes
 only with its gates within about 200 µm of each other, which is why they are
 taken first and near one point. ``hwdata[0]`` reaches FORCE's load mux with
 the same budget through one gate. ``hrdata[0]`` and ``hrdata[1]`` gain a
-mux2, or a NOR and an inverter, before their 4.5 ns output budget, and
+mux2, or an inverter and a NAND, before their 4.5 ns output budget, and
 ``irq`` stays a register output whose D path gains a NOR and an inverter.
-The slack of each of these paths is given in runs/r18_rev2_eco.rst: the
-worst is +0.733 ns, ``haddr[5]`` to ``state[1]``.
+The slack of each of these paths is given in runs/r19_rev2_masks.rst: with
+the new wires held to Metal2 to Metal4 among the held ones, the worst is
++0.379 ns, ``hsize[2]`` to ``state[1]`` (+0.733 ns in release 1.2, which
+used Metal5).
 
 **Masks.** Cells, their places and the base layers do not change, and
 neither do Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2: only
@@ -1168,7 +1171,7 @@ select's wiring the branch to the pin that it loses (the Via1 and Via2 on
 ``u_ahb_regs/_426_/B1``, their Metal2 patch and the 14.4 µm Metal3 run to
 the junction), which gives the patched DEF. ``flow/eco_rev2_route.tcl``
 reads that DEF in a scratch session, makes every other net special with its
-routed shapes as special wires, and routes the plan's nets on Metal2 to
+routed shapes and RECT patches as special wires, and routes the plan's nets on Metal2 to
 Metal4, with their pins reached on Metal1; ``flow/eco_rev2_def.py splice``
 takes only their wiring back into the patched DEF and checks that every
 other net's wiring and every component equal release 1.1's, but for the
@@ -1180,7 +1183,7 @@ The nets that the plan routes, named before the route:
 * the 100 nets whose pins change, listed in ``eco_rev2.txt``;
 * 27 nets freed from the taken spares' pins: every net whose wiring on
   Metal1, Via1 or Metal2 lies on a taken spare's signal pin or within a
-  Metal2 spacing (0.21 µm) of it, since a new net must land its Via1 and
+  Metal2 spacing (0.21 µm) of it, patches included, since a new net must land its Via1 and
   pad there: ``net3802``, ``u_ahb_regs/_283_``, ``net9083``,
   ``u_ahb_regs/fail_macro_sync[3]``, ``clknet_5_25__leaf_hclk``,
   ``u_ahb_regs/sample_rdata[17]``, ``u_ahb_regs/net9335``,

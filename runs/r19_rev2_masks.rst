@@ -12,7 +12,7 @@ back), the goals that count what the plan changes, the names that the frozen
 check counts as removed, and the release of revision 2 as 1.2.1. The
 function, the Interface, the RTL and bench patches in ``eco/rev2/``, and
 release 1.1's sources and database are unchanged. The plan is the
-Specification, section 10.6; the findings are DR-44 to DR-48 of the design
+Specification, section 10.6; the findings are DR-44 to DR-49 of the design
 review.
 
 1 Names and goals
@@ -155,21 +155,39 @@ frozen,goals`` with its own ``--out``):
 | 5  | Antenna pass in a session of its own     | 0 violations, 0 nets over the ratio             |
 +----+------------------------------------------+-------------------------------------------------+
 | 6  | Final database from the connected        | Final DEF equal to the spliced DEF for all      |
-|    | database with the spliced wiring encoded | 59,732 nets; flow timing as release 1.1's       |
-|    | (``make rev2_final``, 8 threads, 850 s)  |                                                 |
+|    | database with the spliced wiring encoded | 59,732 nets; flow timing as release 1.1's.      |
+|    | (``make rev2_final``, 8 threads, 850 s)  | Sign-off on this build: frozen 11 of 11,        |
+|    |                                          | equivalence, timing, power, mutants pass, but   |
+|    |                                          | routing and DRC find 16 Metal2 spacing markers  |
+|    |                                          | (M2.b, 0.21 µm) and LVS one short, each between |
+|    |                                          | a routed net and a held one                     |
++----+------------------------------------------+-------------------------------------------------+
+| 7  | Held nets keep their RECT patches        | Routing 6 of 6, LVS 11 of 11, frozen 11 of 11   |
+|    | (``make rev2_final``, 8 threads, 985 s)  | (section 5)                                     |
 +----+------------------------------------------+-------------------------------------------------+
 
-The stage's own lines in the working build (``make rev2_final THREADS=8``,
-``build/rev2/flow/reports/eco_rev2_rounds.txt`` and ``eco_rev2_splice.txt``):
+In try 6 the short lay on a RECT patch of the held net
+``u_ahb_regs/_244_`` (Metal2, 1549.34 to 1549.54 by 1109.07 to 1109.64 µm),
+which the scratch session had not held: OpenROAD's wire path iterator, which
+gave the held shapes, leaves out a wire's RECT patches (the pads that meet
+the minimum area at a via), and the decoder's ``getRect`` cannot be called
+from Tcl. ``flow/eco_rev2_def.py patches`` now reads every patch from the
+DEF that a session reads (101,312 in release 1.1's), the route session adds
+them to the held nets' special wires, and the pin query counts them.
+
+The stage's own lines in the working build after try 7 (``make rev2_final
+THREADS=8``, ``build/rev2/flow/reports/eco_rev2_rounds.txt``, the route logs
+and ``eco_rev2_splice.txt``):
 
 ::
 
+    ECO route: 127 nets to route, 59599 nets held as special wires with 101312 patches
     round 1: 127 nets routed, 5 violations, 1 nets over the antenna ratio
     5 violations; held nets freed for the next route: 5 hwdata[22] hrdata[16] u_ahb_regs/_199_ u_tap/_115_ u_ahb_regs/_114_
-    round 2: 132 nets routed, 1 violations, 3 nets over the antenna ratio
+    round 2: 132 nets routed, 1 violations, 2 nets over the antenna ratio
     1 violations; held nets freed for the next route: 1 u_ahb_regs/_246_
-    round 3: 133 nets routed, 0 violations, 2 nets over the antenna ratio
-    antenna pass: 2 nets routed on Metal2 and Metal3, 0 violations, 0 nets over the antenna ratio
+    round 3: 133 nets routed, 0 violations, 1 nets over the antenna ratio
+    antenna pass: 1 nets routed on Metal2 and Metal3, 0 violations, 0 nets over the antenna ratio
     COMPONENTS: 155737 and 155737 components, 46 renamed spares, masters, places and orientations equal
     held nets with release 1.1's wiring: 59598; routed: 133; cut: 1
     wiring of 134 nets written to build/rev2/flow/results/eco_rev2_wires.tcl
@@ -195,8 +213,9 @@ wiring changes is 133 routed, the ID select and the 11 removed tie nets:
 3 Antennas
 ----------
 
-After the third round two routed nets broke the antenna ratio on Metal3
-(the flow's ``check_antennas``):
+After the third round of try 2 two routed nets broke the antenna ratio on
+Metal3 (the flow's ``check_antennas``), and after that of try 7 the first
+of them:
 
 ::
 
@@ -207,9 +226,9 @@ After the third round two routed nets broke the antenna ratio on Metal3
 ``irq``; the router reached the inverter through a 36 µm Metal4 segment, so
 while Metal3 is etched the run joins only the flop's gate. Routed again on
 Metal2 and Metal3 alone, from the first pass's DEF with every other net held
-(the routed ones too), both nets joined their drivers below Metal3: the
-pass's router ended at 0 violations after six iterations and no net is over
-the ratio. No cell was added. The stage stops if a net stays over the ratio,
+(the routed ones too), the nets joined their drivers below Metal3: in try 7
+the pass's router ended at 0 violations after four iterations and no net is
+over the ratio. No cell was added. The stage stops if a net stays over the ratio,
 and so does the final session.
 
 4 Final database
@@ -233,14 +252,14 @@ the ECO's paths:
 
     group        check  corner     wns_ns     tns_ns  failing
     sample_clk   max    slow        0.372      0.000        0
-    hclk         max    slow        0.407      0.000        0
-    tck          max    slow        3.928      0.000        0
+    hclk         max    slow        0.379      0.000        0
+    tck          max    slow        3.938      0.000        0
     asynchronous max    slow        0.617      0.000        0
-    path_delay   max    slow        0.586      0.000        0
+    path_delay   max    slow        0.615      0.000        0
     sample_clk   min    fast        0.061      0.000        0
     hclk         min    fast        0.133      0.000        0
-    tck          min    fast        0.142      0.000        0
-    asynchronous min    fast        0.102      0.000        0
+    tck          min    fast        0.141      0.000        0
+    asynchronous min    fast        0.101      0.000        0
 
 The slack of every path that the ECO made or rewired (``make eco_paths``,
 the flow's constraints on extracted parasitics, slow corner setup and fast
@@ -249,33 +268,257 @@ corner hold), against run P (release 1.2):
 +----------------------------------+--------------+--------------+--------------+--------------+
 | Endpoint                         | Setup, run P | Setup, 1.2.1 | Hold, run P  | Hold, 1.2.1  |
 +==================================+==============+==============+==============+==============+
-| ``state[0]`` (OKAY)              | +1.180       | +0.942       | +0.403       | +0.411       |
+| ``state[0]`` (OKAY)              | +1.180       | +0.877       | +0.403       | +0.412       |
 +----------------------------------+--------------+--------------+--------------+--------------+
-| ``state[1]`` (ERROR_SECOND)      | +0.733       | +0.440       | +0.356       | +0.372       |
+| ``state[1]`` (ERROR_SECOND)      | +0.733       | +0.379       | +0.356       | +0.371       |
 +----------------------------------+--------------+--------------+--------------+--------------+
-| ``state[2]`` (ERROR_FIRST)       | +0.735       | +0.407       | +0.455       | +0.458       |
+| ``state[2]`` (ERROR_FIRST)       | +0.735       | +0.427       | +0.455       | +0.456       |
 +----------------------------------+--------------+--------------+--------------+--------------+
-| ``state[3]`` (WAIT)              | +0.931       | +0.717       | +0.473       | +0.483       |
+| ``state[3]`` (WAIT)              | +0.931       | +0.659       | +0.473       | +0.483       |
 +----------------------------------+--------------+--------------+--------------+--------------+
-| ``hresp``                        | +0.781       | +0.492       | +0.465       | +0.484       |
+| ``hresp``                        | +0.781       | +0.488       | +0.465       | +0.485       |
 +----------------------------------+--------------+--------------+--------------+--------------+
-| ``hreadyout``                    | +0.833       | +0.477       | +0.416       | +0.444       |
+| ``hreadyout``                    | +0.833       | +0.475       | +0.416       | +0.448       |
 +----------------------------------+--------------+--------------+--------------+--------------+
-| test_write                       | +0.852       | +0.563       | +0.360       | +0.379       |
+| test_write                       | +0.852       | +0.553       | +0.360       | +0.373       |
 +----------------------------------+--------------+--------------+--------------+--------------+
-| test_read                        | +1.467       | +1.259       | +0.386       | +0.405       |
+| test_read                        | +1.467       | +1.201       | +0.386       | +0.405       |
 +----------------------------------+--------------+--------------+--------------+--------------+
-| FORCE                            | +4.327       | +4.317       | +0.183       | +0.185       |
+| FORCE                            | +4.327       | +4.308       | +0.183       | +0.187       |
 +----------------------------------+--------------+--------------+--------------+--------------+
-| ``irq``                          | +7.071       | +6.773       | +0.389       | +0.413       |
+| ``irq``                          | +7.071       | +6.773       | +0.389       | +0.416       |
 +----------------------------------+--------------+--------------+--------------+--------------+
-| ``hrdata[0]`` (port)             | +2.824       | +2.698       | +0.331       | +0.362       |
+| ``hrdata[0]`` (port)             | +2.824       | +2.707       | +0.331       | +0.365       |
 +----------------------------------+--------------+--------------+--------------+--------------+
-| ``hrdata[1]`` (port)             | +1.719       | +1.978       | +0.484       | +0.502       |
+| ``hrdata[1]`` (port)             | +1.719       | +1.948       | +0.484       | +0.498       |
 +----------------------------------+--------------+--------------+--------------+--------------+
 
-The worst new path is ``hsize[2]`` to ``state[2]``, +0.407 ns (+0.733 ns in
+The worst new path is ``hsize[2]`` to ``state[1]``, +0.379 ns (+0.733 ns in
 release 1.2): held to Metal2 to Metal4 among held wires, the decode's long
-net from g38 to g33 (0.069 pF) takes 1.03 ns at its oai21 where release
-1.2 could use Metal5. The removal check of FORCE from ``hresetn``, whose
-reset is now the tree's first net, has +0.102 ns at the fast corner.
+net from g38 to g33 (0.069 pF in try 6) takes about 1 ns at its oai21
+where release 1.2 could use Metal5. The removal check of FORCE from
+``hresetn``, whose reset is now the tree's first net, ``net3501``, has
++0.101 ns at the fast corner. These are the flow's figures; sign-off's, with
+its derates, are in section 5.
+
+5 Run Q: ``make signoff``
+-------------------------
+
+Run Q is ``make signoff THREADS=8`` in a clean clone whose build folder was
+a link to an empty folder. The clone was made at commit ``669c419`` (the
+last commit of release 1.2's records), and ``make views THREADS=8`` built
+release 1.1's database and views there from nothing (about 103 minutes).
+The clone was then brought to commit ``0a8abcb``, which changes no input of
+release 1.1's stages (``git diff 669c419 0a8abcb`` touches only the revision
+2 stage, its scripts and configuration, documents and views), and ``make
+signoff THREADS=8`` found every release 1.1 stage up to date by the content
+of its inputs, built revision 2 (the ECO stage in 953 s, views, synthesis of
+the patched RTL), ran both configurations with ``--record`` and every own
+check, and ended with exit status 0 in 6,376 s:
+
+::
+
+    SIGNOFF PASS trk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN trk_rev2 (not signed off): 30 passed; open: goals; not applicable: levels, faults, record
+
+The trk_rev2 run's checks:
+
+::
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  frozen       11 of 11 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed, 1907 s
+    OPEN  goals        6 of 7 items passed
+            fail cells_removed: 56 (at most 46) [open: tool: 56 against the plan's 46 renamed spares. ...]
+    figures: cells_added=46 cells_removed=56 cells_resized=0 cells_moved=0 nets_rerouted=145
+
+and lock, design, size, structure, antenna, placement, grid, crossings,
+parasitics, electrical, corners, macros, coverage, constrained, clocks,
+exceptions, sdc, power (110.48 mW), IR drop and the RTL comparison passed.
+Every item of the frozen check reads 0 changes: placement, base_layers,
+pins, outline, and layer/Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and
+TopVia2. The record run wrote revision 2's figures to ``runs/signoff.csv``
+(hold slack 0.061911 ns, power 110.477 mW, setup 0.377801 ns, wire 3.60622
+m against run P's rows); release 1.1's rows did not change.
+
+The project's own checks passed on both databases:
+
+::
+
+    release 1.1   check_final: 21 passed, spare_kinds 780 free and 0 taken cells
+                  check_views PASS, scan_shift_final SCAN PASS (chain 6: 138)
+                  bist_power 109.13 mW, current_density PASS (53.8% workload, 45.6% BIST)
+    revision 2    check_final_rev2: 21 passed, spare_kinds 734 free and 46 taken cells
+                  check_views_rev2 PASS, scan_shift_final_rev2 SCAN PASS (chain 6: 141 flops,
+                      stream returned after 140 cycles)
+                  bist_power_rev2 109.16 mW, current_density_rev2 PASS (53.8% workload, 45.6% BIST)
+                  eco_paths: the slacks of section 4, equal
+                  eco_names: ECO NAMES PASS: 0 differences beyond the renamed spares
+                  eco_names_fault: ECO NAMES FAIL: 2 differences beyond the renamed spares
+                      eco_names_fault: the check failed on the changed name, as it must
+
+Run Q's revision 2 database is the working build's of try 7: ``6_final.v``
+and ``6_final.def`` are equal byte for byte, and so are the views that it
+rebuilt and the committed ones (``rebuilt``, 3 of 3). ``make bist_final``,
+the fault bench's BIST run on revision 2's final netlist, passed on the
+working build's netlist of try 6 (build 1,388 s, run 2,970 s, 18 GB):
+
+::
+
+    [511236.3 ns] BIST ran about 61576 cycles
+    [1302048.4 ns] 1072 register reads and 0 windows checked against the model
+    BENCH PASS
+
+That netlist was written by the joining of try 6, which try 7 changed only
+in counting patches in the pin query; the query freed the same 27 nets, and
+the final netlist depends only on the connections. A netlist written by
+try 6's joining in a separate session (``build/e8``) equals try 7's and run
+Q's byte for byte, so the BIST run stands for run Q's netlist. It was not
+run again on run Q's build.
+
+6 Release run
+-------------
+
+On run Q's build, ``signoff run signoff/trk_rev2.toml --release -j 12 --out
+build/signoff/trk_rev2_release`` (its own folder, so that run Q's report
+stays for section 7) gave
+
+::
+
+    PASS  frozen       11 of 11 items passed, 221 s
+            note: placement: frozen.except allows 46 changes
+    PASS  mutants      2 of 2 items passed, 535 s
+            all pass 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent, 3 set aside)
+            control pass 85 % (at least 70), 17 of 20 caught (2 others proved equivalent, 2 set aside)
+    PASS  drc          3 of 3 items passed, 672 s
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail cells_removed: 56 (at most 46) [open: tool: ...]
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL trk_rev2 (not signed off): 31 passed; failed: goals; not applicable: levels, faults
+
+in 683 s. Under ``--release`` a pending row no longer holds an item open, so
+the goal on cells_removed fails on the check's own count (section 1).
+Every other check passed: frozen with every layer kept, DRC with the kit's
+full deck, the record against run Q's rows, and the release draw of mutants
+by the design's own testbench. Revision 2 is therefore not signed off, and
+the one item that stops it is the ``tool:`` row.
+
+7 Before and after
+------------------
+
+``make eco_compare ECO_COMPARE_PREVIOUS=/var/cache/trk-relP/signoff/trk_rev2/report.json``
+on run Q's build: release 1.1 (before, run Q's ``trk`` run), release 1.2
+(earlier, run P's ``trk_rev2`` run, shown where it differs) and release
+1.2.1 (after, run Q's ``trk_rev2`` run). The shift mode's setup slack falls
+with the new flops in chain 6; every other slack stays within 1 ps of
+release 1.1's.
+
+
+Worst slack in ns, trk before and trk_rev2 after:
+
++-------+-----------------+--------------+---------------+-------------+-------------+--------------+------------+
+| Mode  | Corner          | Setup before | Setup earlier | Setup after | Hold before | Hold earlier | Hold after |
++=======+=================+==============+===============+=============+=============+==============+============+
+| func  | slow_1p08V_125C | +0.378       | -             | +0.378      | +0.212      | -            | +0.212     |
++-------+-----------------+--------------+---------------+-------------+-------------+--------------+------------+
+| func  | typ_1p20V_25C   | +2.332       | +2.332        | +2.331      | +0.119      | -            | +0.119     |
++-------+-----------------+--------------+---------------+-------------+-------------+--------------+------------+
+| func  | fast_1p32V_m40C | +2.851       | -             | +2.851      | +0.062      | -            | +0.062     |
++-------+-----------------+--------------+---------------+-------------+-------------+--------------+------------+
+| shift | slow_1p08V_125C | +6.122       | +5.532        | +5.437      | +0.212      | -            | +0.212     |
++-------+-----------------+--------------+---------------+-------------+-------------+--------------+------------+
+| shift | typ_1p20V_25C   | +6.900       | +6.536        | +6.481      | +0.119      | -            | +0.119     |
++-------+-----------------+--------------+---------------+-------------+-------------+--------------+------------+
+| shift | fast_1p32V_m40C | +7.310       | +7.087        | +7.053      | +0.062      | -            | +0.062     |
++-------+-----------------+--------------+---------------+-------------+-------------+--------------+------------+
+| bist  | slow_1p08V_125C | +0.378       | -             | +0.378      | +0.309      | +0.309       | +0.308     |
++-------+-----------------+--------------+---------------+-------------+-------------+--------------+------------+
+| bist  | typ_1p20V_25C   | +2.332       | +2.332        | +2.331      | +0.148      | +0.148       | +0.147     |
++-------+-----------------+--------------+---------------+-------------+-------------+--------------+------------+
+| bist  | fast_1p32V_m40C | +2.851       | -             | +2.851      | +0.062      | -            | +0.062     |
++-------+-----------------+--------------+---------------+-------------+-------------+--------------+------------+
+
++------------------------+--------+------------------+--------------------------------------------+
+| Figure                 | trk    | trk_rev2 earlier | trk_rev2                                   |
++========================+========+==================+============================================+
+| Wire length (m)        | 3.594  | -                | 3.606                                      |
++------------------------+--------+------------------+--------------------------------------------+
+| Metal5 wire length (m) | 1.0938 | 1.0941           | 1.0938                                     |
++------------------------+--------+------------------+--------------------------------------------+
+| Vias                   | 405878 | 406256           | 406403                                     |
++------------------------+--------+------------------+--------------------------------------------+
+| Router violations      | 0      | -                | 0                                          |
++------------------------+--------+------------------+--------------------------------------------+
+| DRC markers            | 0      | -                | 0                                          |
++------------------------+--------+------------------+--------------------------------------------+
+| Utilization (%)        | 62.02  | -                | 62.02                                      |
++------------------------+--------+------------------+--------------------------------------------+
+| Registers              | 6303   | -                | 6306                                       |
++------------------------+--------+------------------+--------------------------------------------+
+| Power, workload (mW)   | 110.45 | 110.47           | 110.48                                     |
++------------------------+--------+------------------+--------------------------------------------+
+| Leakage, typical (uW)  | 14.90  | -                | 14.90                                      |
++------------------------+--------+------------------+--------------------------------------------+
+| IR drop, workload (%)  | 0.432  | -                | 0.432                                      |
++------------------------+--------+------------------+--------------------------------------------+
+| Clock skew (ns)        | 0.321  | -                | 0.321                                      |
++------------------------+--------+------------------+--------------------------------------------+
+| cells_added            |        | -                | 46                                         |
++------------------------+--------+------------------+--------------------------------------------+
+| cells_removed          |        | 55               | 56                                         |
++------------------------+--------+------------------+--------------------------------------------+
+| cells_resized          |        | -                | 0                                          |
++------------------------+--------+------------------+--------------------------------------------+
+| cells_moved            |        | -                | 0                                          |
++------------------------+--------+------------------+--------------------------------------------+
+| nets_rerouted          |        | 144              | 145                                        |
++------------------------+--------+------------------+--------------------------------------------+
+| frozen placement       |        | -                | 0 changes                                  |
++------------------------+--------+------------------+--------------------------------------------+
+| frozen base_layers     |        | -                | 0 changes                                  |
++------------------------+--------+------------------+--------------------------------------------+
+| frozen pins            |        | -                | 0 changes                                  |
++------------------------+--------+------------------+--------------------------------------------+
+| frozen outline         |        | -                | 0 changes                                  |
++------------------------+--------+------------------+--------------------------------------------+
+| frozen layer/Metal5    |        | 10 changes       | 0 changes                                  |
++------------------------+--------+------------------+--------------------------------------------+
+| frozen layer/TopMetal1 |        | -                | 0 changes                                  |
++------------------------+--------+------------------+--------------------------------------------+
+| frozen layer/TopMetal2 |        | -                | 0 changes                                  |
++------------------------+--------+------------------+--------------------------------------------+
+| frozen layer/Via4      |        | 10 changes       | 0 changes                                  |
++------------------------+--------+------------------+--------------------------------------------+
+| frozen layer/TopVia1   |        | -                | 0 changes                                  |
++------------------------+--------+------------------+--------------------------------------------+
+| frozen layer/TopVia2   |        | -                | 0 changes                                  |
++------------------------+--------+------------------+--------------------------------------------+
+| frozen listed          |        | -                | 0 frozen.except names that match no change |
++------------------------+--------+------------------+--------------------------------------------+
+
+8 CI
+----
+
+``make ci`` through ``.ci/run`` from a clean clone with an empty HOME and
+build folder: commit ``0a8abcb``, rc 0 in 1,189 s, while run Q and a BIST
+simulation shared the machine.
+
+9 Open
+------
+
+* ``cells_removed`` reads 56 against the plan's 46: a fault of the frozen
+  check's listings (section 1), in ``signoff/pending`` as a ``tool:`` row,
+  with ``make eco_names`` in its place. Under ``--release`` it fails, so
+  revision 2 is not signed off.
+* The worst new path lost 0.35 ns against release 1.2 (+0.379 ns flow,
+  section 4), since the new wires keep to Metal2 to Metal4 among held wires.
+* As in release 1.2: the RTL comparison rests on random cycles for 846 of
+  21,220 points, the Liberty views carry no OCV derate or clock uncertainty,
+  and sign-off's BIST power is an over-estimate.

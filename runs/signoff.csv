@@ -27,11 +27,11 @@ trk_rev2,core_area_um2,2.86835e+06
 trk_rev2,die_area_um2,3.08925e+06
 trk_rev2,excepted_endpoints,654
 trk_rev2,exceptions,24
-trk_rev2,hold_slack_ns,0.062359
+trk_rev2,hold_slack_ns,0.061911
 trk_rev2,max_delays_ns,8
 trk_rev2,period_ns,8
-trk_rev2,power_mw,110.475
-trk_rev2,setup_slack_ns,0.377911
+trk_rev2,power_mw,110.477
+trk_rev2,setup_slack_ns,0.377801
 trk_rev2,synth_cells,49543
 trk_rev2,timed_endpoints,52195
-trk_rev2,wire_length_um,3.60602e+06
+trk_rev2,wire_length_um,3.60622e+06

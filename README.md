@@ -18,10 +18,12 @@ as four macros and keeps NTAPS a parameter up to 6, whose packing uses all four
 
 ![Revision 2 layout, coloured by unit, free spare cells in black, the spare cells that the ECO took in red](doc/layout_final.png)
 
-The picture is revision 2's final database, run O (which run P rebuilt
-unchanged), the metal-only ECO on release 1.1's database (`make picture`, `scripts/layout_picture.py`). The
-red marks are the seven spare groups whose cells the ECO took, near the
-AHB-Lite registers at the north edge. The delay buffer's
+The picture is revision 2's final database of release 1.2.1, the metal-only
+ECO on release 1.1's database, from the working build of commit `0a8abcb`
+(`make picture`, `scripts/layout_picture.py`), whose revision 2 database
+run Q rebuilt equal (its DEF byte for byte). The red marks
+are the six spare groups whose cells the ECO took, near the AHB-Lite
+registers at the north edge. The delay buffer's
 ten SRAMs stand on the west half of the south and north edges. Store macros 0
 and 1 form a row at mid-height that faces south, split by a 100 um channel,
 and macros 2 and 3 sit on the south and north edges at the east. The delay
@@ -38,38 +40,57 @@ pins.
 Revision 2 adds the register IRQ_TEST (0x014), which forces `irq` for
 bring-up, and reads 0x54524B02 from ID (Interface, sections 4, 6.1 and 8). It
 is a metal-only ECO on release 1.1's final database: the stage
-`flow/eco_rev2.tcl` takes 46 spare cells, connects them, and routes the 100
-nets whose pins changed. The RTL and bench changes are patches in
-`eco/rev2/`, and release 1.1's sources are unchanged, so `make` still builds
-its database. The plan and its review are in the Specification, section 10.6,
-and the design review (DR-37 to DR-43). Revision 2 is released as 1.2
-without sign-off. Run P, `make signoff THREADS=8` from a clean checkout of
-commit `3a9d137` with an empty build folder, built release 1.1 and revision
-2 and signed off both in 12,551 s (`runs/r18_rev2_eco.rst`):
+`flow/eco_rev2.sh` takes 46 spare cells, connects them, and routes the 100
+nets whose pins changed and 33 nets whose wires lay on the taken spares'
+pins or met a new wire, on Metal2 to Metal4, in a scratch session read from
+the DEF where every other net is held as special wires; the wiring is
+spliced back, so every other net keeps release 1.1's wiring and the masks
+of Metal5, TopMetal1, TopMetal2 and Via4 to TopVia2 are reused. The RTL and
+bench changes are patches in `eco/rev2/`, and release 1.1's sources are
+unchanged, so `make` still builds its database. The plan and its review are
+in the Specification, section 10.6, and the design review (DR-37 to DR-49).
+Revision 2 is released as 1.2.1 (`runs/r19_rev2_masks.rst`).
+
+Run Q built and signed off both releases with `make signoff THREADS=8`
+from a clean clone with an empty build folder. The clone was made at commit
+`669c419` and built release 1.1 there (`make views`); it was then brought to
+commit `0a8abcb`, which changes none of release 1.1's inputs, and `make
+signoff` found every release 1.1 stage up to date by content and built
+revision 2, both sign-off runs and every own check
+(`runs/r19_rev2_masks.rst`, section 5):
 
     SIGNOFF PASS trk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF OPEN trk_rev2 (not signed off): 29 passed; open: frozen, goals; not applicable: levels, faults, record
+    SIGNOFF OPEN trk_rev2 (not signed off): 30 passed; open: goals; not applicable: levels, faults, record
 
-and the project's own checks of both databases passed (`check_final`,
-`check_views`, `scan_shift_final` with chain 6 at 141 flops in revision 2,
-`bist_power`, `current_density`, and `eco_paths`). The release run on the same
-build, `signoff run signoff/trk_rev2.toml --release`, gave in 742 s
+The frozen check passed all 11 items: no cell added, removed, moved or
+resized, the base layers, pins and outline kept, and every shape of Metal5,
+TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 kept (release 1.2: 10
+changes on Metal5 and Via4). Equivalence, timing in every mode and corner
+(+0.378 ns setup and +0.062 ns hold, as in release 1.1), routing (0 router
+violations), DRC with the kit's full deck, LVS, antenna, power and the views
+passed, and so did the project's own checks and `make bist_final` on the
+working build's netlist of the same joining (the record, section 5, shows
+why it equals run Q's). One goal stays open: cells_removed reads 56 against the plan's
+46 renamed spares, because sign-off's frozen check lists revision 2's
+database through its layout export, which drops the backslash of the 117
+escaped names that both databases hold byte for byte; that row of
+`signoff/pending` starts with `tool:`, and `make eco_names` stands in. The
+release run on run Q's build, `signoff run signoff/trk_rev2.toml --release`,
+gave
 
-    SIGNOFF FAIL trk_rev2 (not signed off): 30 passed; failed: frozen, goals; not applicable: levels, faults
+    SIGNOFF FAIL trk_rev2 (not signed off): 31 passed; failed: goals; not applicable: levels, faults
 
-Equivalence against the patched RTL, the bench, gate simulation, timing
-(worst new path +0.733 ns, block +0.378 ns setup and +0.062 ns hold in every
-mode and corner, as in release 1.1), DRC, LVS, power, the record and the
+in 683 s, with frozen (11 of 11), DRC, the record (20 of 20 figures) and the
 release draw of mutants (26 of 30 and 17 of 20 by the design's own
-testbench) passed, as did the fault bench's BIST run on revision 2's final
-netlist (`make bist_final`, run O, whose netlist run P's equals byte for
-byte). What failed is open in `signoff/pending`: the detailed router changed
-10 shapes of Metal5 and of Via4, so those masks are not reused as planned
-(four attempts to hold them are recorded), the frozen figures count the 46
-renamed spares as added and removed cells, and the router rerouted 144 nets
-against the 100 whose pins the ECO changed. TopMetal1, TopMetal2, TopVia1,
-TopVia2 and every base layer keep their shapes, and no cell was added,
-moved or resized.
+testbench) passed
+
+so revision 2 is not signed off: under the release bars no pending row
+holds an item open, and the one that fails is the check's own count.
+
+Release 1.2 (commit `3a9d137`, run P) was revision 2 routed by the detailed
+router on the whole database, which changed 10 shapes of Metal5 and Via4 and
+rerouted 44 nets that it was not asked to route; it was handed off without
+sign-off (`runs/r18_rev2_eco.rst`).
 
 Release 1.1 adds spare cells for metal-only ECOs: 40 logic groups and two
 delay groups (780 cells, 1.02% of the standard-cell area, Specification,
@@ -113,7 +134,10 @@ The table gives each target of the specification against the figure of the
 last run that measured it. Run N is `make signoff THREADS=8` from a clean
 checkout of commit `d038380` with an empty build folder, release 1.1
 (`runs/r17_spare_cells.rst`), and runs A to D are the power and drop runs of
-`runs/r13_grid_peak.rst`.
+`runs/r13_grid_peak.rst`. Run Q rebuilt release 1.1's database with equal
+figures, and its revision 2 figures (release 1.2.1) differ only where the
+section 1.2.1 below lists them: every other row holds for the hand-off
+database too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -156,10 +180,54 @@ section is their record.
 
 | Release | Commit | Run | Sign-off | Release bars |
 |---|---|---|---|---|
+| 1.2.1 (revision 2) | `0a8abcb` | run Q | SIGNOFF OPEN (goals: cells_removed, a `tool:` row) | SIGNOFF FAIL on goals (cells_removed, the `tool:` row) |
 | 1.2 (revision 2) | `3a9d137` | run P | SIGNOFF OPEN (frozen, goals) | SIGNOFF FAIL on frozen and goals |
 | 1.1 | `d038380` | run N | SIGNOFF PASS | SIGNOFF PASS |
 | 1.0.1 | `86845be` | run L | SIGNOFF PASS | SIGNOFF PASS |
 | 1.0 | `0a9b63a` | run K | SIGNOFF PASS | SIGNOFF FAIL on mutants |
+
+### 1.2.1
+
+Release 1.2.1 is revision 2 routed again with the masks above Metal4 held,
+commit `0a8abcb`, the commit that run Q built and checked; the later commits
+change documents, run records and `runs/signoff.csv` (written by run Q's
+`--record`) only. Its function, RTL and bench patches and release 1.1's
+database are release 1.2's. What changed is the ECO stage
+(`flow/eco_rev2.sh`): a scratch route from the DEF with every other net held
+as special wires and patches, 33 nets of release 1.1 freed and routed again
+with the 100 changed ones, no net with shapes on Via4 or above loaded (the
+ID select's inverse feeds `hrdata[1]`, the new flops' reset comes from
+another copy of `hresetn`), an antenna pass on Metal2 and Metal3, and the
+final database encoded from the spliced DEF. The goals count what the plan
+changes: 46 renamed spares, 145 nets. Run Q gave SIGNOFF PASS for release
+1.1 and SIGNOFF OPEN for revision 2, with every frozen item passed and one
+goal open under a `tool:` row, and the release run SIGNOFF FAIL on that goal alone (Status above,
+`runs/r19_rev2_masks.rst`). It used 46 spare cells (3 flop, 3 mux2, 7 nor2,
+5 aoi21, 10 nand2, 6 oai21, 11 inv, 1 tie) in groups g28, g29, g32, g33, g38
+and g39, and leaves 734. Against the targets table (run N), its sign-off
+figures differ in these: 6,306 scan flops (chain 6 has 141), 49,543 cells in
+the synthesis of the patched RTL, 3.606 m of wire, power 110.48 mW, hold
++0.062 ns (0.061911), and the shift mode's setup slack (+5.437 ns against
++6.122 ns); the comparison by mode and corner is in the record, section 7.
+
+The views are built by `make rev2_views` into `build/rev2/flow/views/`, and
+the abstract and both timing models committed in `views/` equal run Q's
+(sign-off's rebuilt check). The abstract equals release 1.2's; the timing
+models differ in the AHB-Lite arcs that the new routes changed. The sizes
+below are run Q's.
+
+| View | File | Size (bytes) |
+|---|---|---|
+| Layout | `trk.gds` | 72,569,192 |
+| Abstract | `trk.lef` (also `views/trk.lef`) | 120,598 |
+| Timing model, slow corner | `trk_slow.lib` (also `views/`) | 417,576 |
+| Timing model, fast corner | `trk_fast.lib` (also `views/`) | 417,582 |
+| Netlist | `trk.v` | 15,438,054 |
+| Netlist with supply pins | `trk_pg.v` | 19,537,438 |
+| Parasitics, slow corner | `trk_slow.spef` | 58,462,867 |
+| Parasitics, fast corner | `trk_fast.spef` | 58,710,532 |
+| Constraints by mode | `trk_func.sdc`, `trk_shift.sdc`, `trk_bist.sdc` | 240,033, 239,591, 239,963 |
+| Constraints of the timing models | `trk_model.sdc` | 197,617 |
 
 ### 1.2
 
@@ -186,9 +254,9 @@ slack (+5.532 ns against +6.122 ns). Setup and hold in the other modes,
 power, drop, current density, utilization and DRC are as in the table; the
 comparison by mode and corner is in `runs/r18_rev2_eco.rst`, section 7.
 
-The views are built by `make rev2_views` into `build/rev2/flow/views/`, and
-the abstract and both timing models committed in `views/` equal run P's
-(sign-off's rebuilt check). The sizes below are run P's.
+Release 1.2's views were built by `make rev2_views` from run P's database,
+and its abstract and timing models are in `views/` of commit `3a9d137`;
+`views/` now holds release 1.2.1's. The sizes below are run P's.
 
 | View | File | Size (bytes) |
 |---|---|---|
@@ -375,18 +443,28 @@ and static drop) and `current_density` (`scripts/current_density.py`, every
 grid segment and via of both runs' currents against the technology LEF's DC
 limits at 1.25 times the run's power). It then builds revision 2 from that
 database (`make rev2_source rev2_synth rev2_final rev2_views`: the patched
-sources, their synthesis for equivalence, the ECO with its GDS, extraction
-and timing, and the views) and runs `signoff run signoff/trk_rev2.toml
+sources, their synthesis for equivalence, the ECO stage `flow/eco_rev2.sh`
+with its GDS, extraction and timing, and the views; the stage joins the
+spares, cuts the ID select's lost branch from its wiring, routes the changed
+and freed nets in rounds with every other net held, routes nets over the
+antenna ratio again on Metal2 and Metal3, and splices the wiring back) and runs `signoff run signoff/trk_rev2.toml
 --record` with the same own checks on the ECO's database
 (`check_final_rev2`, `check_views_rev2`, `scan_shift_final_rev2`,
-`bist_power_rev2`, `current_density_rev2`) and `eco_paths`, the slack of every
-path that the ECO made or rewired. Run P, with both releases, took 209
+`bist_power_rev2`, `current_density_rev2`), `eco_paths`, the slack of every
+path that the ECO made or rewired, and `eco_names` (`scripts/eco_names.py`:
+every instance's name, master, place and orientation of both databases as
+odb returns them, equal but for the renamed spares) with its failing case
+`eco_names_fault`. Run Q's `make signoff`, with release 1.1's stages up to
+date, took 106 minutes: 16 in the ECO stage, and 32 to 34 in each
+sign-off run, which ends with its drc check. Run P, with both releases, took 209
 minutes on eight threads (run N, release 1.1 alone, 133 minutes), with
 detailed routing (30 minutes), the three ECO rounds of release 1.1 (53
 minutes) and the drc check of each sign-off run (35 and 34 minutes) the
 longest steps. After it, `make eco_compare` writes the table of worst slack by mode
 and corner and of the layout, power and frozen figures of both sign-off
-runs (`scripts/eco_compare.py`, into `build/rev2/flow/reports/`).
+runs (`scripts/eco_compare.py`, into `build/rev2/flow/reports/`);
+`ECO_COMPARE_PREVIOUS=REPORT` adds a column of an earlier run's figures
+where they differ.
 
 Other targets: `make synth`, `make place`, `make cts`, `make global_route`,
 `make route`, `make eco`, `make drc_repair`, `make final`, `make views`,
