@@ -208,7 +208,10 @@ net and a held one, all on Metal2):
 ``haddr[4]`` (``net3494``) at the north edge; none of the six nets freed by
 the rounds has shapes on Via4 or above. The plan's count of nets whose
 wiring changes is 133 routed, the ID select and the 11 removed tie nets:
-145.
+145. The 27 nets of the query are named by the stage before it routes; the
+6 of the rounds come from the router's reports, so section 10.6 names them
+as the working build's stage found them, and that text was committed before
+run Q's route, which freed the same nets.
 
 3 Antennas
 ----------
@@ -508,7 +511,8 @@ Worst slack in ns, trk before and trk_rev2 after:
 
 ``make ci`` through ``.ci/run`` from a clean clone with an empty HOME and
 build folder: commit ``0a8abcb``, rc 0 in 1,189 s, while run Q and a BIST
-simulation shared the machine.
+simulation shared the machine; commit ``bd452f6`` (the records), rc 0 in
+1,031 s alone on the machine.
 
 9 Open
 ------

@@ -82,10 +82,9 @@ gave
 
 in 683 s, with frozen (11 of 11), DRC, the record (20 of 20 figures) and the
 release draw of mutants (26 of 30 and 17 of 20 by the design's own
-testbench) passed
-
-so revision 2 is not signed off: under the release bars no pending row
-holds an item open, and the one that fails is the check's own count.
+testbench) passed. Revision 2 is therefore not signed off: under the
+release bars no pending row holds an item open, and the one item that fails
+is the check's own count.
 
 Release 1.2 (commit `3a9d137`, run P) was revision 2 routed by the detailed
 router on the whole database, which changed 10 shapes of Metal5 and Via4 and
