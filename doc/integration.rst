@@ -268,8 +268,8 @@ domain. The chip must supply the clocks as the following table requires.
 | ``sample_clk``   | 8.0 ns    | 40 ns   | 0.25 ns     | 0.05 ns     | BIST runs on it at the           |
 |                  |           |         |             |             | functional period.               |
 +------------------+-----------+---------+-------------+-------------+----------------------------------+
-| ``hclk``         | 10.0 ns   | 40 ns   | 0.30 ns     | 0.05 ns     | Running whenever ``hresetn`` is  |
-|                  |           |         |             |             | asserted.                        |
+| ``hclk``         | 10.0 ns   | 40 ns   | 0.30 ns     | 0.05 ns     | Running whenever ``hresetn`` or  |
+|                  |           |         |             |             | ``sample_rst_n`` is asserted.    |
 +------------------+-----------+---------+-------------+-------------+----------------------------------+
 | ``tck``          | 50.0 ns   | 40 ns   | 0.30 ns     | 0.05 ns     | Duty cycle 50%, because ``tdo``  |
 |                  |           |         |             |             | is launched on the falling edge. |
@@ -278,6 +278,8 @@ domain. The chip must supply the clocks as the following table requires.
 The setup and hold uncertainties are those with which sign-off times the block
 (Specification, section 2.1). They must cover the jitter of the chip's clocks
 at the block's clock pins. The timing models carry no uncertainty (section 7).
+Figures given at the nominal clock rates hold with each clock within ±100 ppm
+of its period (runs/r20_interface_rules.rst).
 
 Every reset is active low and asserted asynchronously. The minimum lengths
 hold with every clock running, and the release rules are given in the

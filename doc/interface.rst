@@ -45,8 +45,8 @@ and ``bist`` modes.
 +---------------------+--------+-------+----------------+--------+--------------+------------------------------------------+
 | ``hready``          | 1      | in    | ``hclk``       | North  | in 4.5 ns    | Previous transfer complete               |
 +---------------------+--------+-------+----------------+--------+--------------+------------------------------------------+
-| ``hrdata[31:0]``    | 32     | out   | ``hclk``       | North  | out 4.5 ns   | Read data, 0 for writes and ERROR        |
-|                     |        |       |                |        |              | responses                                |
+| ``hrdata[31:0]``    | 32     | out   | ``hclk``       | North  | out 4.5 ns   | Read data, valid in the OKAY response of |
+|                     |        |       |                |        |              | a read and free otherwise                |
 +---------------------+--------+-------+----------------+--------+--------------+------------------------------------------+
 | ``hreadyout``       | 1      | out   | ``hclk``       | North  | out 4.5 ns   | Transfer done                            |
 +---------------------+--------+-------+----------------+--------+--------------+------------------------------------------+
@@ -178,14 +178,19 @@ given in the following table.
 +==============================================+======================================================+
 | IDLE or BUSY                                 | OKAY with no wait state                              |
 +----------------------------------------------+------------------------------------------------------+
-| hclk register (0x000 to 0x014)               | OKAY with no wait state                              |
+| hclk register (0x000 to 0x014)               | OKAY with no wait state. A read returns the register |
+|                                              | as it stands after the edge that ends its address    |
+|                                              | phase, so a read right behind a write returns the    |
+|                                              | written value.                                       |
 +----------------------------------------------+------------------------------------------------------+
 | Sample-domain register or store,             | ``hreadyout`` 0 until the handshake returns, then    |
 | SAMPLE_READY 1                               | OKAY or ERROR as the sample domain answers           |
 +----------------------------------------------+------------------------------------------------------+
+| Sample-domain register or store,             | ERROR with no wait state before it                   |
+| SAMPLE_READY 0 at the address phase          |                                                      |
++----------------------------------------------+------------------------------------------------------+
 | Sample-domain register or store,             | ERROR                                                |
-| SAMPLE_READY 0 at the address phase or       |                                                      |
-| falling while waiting                        |                                                      |
+| SAMPLE_READY falling while waiting           |                                                      |
 +----------------------------------------------+------------------------------------------------------+
 | Unmapped address, write to a read-only       | ERROR with no wait state before it                   |
 | register, other size or alignment            |                                                      |
@@ -196,9 +201,16 @@ ERROR is the two-cycle response of AHB-Lite, with ``hreadyout`` 0 and ``hresp``
 ERROR that the sample domain gives follows the handshake wait. The wait of a
 sample-domain access depends on the phase between the clocks. At the nominal
 clock rates it is at most 32 ``hclk`` cycles, which includes the return to
-idle of the previous handshake and a whole set change. Read data are taken
-in the sample domain at one ``sample_clk`` edge, so a 32-bit value is always
-coherent.
+idle of the previous handshake and a whole set change.
+
+The request of a sample-domain access rises on the second ``hclk`` edge after
+the edge that ends its address phase, or later while the previous handshake
+has not yet closed. It reaches the sample domain on the second ``sample_clk``
+edge after it rises (the third when the synchronizer resolves late). A
+register write lands, or the read data are taken, two edges after that, and
+ack rises on the next edge. A store access or set change raises ack once it
+has completed. Read data are taken at one ``sample_clk`` edge, so a 32-bit
+value is always coherent.
 
 4 Registers
 ===========
@@ -275,7 +287,10 @@ are described in the following table.
 |                  |                 | the sample domain.                                                 |
 +------------------+-----------------+--------------------------------------------------------------------+
 | STATUS           | BIST_DONE       | Set at the end of a run, cleared at the start of the next. After a |
-|                  |                 | completed run BIST_BUSY never reads 0 while BIST_DONE reads 0.     |
+|                  |                 | completed run BIST_BUSY never reads 0 while BIST_DONE reads 0,     |
+|                  |                 | until the next run starts. At the start of a run from the other    |
+|                  |                 | port (the TAP here, AHB-Lite in the TAP's BIST register), one read |
+|                  |                 | can show BIST_BUSY 0 with BIST_DONE 0.                             |
 +------------------+-----------------+--------------------------------------------------------------------+
 | STATUS           | BIST_FAIL       | A miscompare occurred in the last run                              |
 +------------------+-----------------+--------------------------------------------------------------------+
@@ -313,8 +328,9 @@ are described in the following table.
 +------------------+-----------------+--------------------------------------------------------------------+
 | SAMPLE_STATUS    | SET_BUSY        | A set change or a store access is in progress                      |
 +------------------+-----------------+--------------------------------------------------------------------+
-| COUNT_FLOOR,     | all             | Read at each window's close. A write that lands in the cycle of a  |
-| POWER_FLOOR      |                 | close applies from the next close.                                 |
+| COUNT_FLOOR,     | all             | Read eight ``sample_clk`` cycles after each window's close         |
+| POWER_FLOOR      |                 | (Specification, section 6.1). A write that lands later applies     |
+|                  |                 | from the next close.                                               |
 +------------------+-----------------+--------------------------------------------------------------------+
 | SLIP_COUNT       | all             | Any write clears it, whatever the data. A slip in the cycle of the |
 |                  |                 | clear is counted, so the count becomes 1.                          |
@@ -432,8 +448,10 @@ following table.
 | ``sample_rst_n`` after a BIST start was  | The start is dropped, no run                             |
 | acknowledged and before the run began    |                                                          |
 +------------------------------------------+----------------------------------------------------------+
-| BIST start from the TAP while the sample | Dropped, no run. The BIST register then captures         |
-| domain is in reset                       | BIST_BUSY 0.                                             |
+| BIST start from the TAP while the sample | Dropped, no run. A start made before the tck side sees   |
+| domain is in reset                       | the reset is sent and ended with an error. A Capture-DR  |
+|                                          | after the start on the fifth rising ``tck`` edge after   |
+|                                          | ``sample_rst_n`` falls, or later, loads BIST_BUSY 0.     |
 +------------------------------------------+----------------------------------------------------------+
 | STORE_DATA write to the live index       | The store is written and LIVE_VALID is cleared. The live |
 |                                          | taps are unchanged. The next set change does not save    |
@@ -479,7 +497,8 @@ bit is cleared, unless FORCE holds it. The four events are:
 
 * WINDOW, at every window close, once EPS, FLOOR and WIN_VALID show that
   window,
-* SLIP, at every invalid sum sample,
+* SLIP, at stage 4 of every invalid sum sample (Specification, section
+  3.2),
 * SET_DONE, at the tap switch of a set change,
 * BIST_DONE, at the end of a run.
 

@@ -203,8 +203,9 @@ The crossings are listed in the following table.
 
 Every crossing path and the path from ``sample_rst_n`` to its synchronizer is
 bounded to 8 ns, one sample period, with no hold check. The failing macro index
-is four bits wide. It changes only while BIST_BUSY is 1, so it is read
-coherently once BIST_DONE is 1.
+is four bits wide. It changes only at the start of a run and while BIST_BUSY is
+1, so it is read coherently while BIST_DONE is 1, except in the first cycles of
+a run that the other port started.
 
 2.4 Modes
 ---------
@@ -483,7 +484,8 @@ words W−1 to W+1.
 
 The distance of a tag behind the newest mode sample is
 d = (newest − t) mod 4,096, where newest is the number of the last mode sample
-captured on or before edge E0. A sample is in range if 48 ≤ d ≤ 4,032.
+captured on or before edge E0. Before the first mode sample after reset,
+newest is 4,095. A sample is in range if 48 ≤ d ≤ 4,032.
 
 The lower bound follows from the writes. The window reads words up to W+2. A
 word is written at most four cycles after its last sample is captured (two
@@ -543,9 +545,10 @@ out-of-range sample also sets SAMPLE_STATUS.RANGE_ERR.
 A window is L = 2^WIN_LOG2 sum samples, with WIN_LOG2 from 6 to 16 (10 after
 reset, so 1,024). The first window after reset starts with the first sum
 sample. At its close the correlator produces a result if N ≥ COUNT_FLOOR and
-P > POWER_FLOOR, with the floors read at the close. POWER_FLOOR is unsigned,
-so P > 0 whenever a result is produced and a division by zero never reaches
-the divider. Without a result, ε keeps its previous value (0 after reset) and
+P > POWER_FLOOR, with the floors as they stand eight cycles after the close,
+when its sums are complete. POWER_FLOOR is unsigned, so P > 0 whenever a
+result is produced and a division by zero never reaches the divider. Without a
+result, ε keeps its previous value (0 after reset) and
 SAMPLE_STATUS.FLOOR is set. The next window that produces a result clears it.
 
 A window closes when its last sum sample reaches stage 5. At every close,
@@ -629,7 +632,8 @@ A write of n to SET_SELECT starts a set change. When BIST is pending or
 running in the sample domain, or the store sequencer is busy, the write ends
 with ERROR and nothing changes. Otherwise the change runs in these steps:
 
-1. Tap updates stop at once, and updates already in the pipeline are dropped.
+1. Tap updates stop three cycles after the write reaches the sample domain,
+   and updates then in the pipeline are dropped.
 2. If LIVE_VALID is 1, the live accumulators are written to set LIVE_INDEX.
 3. Set n is read.
 4. All taps switch to the loaded values between two samples. At that edge
@@ -669,7 +673,9 @@ macros' BIST ports. The elements are ⇑(w0), ⇑(r0,w1), ⇑(r1,w0), ⇓(r0,w1)
 March operations take 10 × (10 × 512 + 4 × 256) = 61,440 cycles. Each macro
 adds a select and a closing cycle, and the run has guard cycles at both ends.
 With the store sequencer idle, a run takes 61,477 cycles (0.49 ms) from the
-cycle in which the start reaches the sample domain to the BIST_DONE event.
+cycle in which the start reaches the sample domain to the BIST_DONE event. A
+start that has to wait is timed as if it had arrived in the last cycle in which
+the sequencer is busy.
 
 A run is started by a write of 1 to BIST_CTRL bit 0 or by the TAP's BIST
 instruction (Update-DR with bit 0 = 1). A start waits until the store
@@ -681,7 +687,9 @@ macro datasheet requires (section Operation Tables).
 
 The BIST interval runs from two cycles before the first ``A_BIST_EN`` rises
 until three cycles after the last one falls, and the run ends in the cycle
-after that, the end cycle. No functional read or write reaches any of the 14
+after that, the end cycle. With the store sequencer idle, the first cycle of
+the interval is the second cycle after the one in which the start reaches the
+sample domain. No functional read or write reaches any of the 14
 macros from the second cycle of the interval, the cycle before the first
 ``A_BIST_EN`` rises, to its last cycle. In the first cycle the buffer macros
 can still take a read or a write that the delay buffer issued just before the
