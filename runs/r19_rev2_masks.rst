@@ -514,8 +514,47 @@ build folder: commit ``0a8abcb``, rc 0 in 1,189 s, while run Q and a BIST
 simulation shared the machine; commit ``bd452f6`` (the records), rc 0 in
 1,031 s alone on the machine.
 
-9 Open
-------
+9 Run R: ``make signoff`` from an empty folder
+----------------------------------------------
+
+Run Q built release 1.1 at an earlier commit. Run R is ``make signoff
+THREADS=8`` in a clean clone of commit ``140e05f`` with an empty build folder
+on a new machine, with ``signoff`` 1.6d, and built both releases in one run
+(release 1.1 to its views in 5,312 s, revision 2's ECO stage in
+817 s). It ended with exit status 0 in 11,354 s:
+
+::
+
+    SIGNOFF PASS trk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN trk_rev2 (not signed off): 30 passed; open: goals; not applicable: levels, faults, record
+
+The ``trk_rev2`` run passed frozen (11 of 11), rebuilt and DRC (1,923 s),
+and its goals check again read:
+
+::
+
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail cells_removed: 56 (at most 46) [open: tool: ...]
+    figures: cells_added=46 cells_removed=56 cells_resized=0 cells_moved=0 nets_rerouted=145
+
+So the ``tool:`` row was tried again with ``signoff`` 1.6d and still stands.
+``signoff run signoff/trk_rev2.toml --only frozen`` with its own output
+folder on run R's build showed that its layout export of revision 2 still
+renames the 117 escaped names to plain slashes (final listing ``clkbuf_0_u_equalizer/g_tap\[0\].u_slice/accumulator_clk``,
+start listing ``clkbuf_0_u_equalizer\/g_tap\[0\].u_slice\/accumulator_clk``).
+
+Both record runs left ``runs/signoff.csv`` unchanged, and release 1.1's final
+netlist has run N's MD5 (``b38b4cdc82baa1622852686ed68357b9``). Every own
+check passed with run Q's figures: ``check_final`` 21 passed on each database
+(780 free spares, and 734 free and 46 taken), ``check_views`` on each,
+``scan_shift_final`` (chain 6: 138 flops, and 141 in revision 2), BIST power
+109.13 and 109.16 mW, ``current_density`` on both workloads of both
+databases, ``eco_paths`` (the slacks of section 4, equal), ``eco_names`` (0 differences beyond the renamed
+spares) and ``eco_names_fault`` (fails on the changed name, as it must).
+``make bist_final`` was not run on run R's build.
+
+10 Open
+-------
 
 * ``cells_removed`` reads 56 against the plan's 46: a fault of the frozen
   check's listings (section 1), in ``signoff/pending`` as a ``tool:`` row,

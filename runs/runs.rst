@@ -47,7 +47,7 @@ r09 are in r09_first_signoff.rst, those of r11 (run G) in
 r11_clean_signoff.rst, and those of r12 (run H) in r12_routed_eco.rst and
 runs/signoff.csv. r13 ran only sign-off's power and ir checks, with the
 current density, and its figures are in r13_grid_peak.rst. r14 (run J) is a full sign-off run, whose figures are in
-r14_drc_electrical_closure.rst with those of the clean-checkout run K. r16 (run L) rebuilt run K's database for release 1.0.1, and its figures are in r16_release_1_0_1.rst. r17 adds the spare cells, with run M, two working builds and run N, the clean-checkout run of release 1.1, and its figures are in r17_spare_cells.rst. r18 is revision 2, the metal-only ECO on run N's database, in the working build of run O (commit c558ac1) and in run P, the clean-checkout run of release 1.2 (commit 3a9d137), which rebuilt run O's database unchanged; its figures are in r18_rev2_eco.rst. r19 is revision 2 routed again with the masks above Metal4 held, in the working build and in run Q (commit 0a8abcb), release 1.2.1; its figures are in r19_rev2_masks.rst. r20 changed the Interface, the Specification and the integration notes only, with no flow run; r20_interface_rules.rst gives the RTL behind each new statement. The r10 to r12 rows give sample_clk only; the flow's
+r14_drc_electrical_closure.rst with those of the clean-checkout run K. r16 (run L) rebuilt run K's database for release 1.0.1, and its figures are in r16_release_1_0_1.rst. r17 adds the spare cells, with run M, two working builds and run N, the clean-checkout run of release 1.1, and its figures are in r17_spare_cells.rst. r18 is revision 2, the metal-only ECO on run N's database, in the working build of run O (commit c558ac1) and in run P, the clean-checkout run of release 1.2 (commit 3a9d137), which rebuilt run O's database unchanged; its figures are in r18_rev2_eco.rst. r19 is revision 2 routed again with the masks above Metal4 held, in the working build and in run Q (commit 0a8abcb), release 1.2.1, and run R rebuilt both releases from an empty folder at commit 140e05f with equal figures; its figures are in r19_rev2_masks.rst. r20 changed the Interface, the Specification and the integration notes only, with no flow run; r20_interface_rules.rst gives the RTL behind each new statement. The r10 to r12 rows give sample_clk only; the flow's
 asynchronous group, which times test_mode into the resets and which no
 sign-off mode has, reads -0.29 ns in r12.
 

@@ -62,6 +62,12 @@ revision 2, both sign-off runs and every own check
     SIGNOFF PASS trk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN trk_rev2 (not signed off): 30 passed; open: goals; not applicable: levels, faults, record
 
+Run R then built both releases in one `make signoff THREADS=8` from a clean
+clone of commit `140e05f` with an empty build folder, on a new machine and
+with `signoff` 1.6d, in 11,354 s. It gave the same two verdicts, left
+`runs/signoff.csv` unchanged and passed every own check
+(`runs/r19_rev2_masks.rst`, section 9).
+
 The frozen check passed all 11 items: no cell added, removed, moved or
 resized, the base layers, pins and outline kept, and every shape of Metal5,
 TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 kept (release 1.2: 10
