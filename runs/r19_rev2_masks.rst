@@ -551,7 +551,18 @@ check passed with run Q's figures: ``check_final`` 21 passed on each database
 109.13 and 109.16 mW, ``current_density`` on both workloads of both
 databases, ``eco_paths`` (the slacks of section 4, equal), ``eco_names`` (0 differences beyond the renamed
 spares) and ``eco_names_fault`` (fails on the changed name, as it must).
-``make bist_final`` was not run on run R's build.
+``make bist_final THREADS=8`` on run R's build ran the fault bench's BIST
+test on revision 2's final netlist of run R (build 1,246 s, run 2,640 s):
+
+::
+
+    [511236.3 ns] BIST ran about 61576 cycles
+    [1234946.3 ns] late starts: BIST_DONE seen 61478 cycles after the resolved start
+    [1302048.4 ns] 1072 register reads and 0 windows checked against the model
+    BENCH PASS
+
+so the hand-off netlist's BIST simulation no longer rests on the working
+build's netlist (section 5).
 
 10 Open
 -------

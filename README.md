@@ -65,8 +65,9 @@ revision 2, both sign-off runs and every own check
 Run R then built both releases in one `make signoff THREADS=8` from a clean
 clone of commit `140e05f` with an empty build folder, on a new machine and
 with `signoff` 1.6d, in 11,354 s. It gave the same two verdicts, left
-`runs/signoff.csv` unchanged and passed every own check
-(`runs/r19_rev2_masks.rst`, section 9).
+`runs/signoff.csv` unchanged and passed every own check, and `make
+bist_final` passed on its revision 2 netlist (`runs/r19_rev2_masks.rst`,
+section 9).
 
 The frozen check passed all 11 items: no cell added, removed, moved or
 resized, the base layers, pins and outline kept, and every shape of Metal5,
