@@ -101,7 +101,9 @@ place:        $(STAMPS)/3_4_place.sum
 # ----------------------------------------------------------------------------
 
 $(eval $(call openroad_stage,4_1_cts,clock_tree,3_4_place))
-$(eval $(call openroad_stage,5_1_grt,global_route,4_1_cts))
+$(STAMPS)/5_1_grt.sum: $(STAMPS)/4_1_cts.sum FORCE | $(STAMPS) $(LOGS)
+	$(call when_changed,5_1_grt,$< flow/global_route.tcl flow/macro_diodes.tcl $(STAGE_COMMON),$(RESULTS)/5_1_grt.odb,\
+	    $(OPENROAD) flow/global_route.tcl)
 
 .PHONY: cts global_route
 cts:          $(STAMPS)/4_1_cts.sum
@@ -118,17 +120,17 @@ $(STAMPS)/5_2_route.sum: $(STAMPS)/5_1_grt.sum FORCE | $(STAMPS) $(LOGS)
 # Each ECO round reads parasitics extracted in a session of their own. The
 # second round starts from the wires of the first.
 $(STAMPS)/5_3_eco.sum: $(STAMPS)/5_2_route.sum FORCE | $(STAMPS) $(LOGS)
-	$(call when_changed,5_3_eco,$< flow/extract.tcl flow/eco.tcl flow/macro_blockages.tcl $(STAGE_COMMON),$(RESULTS)/5_3_eco.odb,\
+	$(call when_changed,5_3_eco,$< flow/extract.tcl flow/eco.tcl flow/macro_blockages.tcl flow/macro_diodes.tcl $(STAGE_COMMON),$(RESULTS)/5_3_eco.odb,\
 	    EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl && \
 	    ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(OPENROAD) flow/eco.tcl)
 
 $(STAMPS)/5_4_eco.sum: $(STAMPS)/5_3_eco.sum FORCE | $(STAMPS) $(LOGS)
-	$(call when_changed,5_4_eco,$< flow/extract.tcl flow/eco.tcl flow/macro_blockages.tcl $(STAGE_COMMON),$(RESULTS)/5_4_eco.odb,\
+	$(call when_changed,5_4_eco,$< flow/extract.tcl flow/eco.tcl flow/macro_blockages.tcl flow/macro_diodes.tcl $(STAGE_COMMON),$(RESULTS)/5_4_eco.odb,\
 	    EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl && \
 	    ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_REPAIR=margin $(OPENROAD) flow/eco.tcl)
 
 $(STAMPS)/5_5_eco.sum: $(STAMPS)/5_4_eco.sum FORCE | $(STAMPS) $(LOGS)
-	$(call when_changed,5_5_eco,$< flow/extract.tcl flow/eco.tcl flow/macro_blockages.tcl $(STAGE_COMMON),$(RESULTS)/5_5_eco.odb,\
+	$(call when_changed,5_5_eco,$< flow/extract.tcl flow/eco.tcl flow/macro_blockages.tcl flow/macro_diodes.tcl $(STAGE_COMMON),$(RESULTS)/5_5_eco.odb,\
 	    EXTRACT_STAGE=5_4_eco $(OPENROAD) flow/extract.tcl && \
 	    ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_REPAIR=drivers $(OPENROAD) flow/eco.tcl)
 
@@ -502,7 +504,7 @@ ci:
 	$(MAKE) --no-print-directory xcheck xcheck_case bist_cases
 	$(MAKE) --no-print-directory check_floorplan check_floorplan_case early
 	signoff run signoff/trk.toml --only crossings,structure -D stage=3_4_place -j 12 --out build/signoff/ci-placed
-	$(MAKE) --no-print-directory scan_shift scan_shift_case
+	$(MAKE) --no-print-directory scan_shift scan_shift_case antenna_gds_case
 
 # ----------------------------------------------------------------------------
 # Sign-off of the final layout
@@ -572,14 +574,33 @@ current_density_rev2:
 signoff: views rev2_views rev2_synth
 	status=0; \
 	signoff run signoff/trk.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	for check in check_final check_views scan_shift_final bist_power current_density; do \
+	for check in check_final check_views scan_shift_final bist_power current_density antenna_gds; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	signoff run signoff/trk_rev2.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	for check in check_final_rev2 check_views_rev2 scan_shift_final_rev2 bist_power_rev2 current_density_rev2 eco_paths eco_names eco_names_fault; do \
+	for check in check_final_rev2 check_views_rev2 scan_shift_final_rev2 bist_power_rev2 current_density_rev2 eco_paths eco_names eco_names_fault antenna_gds_rev2; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Antenna ratios of each final GDS with the macros' metal and gates
+# (scripts/antenna_gds.py; over half an hour each). antenna_gds_case runs it
+# on tests/cases/antenna_plates.py's layout and passes only if the check
+# fails on the two gates that it must flag and on no other.
+.PHONY: antenna_gds antenna_gds_rev2 antenna_gds_case
+antenna_gds: final
+	python3 scripts/antenna_gds.py $(RESULTS)/6_final.gds --out $(FLOW)/reports/antenna_gds --threads $(THREADS)
+antenna_gds_rev2: rev2_final
+	python3 scripts/antenna_gds.py $(REV2_RESULTS)/6_final.gds --out $(REV2_FLOW)/reports/antenna_gds --threads $(THREADS)
+antenna_gds_case:
+	rm -rf build/antenna_gds_case && mkdir -p build/antenna_gds_case
+	$(PYTHON_EXE) tests/cases/antenna_plates.py build/antenna_gds_case/plates.gds
+	if python3 scripts/antenna_gds.py build/antenna_gds_case/plates.gds --out build/antenna_gds_case --threads 2; then \
+	    echo "antenna_gds passed a layout with two gates over the limit"; exit 1; fi
+	grep -qx "gates over the limit: 2" build/antenna_gds_case/antenna_gds.txt
+	grep -q "gate polygon: (0.8,0;0.8,1;1.2,1;1.2,0): Metal1 500," build/antenna_gds_case/antenna_gds.txt
+	grep -q "gate polygon: (40.8,0;40.8,1;41.2,1;41.2,0): Metal1 500," build/antenna_gds_case/antenna_gds.txt
+	@echo "antenna_gds_case: the check failed on gates A and B and passed gate C, as it must"
 
 # Layout picture of revision 2's final database for the README
 .PHONY: picture

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] macro_blockages.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 # Three rounds run, each on parasitics extracted from the database before it.
 # 5_2_route to 5_3_eco repairs (ECO_REPAIR=full), 5_3_eco to 5_4_eco repairs
 # again with setup and hold margins (ECO_REPAIR=margin), and the last,
@@ -241,6 +242,10 @@ foreach entry $parked {
     }
     $iterm connect $net
 }
+
+# The diodes at the memories (flow/macro_diodes.tcl) follow the nets that the
+# repair split, and a new gate driven by a macro gets one.
+macro_diodes
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 open_stage 4_1_cts.odb
 
 # ----------------------------------------------------------------------------
@@ -94,6 +95,21 @@ foreach round {1 2 3} {
     report_stage_timing 5_grt_repair$round
 }
 report_stage_timing 5_grt_before_antennas
+
+# ----------------------------------------------------------------------------
+# Diodes at the memories
+# ----------------------------------------------------------------------------
+
+# A diode at every macro input and at every gate that a macro drives
+# (flow/macro_diodes.tcl), added once the repairs have shaped the nets. The
+# legalized placement is routed afresh.
+macro_diodes
+detailed_placement
+check_placement -verbose
+global_route -congestion_iterations 50 -critical_nets_percentage 10 \
+    -congestion_report_file $reports_dir/5_grt_congestion_diodes.rpt -congestion_report_iter_step 5
+estimate_parasitics -global_routing
+report_stage_timing 5_grt_diodes
 
 # ----------------------------------------------------------------------------
 # Antennas
