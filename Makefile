@@ -134,6 +134,13 @@ $(STAMPS)/5_5_eco.sum: $(STAMPS)/5_4_eco.sum FORCE | $(STAMPS) $(LOGS)
 	    EXTRACT_STAGE=5_4_eco $(OPENROAD) flow/extract.tcl && \
 	    ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_REPAIR=drivers $(OPENROAD) flow/eco.tcl)
 
+# Repeaters beside the far loads of nets that the last round left near their
+# slew limit, on the parasitics extracted from its database
+$(STAMPS)/5_5_rep.sum: $(STAMPS)/5_5_eco.sum FORCE | $(STAMPS) $(LOGS)
+	$(call when_changed,5_5_rep,$< flow/extract.tcl flow/eco_repeaters.tcl flow/macro_blockages.tcl flow/macro_diodes.tcl $(STAGE_COMMON),$(RESULTS)/5_5_rep.odb,\
+	    EXTRACT_STAGE=5_5_eco $(OPENROAD) flow/extract.tcl && \
+	    $(OPENROAD) flow/eco_repeaters.tcl)
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACRO_NAMES  := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -151,9 +158,9 @@ EMPTY_CELLS  := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_
 export OPENROAD STREAM_LEFS STREAM_GDS EMPTY_CELLS PLATFORM_DIR
 DRC_REPAIR_INPUTS := flow/drc_repair.sh flow/drc_repair.tcl scripts/drc_nets.py flow/macro_blockages.tcl
 
-$(STAMPS)/5_6_drc.sum: $(STAMPS)/5_5_eco.sum FORCE | $(STAMPS) $(LOGS)
+$(STAMPS)/5_6_drc.sum: $(STAMPS)/5_5_rep.sum FORCE | $(STAMPS) $(LOGS)
 	$(call when_changed,5_6_drc,$< $(DRC_REPAIR_INPUTS) $(STAGE_COMMON),$(RESULTS)/5_6_drc.odb,\
-	    flow/drc_repair.sh 5_5_eco 5_6_drc)
+	    flow/drc_repair.sh 5_5_rep 5_6_drc)
 
 $(STAMPS)/6_final.sum: $(STAMPS)/5_6_drc.sum FORCE | $(STAMPS) $(LOGS)
 	$(call when_changed,6_final,$< flow/final.tcl flow/extract.tcl flow/final_timing.tcl $(STAGE_COMMON),$(RESULTS)/6_final.gds,\
@@ -169,7 +176,7 @@ $(STAMPS)/6_final.sum: $(STAMPS)/5_6_drc.sum FORCE | $(STAMPS) $(LOGS)
 
 .PHONY: route eco drc_repair final
 route:        $(STAMPS)/5_2_route.sum
-eco:          $(STAMPS)/5_5_eco.sum
+eco:          $(STAMPS)/5_5_rep.sum
 drc_repair:   $(STAMPS)/5_6_drc.sum
 final:        $(STAMPS)/6_final.sum
 

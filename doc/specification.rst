@@ -1221,6 +1221,39 @@ frozen figures: the plan's 46 renamed spares in ``cells_added`` and
 ``cells_removed``, which compare instance names, no resized or moved cell,
 and the 145 nets.
 
+10.7 Antenna diodes at the memories
+-----------------------------------
+
+The flow's antenna check and repair (``check_antennas``, ``repair_antennas``)
+work on the LEF abstracts. A memory's abstract gives, for each input, the gate
+area and its own wire as a partial metal area on Metal2, which on the
+A_ADDR pins of both memories comes to a cumulative ratio of up to 70.2
+against the technology LEF's limit of 200. The GDS holds the macros' metal
+and gates as drawn, and a diffusion protects a gate only from the metal that
+joins it. A route that reaches its driver through a higher metal than the
+one that joins a memory pin can therefore put the memory's input over the
+limit on the GDS while the flow's check passes it, and any new route can do
+so on another net.
+
+Every signal input of a macro therefore has an antenna diode
+(``sg13g2_antennanp``) of its own: 92 inputs on each buffer macro and 282 on
+each store macro, 2,048 in all. Each is placed in front of its pin, just
+outside the macro's halo, and every standard-cell input on a net that a
+macro output drives has a diode beside its cell (576 at NTAPS = 3); legal
+placement then moves each to the nearest free site. ``flow/macro_diodes.tcl`` adds them in the global routing stage,
+after its three repair rounds have shaped the nets, and the legal placement
+is routed afresh. Each diode holds the pin it protects in the property
+``macro_diode_pin``. Every round of the routed ECO joins each diode again to
+the net of its pin, so a net that a repair splits keeps the diode at the
+pin, and adds a diode for a new gate that a macro drives.
+
+The final GDS of each release is checked by ``scripts/antenna_gds.py``
+(``make antenna_gds``, ``make antenna_gds_rev2``): the kit's antenna deck
+run on the whole layout, with a diffusion counted on a layer only where that
+layer joins it to the gate, and the cumulative ratio held against Ant.b
+(200). The kit's deck as shipped counts a net as protected on every layer
+once any layer joins a diffusion to it.
+
 11 Power grid
 =============
 
