@@ -16,8 +16,8 @@
 # middle of the loads within 60 um of it; the repeater drives those loads
 # and the old net drives the repeater. The memory diodes follow their pins
 # (flow/macro_diodes.tcl). Only the new cells are placed, and only the
-# changed nets are routed again. The stage then gives a diode to each net
-# within 10% of its antenna limit, and routes those nets again.
+# changed nets are routed again. The stage also gives a diode to each gate
+# pin above 90% of its antenna ratio, and routes its net again.
 
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] macro_blockages.tcl]
@@ -152,6 +152,75 @@ dict for {pin_name figures} $far_pins {
 puts "repeaters: $rep_count inserted"
 
 macro_diodes
+
+# ----------------------------------------------------------------------------
+# Pins near their antenna limit
+# ----------------------------------------------------------------------------
+
+# check_antennas reads a cell's own metal from the LEF, and the GDS can hold
+# a little more: in run S it passed a scan input at 199.65 of 200 on Metal4
+# that scripts/antenna_gds.py measured at 202.1 on the GDS. repair_antennas
+# with a ratio margin gave that net no diode, so every gate pin whose partial
+# or cumulative ratio on the wires of 5_5_eco is above 90% of its required
+# ratio gets a diode beside its cell here, and its net is routed again.
+set margin_report $reports_dir/${eco_output}_antenna_ratios.txt
+check_antennas -verbose -report_file $margin_report
+set handle [open $margin_report]
+set net_name ""
+set pin_name ""
+set ratio ""
+set read_nets 0
+set near_pins [dict create]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+        incr read_nets
+        continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} continue
+    if {[regexp {^\s+(Partial|Cumulative)( side)? area ratio:\s+([-0-9.]+)\s*$} $line -> - - ratio]} continue
+    if {[regexp {^\s+Required ratio:\s+([-0-9.]+)\s+\(([A-Za-z ]+)\)\s*$} $line -> required kind]} {
+        if {$ratio eq ""} {
+            error "repeaters: a required ratio without its ratio in $margin_report: $line"
+        }
+        if {$kind in {{Gate area} {Cumulative area}} && $required > 0 && $ratio > $rep_margin * $required} {
+            dict set near_pins $pin_name $net_name
+        }
+        set ratio ""
+        continue
+    }
+    if {[regexp {^\s*(Layer:.*)?$} $line]} continue
+    if {[regexp {^\s+Diode} $line]} continue
+    error "repeaters: unparsed line of $margin_report: $line"
+}
+close $handle
+if {$read_nets == 0} {
+    error "repeaters: $margin_report lists no net"
+}
+set diode_master [[ord::get_db] findMaster $macro_diode_cell]
+set near_count 0
+dict for {pin_name net_name} $near_pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "repeaters: no instance of the pin $pin_name"
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "repeaters: no net $net_name"
+    }
+    set diode [odb::dbInst_create $block $diode_master antenna_margin_$near_count]
+    [$diode findITerm A] connect $net
+    set box [$inst getBBox]
+    $diode setLocation [$box xMax] [$box yMin]
+    $diode setPlacementStatus PLACED
+    puts "repeaters: antenna_margin_$near_count beside $pin_name (net $net_name)"
+    incr near_count
+}
+if {$near_count} {
+    global_connect
+}
+puts "repeaters: $near_count diodes at pins above [expr {round($rep_margin * 100)}]% of their antenna ratio, of $read_nets nets read"
+
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
@@ -185,12 +254,6 @@ if {$touched > 0} {
     detailed_route {*}$route_arguments
 }
 
-# check_antennas reads a cell's own metal from the LEF, and the GDS can hold
-# a little more: in run S it passed a scan input at 199.65 on Metal4 that
-# scripts/antenna_gds.py measured at 202.1 on the GDS. Nets within 10% of the
-# limit therefore get a diode once, and are routed again.
-repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-detailed_route {*}$route_arguments
 set antenna_round 0
 while {[check_antennas] && $antenna_round < 3} {
     incr antenna_round
