@@ -96,6 +96,96 @@ if {[llength $reroute]} {
     global_connect
 }
 
+# ----------------------------------------------------------------------------
+# Antenna pins that repair_antennas left
+# ----------------------------------------------------------------------------
+
+# repair_antennas puts its diode where the router's tree allows, which can be
+# far from the gate: in run S a diode 375 um from its inverter left the
+# inverter at 314 of 200 on Metal4 after three rounds. A pin still over the
+# ratio gets a diode beside its own cell, and its net is routed again.
+proc antenna_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/$x/$y/[$inst getOrient]"
+    }
+    return [lsort $pins]
+}
+
+set antenna_report $reports_dir/${drc_output}_antennas.txt
+set antenna_pass 0
+while {[check_antennas -report_file $antenna_report] && $antenna_pass < 2} {
+    incr antenna_pass
+    set handle [open $antenna_report]
+    set net_name ""
+    set pin_name ""
+    set over [dict create]
+    while {[gets $handle line] >= 0} {
+        regexp {^Net: (\S+)} $line -> net_name
+        regexp {^\s+Pin:\s+(\S+)} $line -> pin_name
+        if {[string match "*(VIOLATED)*" $line]} {
+            if {$pin_name eq ""} {
+                error "DRC repair: a violation without its pin in $antenna_report"
+            }
+            dict set over $pin_name $net_name
+        }
+    }
+    close $handle
+    if {![dict size $over]} {
+        error "DRC repair: check_antennas found violations that $antenna_report does not name"
+    }
+    remove_fillers
+    set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
+                       -clock  $signal_bottom_layer-$signal_top_layer
+    set signature [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set signature [$net getName] [antenna_signature $net]
+        }
+    }
+    global_route -start_incremental
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set count 0
+    dict for {pin_name net_name} $over {
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        set net [$block findNet $net_name]
+        if {$inst eq "NULL" || $net eq "NULL"} {
+            error "DRC repair: pin $pin_name or net $net_name not found"
+        }
+        set diode [odb::dbInst_create $block $diode_master antenna_pin_${antenna_pass}_$count]
+        [$diode findITerm A] connect $net
+        set box [$inst getBBox]
+        $diode setLocation [$box xMax] [$box yMin]
+        $diode setPlacementStatus PLACED
+        puts "DRC repair: antenna_pin_${antenna_pass}_$count beside $pin_name (net $net_name)"
+        incr count
+    }
+    global_connect
+    detailed_placement
+    check_placement -verbose
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $signature $name] && [dict get $signature $name] eq [antenna_signature $net]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+    puts "DRC repair: antenna pass $antenna_pass: $count diodes, $touched nets to route"
+    global_route -end_incremental
+    set macro_blockages [block_macro_metal4]
+    detailed_route -output_drc $reports_dir/${drc_output}_antenna_drc_$antenna_pass.rpt -verbose 1
+    remove_blockages $macro_blockages
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+}
+
 if {![design_is_routed]} {
     error "design has unrouted nets"
 }
