@@ -26,7 +26,8 @@ sizes and areas, a scan shift through the new flops, the budgets of the new
 paths and equivalence for any content of the state flops. DR-44 to DR-49
 are findings of the revision 2 route that holds the masks above Metal4
 (runs/r19_rev2_masks.rst), each from a report, a check or a router marker
-named there.
+named there. DR-50 comes from antenna ratios measured on the final GDS with
+the macros' metal and gates (runs/r21_memory_diodes.rst).
 
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 | ID     | Failing case                                 | Severity | Fix, or reason for none                      | Covered by                           |
@@ -353,6 +354,14 @@ named there.
 |        | then came within 0.21 µm of them (16 M2.b    |          | counts them.                                 |                                      |
 |        | markers in sign-off's DRC and routing check) |          |                                              |                                      |
 |        | and one shorted on Metal2 (LVS).             |          |                                              |                                      |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+| DR-50  | The flow judges antennas on the LEF          | High     | A diode at every memory input and at every   | antenna_gds, antenna_gds_rev2,       |
+|        | abstracts, which hold neither the macros'    |          | gate that a memory drives (Specification,    | antenna_gds_case                     |
+|        | metal nor their gates as drawn; a route that |          | section 10.7); each ECO round keeps them on  |                                      |
+|        | joins a memory pin below the metal that      |          | their pins' nets; stage 5_5_rep gives a      |                                      |
+|        | reaches its driver can break the ratio on    |          | diode to every net within 10% of the limit,  |                                      |
+|        | the GDS while check_antennas passes it, and  |          | since a cell's own metal on the GDS read     |                                      |
+|        | a new route moves the fault to another net.  |          | 202.1 where check_antennas read 199.65.      |                                      |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
 
 2 Checks

@@ -37,12 +37,15 @@ the kit's views. The macros' fast view is characterized at −55 °C and serves
 the fast corner of the standard cells.
 
 The committed abstract and timing models in ``views/`` are those of revision
-2, release 1.2.1 (section 8.1), written from the final database of run Q,
-``make signoff`` of commit ``0a8abcb`` in a clean clone; revision 2 is not
-signed off (section 9, runs/r19_rev2_masks.rst).
-Its abstract equals release 1.1's, and its timing models differ from them in
-the AHB-Lite arcs that the ECO lengthened (the ``hready`` setup among
-them). ``make views`` rebuilds release
+2 on the database with an antenna diode at every memory input and at every
+gate that a memory drives (Specification, section 10.7), written from the
+final database of run T, the working build of commit ``04e8c6a``
+(runs/r21_memory_diodes.rst). Revision 2 is not signed off (section 9), and
+no release has been made from run T. The views of release 1.2.1, which has
+no such diodes, are in ``views/`` of commit ``0a8abcb`` (run Q,
+runs/r19_rev2_masks.rst). The abstract equals release 1.1's, and the timing
+models differ from release 1.1's in the AHB-Lite arcs that the ECO
+lengthened (the ``hready`` setup among them) and by the diodes' load. ``make views`` rebuilds release
 1.1's views into ``build/flow/views``. The abstract and timing models of
 release 1.1 are in ``views/`` of commit ``d038380``, written from the final database of run N, ``make signoff`` from a clean
 checkout of commit ``d038380`` with the spare cells, which passed sign-off
@@ -698,10 +701,15 @@ stage.
 
 The block passed sign-off at its targets and the release bars in run N and
 its release run, release 1.1 (runs/r17_spare_cells.rst), as release 1.0.1 did
-in run L (runs/r16_release_1_0_1.rst). Revision 2, release 1.2.1, has not
-passed sign-off: run Q gave SIGNOFF OPEN, with one goal open under a
-``tool:`` row, and its release run SIGNOFF FAIL on that goal alone (runs/r19_rev2_masks.rst,
-sections 5 and 6).
+in run L (runs/r16_release_1_0_1.rst). With the diodes at the memories, the
+database of release 1.1's sources passed sign-off again in run T, the
+working build of commit ``04e8c6a``, and the antenna ratios of both final
+GDS, measured with the macros' metal and gates, are within the limit
+(runs/r21_memory_diodes.rst); no release has been made from that build.
+Revision 2, release 1.2.1, has not passed sign-off: run Q gave SIGNOFF OPEN,
+with one goal open under a ``tool:`` row, and its release run SIGNOFF FAIL
+on that goal alone (runs/r19_rev2_masks.rst, sections 5 and 6). Run T's
+revision 2 gave SIGNOFF OPEN on the same goal alone.
 The items that remain open at the hand-off are listed in the following
 table.
 
@@ -727,5 +735,11 @@ table.
 +------------------------+--------------------------------------------------------+-------------------------+
 | Revision 2 slack       | The worst new path has +0.379 ns in the flow's timing  | runs/r19, section 4     |
 |                        | (+0.733 ns in release 1.2), its wires held to Metal2   |                         |
-|                        | to Metal4.                                             |                         |
+|                        | to Metal4; +0.392 ns on run T's database.              |                         |
++------------------------+--------------------------------------------------------+-------------------------+
+| Release with the       | The committed views and the figures of run T come from | runs/r21_memory_diodes  |
+| diodes                 | a working build that continued run S; no release has   |                         |
+|                        | been made from it. A release needs make signoff from a |                         |
+|                        | clean checkout of its commit and the release bars      |                         |
+|                        | (signoff run --release).                               |                         |
 +------------------------+--------------------------------------------------------+-------------------------+

@@ -1221,6 +1221,12 @@ frozen figures: the plan's 46 renamed spares in ``cells_added`` and
 ``cells_removed``, which compare instance names, no resized or moved cell,
 and the 145 nets.
 
+The nets above are those of release 1.1's final database (run Q). On the
+database with the diodes of section 10.7 (run T, runs/r21_memory_diodes.rst)
+the same stage took 46 spares, routed 101 nets whose pins change and 26
+freed from the taken spares' pins, freed 5 more after its first route, and
+changed the wiring of 142 nets, within the goal.
+
 10.7 Antenna diodes at the memories
 -----------------------------------
 
@@ -1246,6 +1252,14 @@ is routed afresh. Each diode holds the pin it protects in the property
 ``macro_diode_pin``. Every round of the routed ECO joins each diode again to
 the net of its pin, so a net that a repair splits keeps the diode at the
 pin, and adds a diode for a new gate that a macro drives.
+
+Elsewhere, the repeater stage after the last timing ECO round
+(``flow/eco_repeaters.tcl``) gives a diode to every gate pin above 90% of a
+ratio that ``check_antennas`` holds it to, since the GDS can read a cell's
+own metal a little above the LEF's figure (202.1 on the GDS against 199.65
+in run S, runs/r21_memory_diodes.rst), and the DRC repair stage gives one to
+any pin that ``check_antennas`` still finds over the ratio, beside its own
+cell.
 
 The final GDS of each release is checked by ``scripts/antenna_gds.py``
 (``make antenna_gds``, ``make antenna_gds_rev2``): the kit's antenna deck

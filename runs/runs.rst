@@ -38,6 +38,8 @@ r17  d038380    final        +0.372     0.0        +0.062     --         0      
 r18  c558ac1    final        +0.372     0.0        +0.062     --         0        3     run O: revision 2 ECO, OPEN
 r18  3a9d137    final        +0.372     0.0        +0.062     --         0        3     run P: release 1.2, OPEN
 r19  0a8abcb    final        +0.372     0.0        +0.061     --         0        3     run Q: release 1.2.1, OPEN
+r21  b12cfa7    final        +0.328     0.0        +0.020     --         0        3     run S: memory diodes, slew miss
+r21  04e8c6a    final        +0.327     0.0        +0.019     --         0        3     run T: repeaters, PASS trk
 ==== ========== ============ ========== ========== ========== ========== ======== ===== ==========================
 
 A commit marked + had uncommitted RTL edits in its working tree. From r09 on,
@@ -47,7 +49,7 @@ r09 are in r09_first_signoff.rst, those of r11 (run G) in
 r11_clean_signoff.rst, and those of r12 (run H) in r12_routed_eco.rst and
 runs/signoff.csv. r13 ran only sign-off's power and ir checks, with the
 current density, and its figures are in r13_grid_peak.rst. r14 (run J) is a full sign-off run, whose figures are in
-r14_drc_electrical_closure.rst with those of the clean-checkout run K. r16 (run L) rebuilt run K's database for release 1.0.1, and its figures are in r16_release_1_0_1.rst. r17 adds the spare cells, with run M, two working builds and run N, the clean-checkout run of release 1.1, and its figures are in r17_spare_cells.rst. r18 is revision 2, the metal-only ECO on run N's database, in the working build of run O (commit c558ac1) and in run P, the clean-checkout run of release 1.2 (commit 3a9d137), which rebuilt run O's database unchanged; its figures are in r18_rev2_eco.rst. r19 is revision 2 routed again with the masks above Metal4 held, in the working build and in run Q (commit 0a8abcb), release 1.2.1, and run R rebuilt both releases from an empty folder at commit 140e05f with equal figures; its figures are in r19_rev2_masks.rst. r20 changed the Interface, the Specification and the integration notes only, with no flow run; r20_interface_rules.rst gives the RTL behind each new statement. The r10 to r12 rows give sample_clk only; the flow's
+r14_drc_electrical_closure.rst with those of the clean-checkout run K. r16 (run L) rebuilt run K's database for release 1.0.1, and its figures are in r16_release_1_0_1.rst. r17 adds the spare cells, with run M, two working builds and run N, the clean-checkout run of release 1.1, and its figures are in r17_spare_cells.rst. r18 is revision 2, the metal-only ECO on run N's database, in the working build of run O (commit c558ac1) and in run P, the clean-checkout run of release 1.2 (commit 3a9d137), which rebuilt run O's database unchanged; its figures are in r18_rev2_eco.rst. r19 is revision 2 routed again with the masks above Metal4 held, in the working build and in run Q (commit 0a8abcb), release 1.2.1, and run R rebuilt both releases from an empty folder at commit 140e05f with equal figures; its figures are in r19_rev2_masks.rst. r20 changed the Interface, the Specification and the integration notes only, with no flow run; r20_interface_rules.rst gives the RTL behind each new statement. r21 adds the antenna diodes at the memories, the repeater stage and the antenna check on the GDS, in run S (commit b12cfa7, an empty build folder) and run T, the working build of commit 04e8c6a that continued it; its figures are in r21_memory_diodes.rst. The r10 to r12 rows give sample_clk only; the flow's
 asynchronous group, which times test_mode into the resets and which no
 sign-off mode has, reads -0.29 ns in r12.
 

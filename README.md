@@ -18,10 +18,10 @@ as four macros and keeps NTAPS a parameter up to 6, whose packing uses all four
 
 ![Revision 2 layout, coloured by unit, free spare cells in black, the spare cells that the ECO took in red](doc/layout_final.png)
 
-The picture is revision 2's final database of release 1.2.1, the metal-only
-ECO on release 1.1's database, from the working build of commit `0a8abcb`
-(`make picture`, `scripts/layout_picture.py`), whose revision 2 database
-run Q rebuilt equal (its DEF byte for byte). The red marks
+The picture is revision 2's final database with the memory diodes, the
+metal-only ECO on the database of release 1.1's sources with the diodes,
+from run T (`make picture`, `scripts/layout_picture.py`). The diodes stand
+in the rows in front of each macro's pin edge. The red marks
 are the six spare groups whose cells the ECO took, near the AHB-Lite
 registers at the north edge. The delay buffer's
 ten SRAMs stand on the west half of the south and north edges. Store macros 0
@@ -37,6 +37,41 @@ pins.
 
 ## Status
 
+Every input of the 14 memories now has an antenna diode of its own in front
+of its pin, and every gate that a memory drives has one beside its cell
+(2,048 and 576 diodes, Specification, section 10.7, `flow/macro_diodes.tcl`).
+`check_antennas` reads the LEF abstracts, which hold neither the macros'
+metal nor their gates as drawn, so `make signoff` also measures the antenna
+ratios of both final GDS with them (`make antenna_gds`, `make
+antenna_gds_rev2`, `scripts/antenna_gds.py`: the kit's antenna deck with a
+diffusion counted on a layer only where that layer joins it to the gate,
+against Ant.b's 200), and `make antenna_gds_case` shows that check failing
+on a layout with two gates over the limit. A repeater stage after the last
+ECO round (`flow/eco_repeaters.tcl`) puts a repeater beside the far loads
+of nets near their slew limit and a diode beside every gate pin above 90%
+of its antenna ratio, and the DRC repair stage puts a diode beside any pin
+still over it (`runs/r21_memory_diodes.rst`).
+
+Run T built both databases with them, in the working build of commit
+`04e8c6a`: release 1.1's sources through the diodes, the ECO rounds, the
+repeater and DRC repair stages, final layout and views, and revision 2's
+ECO on that database (the stages up to the last ECO round came from run S,
+`make signoff` at commit `b12cfa7` from an empty build folder, whose inputs
+they share). Sign-off runs and the own checks of `make signoff` were run
+side by side on that build:
+
+    SIGNOFF PASS trk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN trk_rev2 (not signed off): 30 passed; open: goals; not applicable: levels, faults, record
+
+Revision 2's frozen check passed all 11 items against that database, and
+its one open goal is cells_removed, 56 against 46, under the `tool:` row
+below (nets_rerouted 142 of at most 145). `make antenna_gds` and `make
+antenna_gds_rev2` found no gate over the limit on either GDS (ANTENNA GDS
+PASS), and every other own check passed (`runs/r21_memory_diodes.rst`,
+sections 4 and 5). No release has been made from run T: the
+layouts of releases 1.1 and 1.2.1 below do not have the diodes, and a
+release needs `make signoff` from a clean checkout of its commit.
+
 Revision 2 adds the register IRQ_TEST (0x014), which forces `irq` for
 bring-up, and reads 0x54524B02 from ID (Interface, sections 4, 6.1 and 8). It
 is a metal-only ECO on release 1.1's final database: the stage
@@ -46,10 +81,12 @@ pins or met a new wire, on Metal2 to Metal4, in a scratch session read from
 the DEF where every other net is held as special wires; the wiring is
 spliced back, so every other net keeps release 1.1's wiring and the masks
 of Metal5, TopMetal1, TopMetal2 and Via4 to TopVia2 are reused. The RTL and
-bench changes are patches in `eco/rev2/`, and release 1.1's sources are
-unchanged, so `make` still builds its database. The plan and its review are
-in the Specification, section 10.6, and the design review (DR-37 to DR-49).
-Revision 2 is released as 1.2.1 (`runs/r19_rev2_masks.rst`).
+bench changes are patches in `eco/rev2/`, and release 1.1's RTL is
+unchanged; `make` builds its database, now with the memory diodes. The plan
+and its review are in the Specification, section 10.6, and the design
+review (DR-37 to DR-49). Revision 2 was released as 1.2.1
+(`runs/r19_rev2_masks.rst`), without the diodes; the counts above are that
+release's, and section 5 of `runs/r21_memory_diodes.rst` gives run T's.
 
 Run Q built and signed off both releases with `make signoff THREADS=8`
 from a clean clone with an empty build folder. The clone was made at commit
@@ -137,38 +174,40 @@ of 21,220 compare points.
 ## Targets and results
 
 The table gives each target of the specification against the figure of the
-last run that measured it. Run N is `make signoff THREADS=8` from a clean
-checkout of commit `d038380` with an empty build folder, release 1.1
+last run that measured it. Run T is the build with the memory diodes
+(Status above, `runs/r21_memory_diodes.rst`): the rows give its database of
+release 1.1's sources, and its revision 2 database, whose views are
+committed, differs from them only where that record's section 5 lists it.
+No release holds run T's figures yet. Run N is `make signoff THREADS=8` from
+a clean checkout of commit `d038380` with an empty build folder, release 1.1
 (`runs/r17_spare_cells.rst`), and runs A to D are the power and drop runs of
-`runs/r13_grid_peak.rst`. Run Q rebuilt release 1.1's database with equal
-figures, and its revision 2 figures (release 1.2.1) differ only where the
-section 1.2.1 below lists them: every other row holds for the hand-off
-database too.
+`runs/r13_grid_peak.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Adaptive taps (NTAPS) | planned 4, 3 to 6 | 3 (nearest 32,000 cells) | first synthesis, `runs/r01_first_synthesis.rst` |
-| Synthesized cells | about 32,000, at most 64,000 | 49,788 (46,784 logic cells by sign-off's count) | run N (size) |
-| Scan flops, chains | eight chains, one clock each | 6,303 flops in 8 chains, all shift on the final netlist | run N (`scan_shift_final`) |
-| Spare cells | about 1% of the standard-cell area, in groups | 780 cells in 42 groups, 9,725 um2 (1.02%), nearest group at most 298.6 um from a logic cell | run N (`check_final`) |
-| Die outline | at most 3,090,000 um2, near 2:1 | 2,454.24 x 1,258.74 um = 3,089,250 um2 (core 2,393.76 x 1,198.26 um) | run N (goals) |
-| Utilization | 52% at the start, at most 70% | 62.0% final | run N (`check_final`) |
-| Throughput | 125 MS/s | 125.0 MS/s | run N (bench) |
-| Setup, every mode and corner | met | +0.378 ns (slow corner, func and bist) | run N (slack) |
-| Hold, every mode and corner | met | +0.062 ns (fast corner, every mode) | run N (slack) |
-| Slew, capacitance, fanout | Liberty's limits | met in every mode and corner (28 of 28) | run N (electrical) |
-| Clocks | skew and latency limits | sample_clk latency 1.85 ns, skew 0.32 ns | run N (clocks) |
-| Bench, gate-level runs, coverage | every run passes, 90% lines and branches | 9 of 9 runs on RTL and on the synthesized and final netlists; 99.2% lines, 97.6% branches | run N |
-| BIST on the final netlist | faults reported | both injected faults reported, 28 passes checked at the pins | `make bist_final` on the netlist of run N, `runs/r17_spare_cells.rst` |
-| Mutants | 85% of 30, 70% of 20 control | 96.7% (29 of 30) and 85% (17 of 20) with the fault bench (run N); 86.7% (26 of 30) and 85% (17 of 20) by the design's own testbench at the release | run N (mutants), release run of 1.1 |
-| Equivalence, RTL comparison | proved | pass (846 of 21,220 points on random cycles) | run N (equiv, rtl) |
-| Power, sustained workload | sets the grid's load | 110.5 mW (6.82 mW in macros, counted from their accesses), leakage 14.90 uW | run N (power) |
-| Power, BIST run | below the functional peak | 109.1 mW in sign-off (16.48 mW in macros, which charges every buffer macro with the one under test); 96.1 mW with the macros counted, below the workload; the sign-off figure is kept as an over-estimate | run N (`bist_power`), `runs/r13_grid_peak.rst` |
-| Static IR drop | 1.6% at the run's power | 0.43% (5.18 mV) workload, 0.43% (5.20 mV) BIST | run N (ir, `bist_power`) |
-| Current density | 70% of the LEF limit at 1.25 times the run's power | 53.8% worst for the workload and 45.6% for BIST (VSS, Metal1 cell pin), 47.4% on the grid (VSS, Metal1 rail); cut limits per via (SG13G2 Process Specification, section 2.15) | run N (`current_density`) |
-| DRC | clean, no waiver | 0 markers (full deck) | run N (drc) |
-| LVS, antennas, routing | clean | pass (0 router violations, 3.59 m of wire) | run N |
-| Hand-off views | equal to the rebuilt ones | LEF and slow and fast Liberty equal (rebuilt), pins, taps and port timing within 10 ps or 2% | run N (rebuilt, `check_views`) |
+| Synthesized cells | about 32,000, at most 64,000 | 49,788 (46,784 logic cells by sign-off's count); 63,048 placed cells with the diodes | run T (size) |
+| Scan flops, chains | eight chains, one clock each | 6,303 flops in 8 chains, all shift on the final netlist | run T (`scan_shift_final`) |
+| Spare cells | about 1% of the standard-cell area, in groups | 780 cells in 42 groups, 9,725 um2 (1.02%), nearest group at most 298.6 um from a logic cell | run T (`check_final`) |
+| Die outline | at most 3,090,000 um2, near 2:1 | 2,454.24 x 1,258.74 um = 3,089,250 um2 (core 2,393.76 x 1,198.26 um) | run T (size) |
+| Utilization | 52% at the start, at most 70% | 62.6% final | run T (size) |
+| Throughput | 125 MS/s | 125.0 MS/s | run T (bench) |
+| Setup, every mode and corner | met | +0.335 ns (slow corner, func and bist) | run T (slack) |
+| Hold, every mode and corner | met | +0.021 ns (fast corner, every mode) | run T (slack) |
+| Slew, capacitance, fanout | Liberty's limits | met in every mode and corner (28 of 28; diodes count as capacitance, not as fanout) | run T (electrical) |
+| Clocks | skew and latency limits | sample_clk latency 1.85 ns, sign-off's clock skew figure 0.54 ns, 33 of 33 items | run T (clocks) |
+| Bench, gate-level runs, coverage | every run passes, 90% lines and branches | 9 of 9 runs on RTL and on the synthesized and final netlists; 99.2% lines, 97.6% branches | run T |
+| BIST on the final netlist | faults reported | both injected faults reported, 28 passes checked at the pins | `make bist_final` on the netlist of run N, `runs/r17_spare_cells.rst`; not run on run T's netlist |
+| Mutants | 85% of 30, 70% of 20 control | 96.7% (29 of 30) and 85% (17 of 20) with the fault bench (run T); 86.7% (26 of 30) and 85% (17 of 20) by the design's own testbench at the release | run T (mutants), release run of 1.1 |
+| Equivalence, RTL comparison | proved | pass (846 of 21,220 points on random cycles) | run T (equiv, rtl) |
+| Power, sustained workload | sets the grid's load | 111.3 mW (6.83 mW in macros, counted from their accesses), leakage 14.99 uW | run T (power) |
+| Power, BIST run | below the functional peak | 109.9 mW in sign-off (16.48 mW in macros, which charges every buffer macro with the one under test); 96.1 mW with the macros counted (run C), below the workload; the sign-off figure is kept as an over-estimate | run T (`bist_power`), `runs/r13_grid_peak.rst` |
+| Static IR drop | 1.6% at the run's power | 0.43% (5.17 mV) workload, 0.44% (5.23 mV) BIST | run T (ir, `bist_power`) |
+| Current density | 70% of the LEF limit at 1.25 times the run's power | 52.0% worst for the workload and 43.9% for BIST (VSS, Metal1 cell pin), 47.2% on the grid (VSS, Metal1 rail); cut limits per via (SG13G2 Process Specification, section 2.15) | run T (`current_density`) |
+| DRC | clean, no waiver | 0 markers (full deck) | run T (drc) |
+| LVS, antennas, routing | clean | pass (0 router violations, 3.66 m of wire) | run T |
+| Antenna ratios on the GDS, macros' metal and gates included | technology LEF's 200 (Ant.b) | 0 gates over the limit on either final GDS | run T (`antenna_gds`, `antenna_gds_rev2`) |
+| Hand-off views | equal to the rebuilt ones | LEF and slow and fast Liberty equal (rebuilt), pins, taps and port timing within 10 ps or 2% | run T (rebuilt, `check_views`, `check_views_rev2`) |
 
 Timing is flat: the block is one level, so sign-off's timing is the whole design's.
 
@@ -217,8 +256,8 @@ the synthesis of the patched RTL, 3.606 m of wire, power 110.48 mW, hold
 +6.122 ns); the comparison by mode and corner is in the record, section 7.
 
 The views are built by `make rev2_views` into `build/rev2/flow/views/`, and
-the abstract and both timing models committed in `views/` equal run Q's
-(sign-off's rebuilt check). The abstract equals release 1.2's; the timing
+the abstract and both timing models committed in `views/` at `0a8abcb` equal
+run Q's (sign-off's rebuilt check); `views/` now holds run T's (Status). The abstract equals release 1.2's; the timing
 models differ in the AHB-Lite arcs that the new routes changed. The sizes
 below are run Q's.
 
@@ -301,9 +340,9 @@ The design's own testbench caught 26 of 30 mutants (86.7%) and 17 of 20 in
 control logic, as at release 1.0.1. The views committed at `d038380` are run
 N's: the abstract and both timing models equal the files that run N rebuilt.
 Their sizes and those of the other views of run N are below. The views now
-committed in `views/` are revision 2's (run P), and `make views` still
-rebuilds release 1.1's into `build/flow/views`, from this commit as from
-`d038380`.
+committed in `views/` are revision 2's from run T (Status), and `make views`
+rebuilds release 1.1's sources into `build/flow/views`, with the memory
+diodes; the views of release 1.1 itself are those of `d038380`.
 
 | View | File | Size (bytes) |
 |---|---|---|
@@ -412,7 +451,8 @@ failing case, the flow through placement with the floorplan check
 (`scripts/check_floorplan.tcl`) and its failing case, `signoff run --early` on
 the placed database, sign-off's crossings and structure checks on the placed
 netlist, and the scan shift simulation through all eight chains
-(`scripts/scan_shift.sh`) with its failing case. From a clean clone with an
+(`scripts/scan_shift.sh`) with its failing case, and the failing case of the
+GDS antenna check (`make antenna_gds_case`). From a clean clone with an
 empty HOME and an empty build folder, on an otherwise idle machine, it took
 946 s at commit `ae787dd`: 4.1 minutes for the sign-off checks (mutants 247 s),
 1.5 for `bist_cases`, 8.8 for synthesis through placement and the checks on the
@@ -431,10 +471,15 @@ while one BIST simulation shared the machine.
 
 builds the block to GDS: synthesis, floorplan, global placement, scan
 stitching, the spare cells (`flow/spares.tcl`), legal placement, clock tree,
-global and detailed routing, the routed ECO in three rounds on extracted
+global routing with an antenna diode at every memory input and at every gate
+that a memory drives (`flow/macro_diodes.tcl`, Specification, section 10.7),
+detailed routing, the routed ECO in three rounds on extracted
 wires (a repair, a repair to setup and hold margins of 0.26 ns and 0.085 ns,
 and a last round that buffers drivers near their slew or capacitance limit
-and resizes cells to the setup margin without adding a net), the DRC
+and resizes cells to the setup margin without adding a net), the repeater
+stage (`flow/eco_repeaters.tcl`: a repeater beside the far loads of each
+net with a load pin above 90% of its slew limit, and a diode on each net
+within 10% of its antenna limit), the DRC
 repair stage (`flow/drc_repair.sh`: the kit's deck
 on the routing layers, notch jogs squared off, other markers' nets routed
 again, and checked again), the final database with its GDS, and the hand-off
@@ -447,7 +492,10 @@ spare cells, and the list of every spare cell in
 layout's own timing), `scan_shift_final`, `bist_power` (the BIST run's power
 and static drop) and `current_density` (`scripts/current_density.py`, every
 grid segment and via of both runs' currents against the technology LEF's DC
-limits at 1.25 times the run's power). It then builds revision 2 from that
+limits at 1.25 times the run's power) and `antenna_gds`
+(`scripts/antenna_gds.py`: the kit's antenna deck on the whole GDS with the
+macros' metal and gates, a diffusion counting on a layer only where that
+layer joins it, against Ant.b's 200). It then builds revision 2 from that
 database (`make rev2_source rev2_synth rev2_final rev2_views`: the patched
 sources, their synthesis for equivalence, the ECO stage `flow/eco_rev2.sh`
 with its GDS, extraction and timing, and the views; the stage joins the
@@ -460,7 +508,7 @@ antenna ratio again on Metal2 and Metal3, and splices the wiring back) and runs 
 path that the ECO made or rewired, and `eco_names` (`scripts/eco_names.py`:
 every instance's name, master, place and orientation of both databases as
 odb returns them, equal but for the renamed spares) with its failing case
-`eco_names_fault`. Run Q's `make signoff`, with release 1.1's stages up to
+`eco_names_fault`, and `antenna_gds_rev2`. Run Q's `make signoff`, with release 1.1's stages up to
 date, took 106 minutes: 16 in the ECO stage, and 32 to 34 in each
 sign-off run, which ends with its drc check. Run P, with both releases, took 209
 minutes on eight threads (run N, release 1.1 alone, 133 minutes), with
@@ -479,7 +527,7 @@ into `views/`), `make picture`, `make bist_final` (the fault bench's bist run
 on revision 2's final netlist with revision 2's bench; release 1.1's with
 `BIST_NETLIST=build/flow/results/6_final.v BENCH_SOURCE=.`), `make layer_rc LAYER_RC_SOURCE=...` (fits the flow's wire RC by
 layer to the final layout's extraction) and the failing cases
-`make check_views_case`, `make current_density_case`. `FLOW` and `THREADS` on
+`make check_views_case`, `make current_density_case`, `make antenna_gds_case`. `FLOW` and `THREADS` on
 make's command line move the build folder (default `build/flow`) and the
 thread count (default 8). `build/` holds every result and can be deleted at
 any time.
@@ -495,7 +543,7 @@ any time.
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
 | `scripts/` | The project's own checks, the DRC marker reader and the layout picture |
 | `signoff/` | Sign-off configuration, locked limits and the BIST power run |
-| `views/` | Abstract (LEF) and slow and fast timing models (Liberty) of revision 2's database, generated by `make rev2_views` |
+| `views/` | Abstract (LEF) and slow and fast timing models (Liberty) of revision 2's database with the memory diodes (run T), generated by `make rev2_views` and copied by `make views_commit` |
 | `eco/rev2/` | RTL and bench patches of revision 2, applied by `make rev2_source` to a copy in `build/rev2/src` |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Table of runs and a record of each run that decided something |
