@@ -740,6 +740,6 @@ table.
 | Release with the       | The committed views and the figures of run T come from | runs/r21_memory_diodes  |
 | diodes                 | a working build that continued run S; no release has   |                         |
 |                        | been made from it. A release needs make signoff from a |                         |
-|                        | clean checkout of its commit and the release bars      |                         |
-|                        | (signoff run --release).                               |                         |
+|                        | clean checkout of its commit. The release bars of      |                         |
+|                        | trk.toml passed on run T's build.                      |                         |
 +------------------------+--------------------------------------------------------+-------------------------+

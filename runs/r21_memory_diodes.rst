@@ -228,8 +228,15 @@ passed on both runs.
   not run on either of run T's netlists; the last such run is run R's, on
   revision 2's netlist without the diodes (runs/r19_rev2_masks.rst, section
   9).
-* ``signoff run --release`` was not run on run T's build, and no ``make
-  signoff`` from a clean checkout of commit ``04e8c6a`` or later was run.
+* No ``make signoff`` from a clean checkout of commit ``04e8c6a`` or later
+  was run. ``signoff run signoff/trk.toml --release`` (own output folder) ran
+  on run T's build after its ``--record`` run and gave, in about 790 s,
+  ``SIGNOFF PASS trk: 30 passed; not applicable: frozen, rebuilt, levels,
+  faults``, with the record (20 of 20 figures) and the release draw of
+  mutants (86.7% of 30 and 85% of 20 in control, by the design's own
+  testbench) passed. The release run of ``signoff/trk_rev2.toml`` was not
+  run: its goals check fails under the release bars on the ``tool:`` row,
+  as in run Q.
 * The probe of section 1 and the early read of section 3 are not project
   checks and are not repeated by ``make``.
 
@@ -255,3 +262,11 @@ passed on both runs.
   points, the Liberty views carry no OCV derate or clock uncertainty,
   sign-off's BIST power is an over-estimate, and no bench case covers the
   clocks' tolerance.
+
+8 CI
+----
+
+``make ci`` through ``.ci/run`` from a clean clone with an empty HOME and
+build folder: commit ``b12cfa7``, rc 0 in 1,122 s while run S shared the
+machine; commit ``04e8c6a``, rc 0 in 976 s while run T's sign-off runs
+shared it.

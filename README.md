@@ -68,7 +68,13 @@ its one open goal is cells_removed, 56 against 46, under the `tool:` row
 below (nets_rerouted 142 of at most 145). `make antenna_gds` and `make
 antenna_gds_rev2` found no gate over the limit on either GDS (ANTENNA GDS
 PASS), and every other own check passed (`runs/r21_memory_diodes.rst`,
-sections 4 and 5). No release has been made from run T: the
+sections 4 and 5). The release bars on run T's build, `signoff run
+signoff/trk.toml --release` after the record run, gave
+
+    SIGNOFF PASS trk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the release draw of mutants at 86.7% and 85% in control. No release has
+been made from run T: the
 layouts of releases 1.1 and 1.2.1 below do not have the diodes, and a
 release needs `make signoff` from a clean checkout of its commit.
 
